@@ -1,0 +1,716 @@
+Flow-steering filter specification
+==================================
+
+``fdir_top`` is the receive flow-steering exact-match filter of an 800 Gb/s server NIC, built in ASAP7 for a 1.25 GHz
+``core_clk``. In each cycle it can take a 320-bit flow key from the parser, look it up among 8,192 filters and return
+the matching filter's queue and ID a fixed number of cycles later. The top hashes the key with CRC-32 and broadcasts key
+and hash to eight identical hardened slices (``fdir_slice``). Each slice holds 1,024 filters in two levels of 256-row
+SRAM tables and compares four stored keys per lookup. The top merges the eight slice responses into one result. A host
+fills the table through a register ring on a 200 MHz ``ring_clk``, and an insert/delete engine in the top carries out
+the host commands in the cycles that carry no tuple.
+
+The ports, registers, command results and ordering rules, with all the numbers that a testbench needs, are given in
+*Interface of the flow-steering filter*. We do not repeat them here.
+
+Sizes
+-----
+
+The table size follows from the SRAM and the number of ways (``WAYS`` in ``fdir_pkg``, planned 2, accepted 1 to 3). A
+way of a level holds one 384-bit entry per row, spread over three ``fakeram_256x128`` macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - at ``WAYS`` = 2
+   * - filters per way
+     - 8 slices x 2 levels x 256 rows
+     - 4,096
+   * - filters
+     - 4,096 x ``WAYS``
+     - 8,192
+   * - SRAMs per slice
+     - 3 words x 2 levels x ``WAYS``
+     - 12
+   * - SRAMs in all
+     - 8 x 12
+     - 96
+   * - keys compared per lookup in a slice
+     - 2 levels x ``WAYS``
+     - 4
+   * - read bits per slice
+     - 12 x 128
+     - 1,536
+
+Pipeline
+--------
+
+A beat is one cycle of the request bus from the top to the slices. It is idle, a lookup (a tuple), a search (a lookup by
+the engine whose response goes back to the engine) or a write (a table update by the engine). All beats use the SRAMs at
+the same fixed stages. Lookups and updates therefore do not compete for an SRAM port, and the SRAMs see the beats in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - work
+   * - S1
+     - spine west
+     - tuple registers, or the engine's pending beat when ``tuple_valid`` is low
+   * - S2
+     - spine west
+     - CRC-32 partial XOR trees
+   * - S3
+     - spine west
+     - CRC-32 complete, beat formed from kind, lanes 319:0 and eight rows, one for each slice
+   * - S4
+     - spine centre
+     - broadcast register driving both halves of the spine, 330 bits to each slice (kind, its row, lanes)
+   * - S5
+     - slice, at the pins
+     - request register
+   * - S6
+     - slice
+     - level-0 SRAM access at the row (the SRAM's input register is this rank)
+   * - S7
+     - slice
+     - level-0 compares registered, and level-1 SRAM access at the link selected from the level-0 read data
+   * - S8
+     - slice, at the pins
+     - level-1 compares, merge with level 0, response register
+   * - S9
+     - spine
+     - merge of the north and south slice of each column
+   * - S10
+     - spine east
+     - merge of the four columns
+   * - S11
+     - spine east
+     - result registers, with the hit and queue select in their D path
+
+S1 to S11 are eleven register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 11 (``LATENCY`` in
+``fdir_pkg``). The specification's limit is 16 cycles, which leaves five stages to add where placement shows that a wire
+needs one. The likely places are the broadcast to the far slices, the return from the level-1 SRAMs ahead of S8, and the
+responses of the west columns on their way east. An added stage goes into all paths of its rank, and the latency stays
+one constant for hits, misses and all slices. The tag, the flags and a bit that forces a miss wait in a matching delay
+line in the spine. Any added stage changes the latency in the interface note and in ``fdir_pkg`` together.
+
+Hash and rows
+~~~~~~~~~~~~~
+
+The hash is the Ethernet CRC-32 over the whole key, in its unreflected form with the most significant key bit first. The
+preset, the bit order and the shift-register form are defined in *Interface of the flow-steering filter*, section Hash
+and rows. Each CRC bit is the XOR of roughly half of the 320 key bits, about eight levels of XOR2, and each key bit
+feeds about half of the 32 trees. The trees are split over S2 and S3, which leaves about four XOR levels in each cycle
+beside the wires that gather the key bits from the whole S1 bank.
+
+Each slice takes its own 8-bit window of the CRC as its row. The window of slice *s* starts four bits above that of
+slice *s* - 1 and wraps round at bit 31. S4 sends each slice only its row, and a slice still receives 330 bits.
+
+We give each slice a separate row because one row for all slices fills the table unevenly. With a common row, all keys
+of one row value compete for the same 32 slots (8 slices x 2 levels x 2 ways). A random-key fill model of the placement
+policy below met the first ``full`` at a median of about 4,900 filters (60% of the table). With a row per slice a key
+has eight different candidate rows, and the same model met the first ``full`` at about 7,400 filters (91%). Neighbouring
+windows share four bits and the eight rows are not independent. The 91% already includes that. The ``fill`` run of the
+testbench measures the figure on the RTL.
+
+Table and entries
+~~~~~~~~~~~~~~~~~
+
+An entry occupies one row of three SRAMs, one for each 128-bit word. Word 2 carries everything besides the low 256 key
+bits, and bits 127:100 of it are written zero. The bit positions are those of ``fdir_pkg`` and of the interface note,
+section Table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content, from bit 0 up
+     - ``fdir_pkg`` names
+   * - w0
+     - key[127:0]
+     -
+   * - w1
+     - key[255:128]
+     -
+   * - w2
+     - key[319:256], queue, filter ID, valid, link, link valid
+     - ``W2_KEY_LSB``, ``W2_QUEUE_LSB``, ``W2_FILTER_ID_LSB``, ``W2_VALID``, ``W2_LINK_LSB``, ``W2_LINK_VALID``,
+       ``W2_USED_BITS``
+
+Link and link valid are used at level 0 only and are written zero at level 1. At most one way of a level-0 row has link
+valid set.
+
+The platform's simulation model of ``fakeram_256x128`` ORs the write data into the stored word. No write could then
+clear a bit. A delete would leave valid set, and the clear after power-up would leave X. The project therefore simulates
+the macro with a replacement model (``tb/fakeram_256x128.sv``), which has the same ports and in which a write replaces
+the word. Its read data are X after a cycle with ``ce_in`` low, and the whole array becomes X on an unknown address or
+write enable. The sign-off configuration names this model for all simulations.
+
+Lookup
+------
+
+In S6 the slice reads the level-0 row in all ways. Between S6 and S7 it compares each way's stored key with the request
+lanes, two 320-bit compares at ``WAYS`` = 2, qualified by the way's valid bit. At the same time it selects the row's
+link. Because at most one way has link valid, the select is a one-hot AND-OR of the link fields, and its result is
+captured by the level-1 SRAMs as their address in S7. Between S7 and S8 the slice compares the level-1 keys the same
+way, and S8 merges both levels into the response.
+
+The level-1 compares and valid bits are masked when no way of the level-0 row has link valid. An unlinked row selects
+link 0, and level-1 row 0 may belong to another row's chain. Without the mask a search status would report that chain's
+entries.
+
+Read data are used only in the cycle after a read, and each compare result is qualified by the beat kind. The SRAMs are
+enabled on all lookups and searches, since the SRAM model returns X after a cycle with ``ce_in`` low, and X read data
+after an idle beat must not reach the response.
+
+The response of a lookup is hit, queue and filter ID. A slice with no hit drives zeros, and the top merges the eight
+responses with OR gates in S9 and S10. Because the table holds a key only once, at most one slice hits. S11 selects the
+stored queue and filter ID on a hit and the miss queue and a zero filter ID on a miss, and forces a miss when the delay
+line says so (a clear is running, or ``lookup_enable`` was low when the tuple entered).
+
+Beats and table updates
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ``fdir_pkg`` name
+     - source
+     - SRAM use
+     - response
+   * - idle
+     - ``KIND_IDLE``
+     - no tuple, no engine beat
+     - none, SRAMs disabled
+     - zero
+   * - lookup
+     - ``KIND_LOOKUP``
+     - tuple
+     - level 0 read in S6, level 1 read in S7
+     - hit, queue, filter ID
+   * - search
+     - ``KIND_SEARCH``
+     - engine
+     - as a lookup
+     - search status
+   * - write
+     - ``KIND_WRITE``
+     - engine
+     - level 0 written in S6 or level 1 written in S7, in the target slice only (all slices for a clear)
+     - zero
+
+Write beats
+~~~~~~~~~~~
+
+A write beat carries its data on the lanes that the compares use, and its control word on lanes 319:256. The target
+slice's row field addresses the word. It holds the key's level-0 row for a level-0 write, and the linked row, taken from
+the search status, for a level-1 write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - ``fdir_pkg`` name
+     - meaning
+   * - 258:256
+     - ``WC_SLICE_LSB``
+     - target slice
+   * - 259
+     - ``WC_LEVEL``
+     - 0 level 0, 1 level 1
+   * - 261:260
+     - ``WC_WAY_LSB``
+     - target way
+   * - 262
+     - ``WC_LOW_WORDS``
+     - write w0 from lanes 127:0 and w1 from lanes 255:128
+   * - 263
+     - ``WC_HIGH_WORD``
+     - write w2 from lanes 255:128
+   * - 264
+     - ``WC_CLEAR``
+     - write zeros at the row into all SRAMs of all slices, both levels, and free that level-1 row
+   * - 265
+     - ``WC_MAP_TAKE``
+     - mark the map row used in the target slice
+   * - 266
+     - ``WC_MAP_FREE``
+     - mark the map row free in the target slice
+   * - 274:267
+     - ``WC_MAP_ROW_LSB``
+     - map row
+   * - 319:275
+     -
+     - zero
+
+Word 2 comes from lanes 255:128 because lanes 319:256 hold the control word on a write beat. The updates of one command
+use these beats:
+
+- Insert. A low-word beat writes w0 and w1 of the target way. A high-word beat then writes w2 with valid set. When the
+  entry fills the last free way of a level-0 row that has no link, the same beat writes the lowest free level-1 row as
+  the entry's link with link valid, and takes that row in the map. When the entry goes into the way that already holds
+  the row's link, w2 carries the link again.
+- Delete. A high-word beat writes w2 with valid clear and the way's link kept. When the delete leaves both the level-0
+  row and its linked row empty, a second high-word beat clears link valid in the way that holds it and frees the linked
+  row in the map.
+- Clear. 256 beats, one for each row, in consecutive cycles.
+
+The new entry becomes visible in one SRAM write. While the low-word beat writes w0 and w1, the way's valid bit is clear,
+and lookups ignore the half-written entry. The high-word beat sets valid together with the rest of w2. A lookup
+therefore sees either no entry or the whole entry. A delete is a single w2 write as well.
+
+No read-modify-write of an SRAM word is needed. Word 2 at level 0 is the only word that holds fields of two owners (an
+entry and the row's link). The engine knows both from the search status of the same command, and nothing else writes the
+table between that search and the writes. It therefore writes the whole word each time. A link is only ever created in
+the same write as an entry, and removed only when its way is empty.
+
+Free-row map
+~~~~~~~~~~~~
+
+Each slice keeps a 256-bit map of its free level-1 rows and reports the lowest free row in each search status. A row is
+taken by the insert that fills the last free way of an unlinked level-0 row, freed by the delete that empties a chain,
+and all rows are freed by a clear. The map cannot run out. A row is taken only for a level-0 row that has no link, and
+each level-0 row holds at most one link. At most 256 level-1 rows are therefore in use, which is all of them. The engine
+has no branch for an empty map.
+
+The map is not reset. The clear that follows each core reset frees all rows before the first command.
+
+Insert/delete engine
+--------------------
+
+The engine carries out one host command at a time (the command codes and results are in the interface note, section Host
+commands). For an insert or delete it first injects a search beat with the key, keeps the eight rows of that beat so
+that later write beats can address the chosen slice, and takes the eight search statuses before they are merged. It then
+decides and injects the write beats. Search and write beats wait for cycles without a tuple. A set miss queue command
+only loads the core's miss-queue register, and a no-op only returns the result and the entry count.
+
+Placement is fixed, and the reference model of the testbench predicts each result. An insert of a key that any slice
+holds ends as ``exists``. Otherwise the entry goes to the lowest-numbered slice with a free way in its level-0 row, then
+to the lowest-numbered slice whose linked level-1 row has a free way, and the lowest free way is used in either case.
+When neither exists the result is ``full``. Level 0 is filled first so that level-1 rows are taken only by rows that
+overflow. The exact rule is in the interface note, section Host commands.
+
+A clear writes zeros into all rows of all SRAMs in 256 consecutive cycles and frees all level-1 rows. It cannot wait for
+idle cycles, because the clear after a core reset must end in a bounded time. The clear beats therefore take the SRAM
+stages from the tuples, and each lookup that enters from the clear's first cycle to its last travels only in the delay
+line and leaves as a miss. A clear runs after each core reset and on command, and sets the entry count to zero.
+
+Search status
+~~~~~~~~~~~~~
+
+The response of a search beat carries the slice's status in ``response_data``, with the hit flag on ``response_hit``.
+Positions at ``WAYS`` = 2 follow from the ``ST_*`` names of ``fdir_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - ``fdir_pkg`` name
+     - content
+   * - 0
+     - ``ST_HIT_LEVEL``
+     - level of the hit
+   * - 1
+     - ``ST_HIT_WAY_LSB``
+     - way of the hit
+   * - 3:2
+     - ``ST_L0_VALID_LSB``
+     - valid bits of the level-0 row
+   * - 5:4
+     - ``ST_LINK_WAY_LSB``
+     - which way holds the link, one-hot
+   * - 13:6
+     - ``ST_LINK_LSB``
+     - the link
+   * - 15:14
+     - ``ST_L1_VALID_LSB``
+     - valid bits of the linked row, zero when there is no link
+   * - 23:16
+     - ``ST_FREE_ROW_LSB``
+     - lowest free level-1 row
+
+``STATUS_BITS`` is 24 and the lookup result (``RESULT_BITS``) is 26. ``response_data`` is 26 bits wide and carries
+either.
+
+Host commands
+-------------
+
+The host writes the command fields (COMMAND, KEY0 to KEY9, ENTRY, MISS_QUEUE) on the ring side, and a write to COMMAND
+starts the command. The command crosses to the core by a four-phase request/acknowledge handshake:
+
+1. The ring side sets busy and raises the request.
+2. The core sees the request through a two-flop synchronizer and samples the command fields. The fields are not
+   synchronized. They are held stable from before the request rises until busy falls, The core samples them only after
+   the synchronized request, which qualifies the crossing.
+3. The core carries out the command, loads the result code and the entry count into its crossing registers, and raises
+   the acknowledge if the request is still high.
+4. The ring side sees the synchronized acknowledge, takes the result and the count, and drops the request.
+5. The core drops the acknowledge. The ring side clears busy when the synchronized acknowledge and core-busy are both
+   low.
+
+The result and count registers in the core are not cleared by the core reset and change only while the acknowledge is
+low. The ring side therefore samples a settled value. The core returns two further levels through two-flop
+synchronizers. Core-busy is high from the start of a command until its acknowledge has fallen, during a clear, and while
+the core is in reset. Core-ready is low from a core reset until its clear has ended. The core always finishes a command
+it has started, but acknowledges it only if the request is still high.
+
+The following cases are settled here, and each has a row in the design review:
+
+- A write to a command field while busy is discarded and sets the sticky write-rejected bit in STATUS. Without this, a
+  key word written during a command was lost silently and the next insert could store a key made of two writes.
+- A ring reset sets both flops of the acknowledge and core-busy synchronizers to 1. The ring side then stays busy until
+  it has seen both low, and a new command cannot take the acknowledge of a clear or insert that was still running.
+- The command fields are not reset by the ring reset, since the core may still be sampling them. Writes to them stay
+  blocked, because busy is 1 after the ring reset.
+- A register read captures the whole 32-bit value once, when the read/write byte of the frame arrives, and sends the
+  four data bytes from that copy. A COUNT read across 0x00FF to 0x0100 would otherwise mix bytes of both values.
+- After either reset the ring side runs an internal no-op through the handshake to refresh COUNT. It sends the no-op
+  code in place of the COMMAND register and reports no result for it. Core ready is set in STATUS only once this refresh
+  has completed after the core's clear.
+
+The host's command rate is set by the ring, not by the engine. An insert needs twelve write frames of eleven symbols, at
+least 660 ns at 200 MHz, while the engine needs one search beat, up to two write beats and the pipeline delay of the
+search.
+
+Register ring
+-------------
+
+The ring node follows the node of *PENet ring node, VHDL appendix, entity rxtxcntr*. It has the same six states
+(initial, wait, sync, address, active, shutdown), the same command codes and the same frame of nine bytes after the node
+address. Its forwarding is registered, one symbol a ``ring_clk`` cycle, and it changes only the data and CRC bytes of a
+read frame addressed to it. The register address, read/write byte, data bytes, reserved bytes and CRC-8 are laid out in
+the interface note, section Frames.
+
+The reference listing is incomplete. Parts of the command branch are missing, and its initialize branch does not clear
+the byte count. We therefore state the next state of each command symbol ourselves, in the interface note, section Node
+states, and the RTL follows that table and not the listing. In short:
+
+- Initialize and reset go to wait from any state. Shutdown holds the node until one of them arrives.
+- Address and sync enter their states from any state except initial and shutdown.
+- Taxi sync and unknown codes end an address, sync or active state and change nothing else.
+- Any command symbol ends a partial frame without a commit and clears the byte count.
+
+The node does not implement the reference's watchdog, line violation or fault outputs. Writes commit only on a good CRC.
+A read reply carries a fresh CRC, inverted when the received CRC was bad to show the master the error. The node also
+sets the sticky frame-error bit.
+
+Resets
+------
+
+Each reset port drives a two-flop synchronizer in its domain, and all registers reset synchronously from the
+synchronized reset, because the ASAP7 scan flops have no asynchronous reset. The top sends each slice a registered copy
+of the core reset on ``core_reset``. In ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester then
+controls the internal resets directly from the ports.
+
+While a domain is in reset, no port of that domain accepts a transfer. Tuples are dropped and ``result_valid`` is low,
+or the ring node forwards nothing. The other domain keeps running. The outcomes are listed in the interface note,
+section Resets.
+
+- A core reset alone loses the results in flight and abandons a running command. The core then runs its clear, with
+  lookups answered as misses, and restores the miss queue to 0. A request still high after the clear is carried out. The
+  ring side sees core-ready fall, reports core ready 0, and refreshes COUNT once the core is ready again.
+- A ring reset alone loses a partial frame and puts the node in its initial state. CONTROL, STATUS and COUNT reset, and
+  the command fields keep their values. A command that the core has started is finished and not reported. Busy reads 1
+  until the core is idle and COUNT has been refreshed. Lookups go on.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - ``func``
+     - 0.8 ns (1.25 GHz)
+     - 25 ps
+     - 10 ps
+   * - ``ring_clk``
+     - ``func``
+     - 5.0 ns (200 MHz)
+     - 150 ps
+     - 10 ps
+   * - both
+     - ``shift``
+     - 10 ns (100 MHz)
+     - 150 ps
+     - 10 ps
+
+The two functional clocks are asynchronous. The request, acknowledge, core-busy, core-ready and ``lookup_enable`` levels
+cross through two-flop synchronizers. The command fields and the held result and count cross without one, qualified by
+the handshake as described above. Their paths are bounded with a maximum delay of one ``core_clk`` period (0.8 ns) and
+no hold check. The bound is the specification's longest, and it is far shorter than the two synchronizer cycles between
+a change of these buses and their use.
+
+Setup is closed at SS, 0.63 V, 100 C with on-chip variation, and hold at SS and FF. The SRAM has a typical-only Liberty
+view, derated by 10%. All SRAM timing figures here are therefore estimates.
+
+Port budgets count from the mean clock arrival at the port registers, not from the clock pin. The place of the clock pin
+and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S11 bank
+(result outputs) must each arrive within 30 ps of their mean. The insertion delay is given in the integration notes once
+the top is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - ``tuple_*``
+     - ``func``
+     - 350 ps input delay
+   * - ``result_*``
+     - ``func``
+     - 400 ps output delay
+   * - ``ring_in_*``, ``ring_node_id``, ``ring_out_*``
+     - ``func``
+     - 2.0 ns
+   * - ``scan_*``
+     - ``shift``
+     - 3.0 ns
+
+The input budget leaves 800 - 350 - 25 = 425 ps for the wire from the west pins to S1 and its setup, and the output
+budget leaves 375 ps from the S11 clock to the east pins.
+
+The core tree roots at the spine centre. The slices' clock pins are met early by the slice's insertion delay, taken from
+its timing views, so that slice registers and spine registers see the same edge. The SRAM clock pins hang on the
+register tree, with no separate macro tree. The ring tree is local to the ring node.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is drawn in the north row's orientation (R0), with its pin edge facing south onto the spine. The twelve SRAMs
+stand in three columns, one for each word. Each column holds a level-0 pair next to the spine edge and a level-1 pair
+above it. In a pair the two ways face each other, MY on the west and R0 on the east, so that their M4 pins share one
+channel of at most 12 um. Bit *i* of both SRAMs then meets lane *i* of the key at one height. The channel runs from the
+spine edge through both levels and holds the lane wires, the XNORs, the S6 and S7 key registers and the SRAM hold
+buffers. Back-to-back SRAMs keep 2 um halos. The link select sits in the w2 column, and a 10 um band between the levels
+carries the level-1 address across the three columns. A logic strip on the east side holds the row map, the write
+decode, the response logic and spares.
+
+The outline is derived as follows (planned, not measured).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - SRAM area
+     - 12 x 16.72 x 84 um
+     - 16,850 um2
+   * - cell area
+     - 21,000 cells, estimate
+     - 3,500 um2
+   * - core area
+     - (16,850 + 3,500) / 0.48
+     - 42,400 um2
+   * - height
+     - 2 x 84 um levels + 10 um band + halos + pin-side register rows
+     - about 195 um
+   * - width
+     - 42,400 / 195
+     - about 220 um
+   * - SRAM columns
+     - 3 x (2 x 16.72 + 12) um + halos
+     - about 145 um
+   * - logic strip
+     - 220 - 145 um
+     - about 75 um
+
+The slice has about 370 signal pins (330 request, 28 response, clock, reset, slice ID and scan), all on the spine edge
+on M5. At 220 um that is a pitch of about 0.6 um, twelve M5 tracks a pin. The final outline follows from the first
+synthesis.
+
+Top
+~~~
+
+Four slices stand in each row, 12 um apart and 10 um from the die edge. The south row is mirrored (MX), which turns the
+pins of all slices toward the spine. The spine between the rows holds the top's logic, and its height is set by routing.
+The 322 request bits common to all slices, the eight rows and the eight responses run east and west on M4 and M6 and
+drop to the slices on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value (planned)
+   * - width
+     - 4 x 220 + 3 x 12 + 2 x 10 um
+     - about 940 um
+   * - spine height
+     - routing and the S1 to S4 and S9 to S11 registers
+     - 40 to 60 um
+   * - height
+     - 2 x 195 + spine + 2 x 10 um
+     - 450 to 470 um
+   * - aspect ratio
+     - width / height
+     - 2.1 to 2.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+   * - ``tuple_*``
+     - west edge of the spine
+   * - ``result_*``
+     - east edge of the spine
+   * - ``ring_*``, clocks, resets
+     - north edge, in the centre channel
+   * - ``scan_*``
+     - south edge, in the centre channel
+
+The 345 tuple pins share the spine's west edge. In 40 um that is a pitch of about 0.12 um, more than two M4 tracks a
+pin, and M6 adds more. The ring node, the handshake and the status register sit at the north side of the spine centre,
+next to the ring pins.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross the SRAMs' M4 supply stripes and connect to
+them. The slice's supply pins are on M6. The top adds a separate M1 to M6 grid in the spine and M7 straps over the whole
+die, joined to the slices' M6 pins, and its supply pins are on M7. For static IR drop the chip grid is taken to land on
+the M7 straps where its M8 straps cross them, at a 40 um pitch, and these points are given to the analysis as its
+sources.
+
+The drops of the two levels add. The specification's 3% per rail is therefore split as 1.0% in the slice (from its M6
+pins) and 2.0% in the top (from the M7 sources to the slice pins). At the 0.7 V typical supply where the drop is
+computed, that is 7 mV and 14 mV.
+
+Each SRAM must be counted at no less than 2.0 mW at full read rate. The platform Liberty gives more, and we keep it as
+the conservative figure (estimate, typical-only view). It charges 1.345 pJ on each clock edge, rising and falling, and
+0.13 mW of leakage:
+
+- clock: 2 x 1.345 pJ x 1.25 GHz = 3.36 mW
+- with leakage: about 3.5 mW for each SRAM, 42 mW for the twelve SRAMs of a slice, 335 mW for all 96
+
+If the Liberty figure alone breaks a level's IR limit, the run uses a scaled copy of the view at 2.0 mW, made at run
+time and recorded with the run.
+
+Test
+----
+
+The block has full scan. Synthesis maps flops without ``DFFHQx4``, which leaves only ``DFFHQN`` cells, and an odb script
+then swaps each one for an ``SDFH`` scan flop. ``SDFH`` has only a QN output, and the data therefore invert at each flop
+along a chain. Chains are stitched by location. Each chain holds one clock domain only, which removes the need for
+lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+   * - slice
+     - 4 (``SLICE_CHAINS``)
+   * - top, ``core_clk``
+     - 4 (``TOP_CORE_CHAINS``)
+   * - top, ``ring_clk``
+     - 1 (``TOP_RING_CHAINS``)
+
+The top routes the 32 slice chains to its scan ports beside its five chains. The port order is in the interface note,
+section Ports.
+
+Clock gates are ICG cells behind the ``fdir_clock_gate`` wrapper, with their SE pin on ``scan_enable`` so that all gated
+registers shift. They gate the key registers, the row map, the engine and the ring staging registers on their load
+enables.
+
+Spare clusters hold NAND2, NOR2, INV, AO22 (used as a mux), tie cells and two ``SDFH`` flops. They are placed on a
+square grid of at most 40 um, which leaves any point within 40 / sqrt(2) = 28 um of a cluster in a straight line, inside
+the 30 um required. Together they take about 2% of each level's cell area. The spare flops hang on an ungated leaf of
+their region's clock (``ring_clk`` around the ring node) and are stitched into the chains with D tied low.
+
+SLVT cells make up at most 28% of the cells of each level.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation or note
+   * - cells
+     - slice 21,000, top logic 15,000, placed
+     - 8 x 21,000 + 15,000 = 183,000 in all. Synthesized ceilings 42,000 and 30,000.
+   * - SRAMs
+     - 12 per slice, 96 in all
+     - at ``WAYS`` = 2
+   * - latency
+     - at most 16 cycles
+     - planned 11, five stages spare
+   * - throughput
+     - 1,190 Mpps sustained, host commands running
+     - 800 Gb/s / (84-byte minimum frame slot x 8) = 1.19 Gpps, 95.2% of 1.25 GHz. The other 4.8% of cycles,
+       60 million a second, carry the engine's beats.
+   * - macro to macro
+     - level-0 SRAM clock to level-1 SRAM address in 800 ps
+     - 800 - 240 access - 55 setup - 25 uncertainty = 480 ps for the link select and 150 to 250 um of wire. Access
+       and setup are the Liberty's 218 ps and 50 ps with the 10% derate (estimate).
+   * - compares
+     - SRAM access to registered match in 800 ps
+     - the AND tree is spread over the three columns
+   * - port budgets
+     - see Clocking
+     - from the mean clock arrival at the port registers
+   * - revision B margin
+     - 150 ps setup slack
+     - on the S11 hit, queue and filter ID endpoints, see Revision B
+   * - IR drop
+     - slice 1.0%, top 2.0%
+     - 3% per rail in all
+   * - SLVT
+     - at most 28% of cells
+     - at each level
+   * - utilization
+     - slice 48% at start
+     - cells and macros over the core, before timing repair
+   * - spares
+     - 2% of cell area
+     - every cell within 30 um of a cluster
+
+The workload run of the testbench prints ``FIGURE lookup_mpps`` and ``FIGURE lookup_latency_cycles`` for the latency and
+throughput rows. No budget above has been measured yet.
+
+We check three risks first. The slice's macro-to-macro and compare paths come first, then the pin access and channel
+crowding of the 1,536 read bits and 1,536 write bits of a slice, and then the broadcast and response wires across the
+spine. The slice is built and placed first, and its placed timing decides whether S7 or S8 needs a register before the
+top is laid out.
+
+Revision B
+----------
+
+Revision A tapes out without two changes that await qualification, and both revisions are delivered:
+
+- A forced miss when flags bit 0 (fragment) and bit 1 (has ports) are both set. Revision A matches IP fragments against
+  port filters as if their ports were zero.
+- A sticky insert-failed flag in STATUS bit 7, set when an insert ends with a result other than done, and cleared by a
+  write to STATUS.
+
+Each change must fit in 30 gates of spare cells and tie changes. No cell is added, moved or resized, the base layers
+stay identical to revision A, any net may be rerouted, and the netlist must be equivalent to the revision B RTL.
+Revision A prepares both:
+
+- Flags bits 0 and 1 already reach S11, since they leave as ``result_flags``. The forced miss needs a NAND2 of the two
+  flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S11 registers. A spare
+  gate 30 um away adds about 60 um of wire (10 fF) and an unsized gate, about 80 ps at SS with OCV. Revision A therefore
+  keeps at least 150 ps of setup slack on those endpoints, and a reserved ``core_clk`` cluster of x2 gates (AND2, NAND2,
+  NOR2, INV) lies within 10 um of the hit select driver.
+- STATUS already has sticky bits cleared by write, and its write decode exists. The insert result and its completion
+  pulse are in the ring domain beside it, and bit 7 is tied to zero. The flag needs one spare flop and a few gates for
+  set, clear and the read path, from ``ring_clk`` spare clusters within 30 um.

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.150]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
