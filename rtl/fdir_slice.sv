@@ -278,42 +278,73 @@ module fdir_slice (
     .lowest_free_row(free_row)
   );
 
-  // LEVEL-1 COMPARE AND MERGE
+  // LEVEL-1 COMPARE
 
-  logic read_s7;
   logic linked_s7;
   logic [WAYS-1:0] level1_match;
-  logic [WAYS-1:0] level1_valid;
+
+  assign linked_s7 = |link_way_s7;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_level1_compare
+    assign level1_match[way] = linked_s7 && (stored_entry[1][way] == {1'b1, lanes_s7});
+  end
+
+  // S8 REGISTERS
+
+  // The level-1 compare ends in a register of its own because read data, a 320-bit compare and the merge did not
+  // fit one cycle together once placed.
+  logic [1:0] kind_s8;
+  logic [WAYS-1:0] level0_match_s8;
+  logic [WAYS-1:0] level1_match_s8;
+  logic [WAYS-1:0] level0_valid_s8;
+  logic [WAYS-1:0] level1_valid_s8;
+  logic [WAYS-1:0] link_way_s8;
+  logic [ROW_BITS-1:0] link_s8;
+  logic [ROW_BITS-1:0] free_row_s8;
+  logic [WAYS-1:0][RESULT_BITS-1:0] level0_result_s8;
+  logic [WAYS-1:0][RESULT_BITS-1:0] level1_result_s8;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      kind_s8 <= KIND_IDLE;
+    end else begin
+      kind_s8 <= kind_s7;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    level0_match_s8 <= level0_match_s7;
+    level1_match_s8 <= level1_match;
+    level0_valid_s8 <= level0_valid_s7;
+    level1_valid_s8 <= {WAYS{linked_s7}} & stored_valid[1];
+    link_way_s8 <= link_way_s7;
+    link_s8 <= link_s7;
+    free_row_s8 <= free_row;
+    level0_result_s8 <= level0_result_s7;
+    level1_result_s8 <= stored_result[1];
+  end
+
+  // MERGE
+
+  logic read_s8;
   logic hit_level1;
   logic hit;
   logic [WAY_BITS-1:0] hit_way;
   logic [RESULT_BITS-1:0] lookup_result;
   logic [STATUS_BITS-1:0] search_status;
 
-  assign read_s7 = (kind_s7 == KIND_LOOKUP) || (kind_s7 == KIND_SEARCH);
-  assign linked_s7 = |link_way_s7;
-
-  assign level1_valid = {WAYS{linked_s7}} & stored_valid[1];
-
-  for (genvar way = 0; way < WAYS; way++) begin : g_level1_compare
-    assign level1_match[way] = linked_s7 && (stored_entry[1][way] == {1'b1, lanes_s7});
-  end
-
-  assign hit_level1 = |level1_match;
-  assign hit = hit_level1 || (|level0_match_s7);
-
-  logic [WAYS-1:0][RESULT_BITS-1:0] level1_result;
-
-  assign level1_result = stored_result[1];
+  assign read_s8 = (kind_s8 == KIND_LOOKUP) || (kind_s8 == KIND_SEARCH);
+  assign hit_level1 = |level1_match_s8;
+  assign hit = hit_level1 || (|level0_match_s8);
 
   // Merged by OR because the table never holds a key twice.
   always_comb begin
     lookup_result = '0;
     hit_way = '0;
     for (int way = 0; way < WAYS; way++) begin
-      lookup_result = lookup_result | (level0_result_s7[way] & {RESULT_BITS{level0_match_s7[way]}});
-      lookup_result = lookup_result | (level1_result[way] & {RESULT_BITS{level1_match[way]}});
-      hit_way = hit_way | (WAY_BITS'(way) & {WAY_BITS{level0_match_s7[way] || level1_match[way]}});
+      lookup_result = lookup_result | (level0_result_s8[way] & {RESULT_BITS{level0_match_s8[way]}});
+      lookup_result = lookup_result | (level1_result_s8[way] & {RESULT_BITS{level1_match_s8[way]}});
+      hit_way = hit_way | (WAY_BITS'(way) & {WAY_BITS{level0_match_s8[way] || level1_match_s8[way]}});
     end
   end
 
@@ -321,22 +352,22 @@ module fdir_slice (
     search_status = '0;
     search_status[ST_HIT_LEVEL] = hit_level1;
     search_status[ST_HIT_WAY_LSB +: WAY_BITS] = hit_way;
-    search_status[ST_L0_VALID_LSB +: WAYS] = level0_valid_s7;
-    search_status[ST_LINK_WAY_LSB +: WAYS] = link_way_s7;
-    search_status[ST_LINK_LSB +: ROW_BITS] = link_s7;
-    search_status[ST_L1_VALID_LSB +: WAYS] = level1_valid;
-    search_status[ST_FREE_ROW_LSB +: ROW_BITS] = free_row;
+    search_status[ST_L0_VALID_LSB +: WAYS] = level0_valid_s8;
+    search_status[ST_LINK_WAY_LSB +: WAYS] = link_way_s8;
+    search_status[ST_LINK_LSB +: ROW_BITS] = link_s8;
+    search_status[ST_L1_VALID_LSB +: WAYS] = level1_valid_s8;
+    search_status[ST_FREE_ROW_LSB +: ROW_BITS] = free_row_s8;
   end
 
-  // S8 RESPONSE REGISTERS
+  // S9 RESPONSE REGISTERS
 
   logic [RESPONSE_BITS-1:0] next_response_data;
 
   always_comb begin
     next_response_data = '0;
-    if (kind_s7 == KIND_LOOKUP) begin
+    if (kind_s8 == KIND_LOOKUP) begin
       next_response_data[RESULT_BITS-1:0] = lookup_result;
-    end else if (kind_s7 == KIND_SEARCH) begin
+    end else if (kind_s8 == KIND_SEARCH) begin
       next_response_data[STATUS_BITS-1:0] = search_status;
     end
   end
@@ -348,8 +379,8 @@ module fdir_slice (
       response_hit <= 1'b0;
       response_data <= '0;
     end else begin
-      response_valid <= read_s7;
-      response_hit <= read_s7 && hit;
+      response_valid <= read_s8;
+      response_hit <= read_s8 && hit;
       response_data <= next_response_data;
     end
   end

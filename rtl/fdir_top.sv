@@ -31,7 +31,7 @@ module fdir_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S10, then the result registers
+  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S11, then the result registers
   localparam int COLUMNS = SLICES / 2;
 
   // RESETS
@@ -53,7 +53,8 @@ module fdir_top
     .reset      (ring_reset)
   );
 
-  // One copy for each slice, so that each can be placed at its slice's pins.
+  // One copy for each slice, placed at its pins. Synthesis must keep all
+  // eight, because it merges identical flops otherwise.
   always_ff @(posedge core_clk) begin
     slice_reset <= {SLICES{core_reset}};
   end
@@ -197,8 +198,8 @@ module fdir_top
   // S1 BEAT SELECT
   // A clear takes every cycle, and a tuple that arrives meanwhile only runs
   // down the side-band, to be answered as a miss. The lane select sits behind
-  // S1, where it comes from a register, so that tuple_valid with its 350 ps
-  // input delay drives no 320-bit multiplexer.
+  // S1, where it comes from a register, so that the late tuple_valid input
+  // drives no 320-bit multiplexer.
   logic [1:0] s1_kind;
   logic s1_engine_beat;
   logic [KEY_BITS-1:0] s1_tuple_key;
@@ -344,21 +345,21 @@ module fdir_top
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
   // SEARCH RESPONSE TIMING
-  // The slices answer four cycles after the beat leaves S4.
-  logic [3:0] search_delay;
+  // The slices answer SLICE_LATENCY cycles after the beat leaves S4.
+  logic [SLICE_LATENCY-1:0] search_delay;
 
   assign search_broadcast = s4_kind == KIND_SEARCH;
-  assign search_response = search_delay[3];
+  assign search_response = search_delay[SLICE_LATENCY-1];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       search_delay <= '0;
     end else begin
-      search_delay <= {search_delay[2:0], search_broadcast};
+      search_delay <= {search_delay[SLICE_LATENCY-2:0], search_broadcast};
     end
   end
 
-  // S9 COLUMN MERGE
+  // S10 COLUMN MERGE
   // Slices s and s+4 face each other across the spine.
   logic [COLUMNS-1:0] column_hit;
   logic [COLUMNS-1:0][RESULT_BITS-1:0] column_result;
@@ -370,7 +371,7 @@ module fdir_top
     end
   end
 
-  // S10 FINAL MERGE
+  // S11 FINAL MERGE
   logic [RESULT_BITS-1:0] any_column_result;
   logic merged_hit;
   logic [RESULT_BITS-1:0] merged_result;
@@ -387,7 +388,7 @@ module fdir_top
     merged_result <= any_column_result;
   end
 
-  // S11 RESULT
+  // S12 RESULT
   // Keep this D path short. Revision B gates hit_select with the flags here
   // from spare cells, without resizing anything.
   logic hit_select;
