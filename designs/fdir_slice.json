@@ -9,10 +9,20 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
   ],
-  "reset": {"port": "core_reset", "active": "high", "sync": true},
-  "macros": ["fakeram_256x128"],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "macros": [
+    "fakeram_256x128"
+  ],
   "bench": {
     "top": "fdir_top_tb",
     "files": [
@@ -33,12 +43,28 @@
     "inc": [],
     "instance": "dut.g_slice[0].u_slice",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=commands +ring_ns=1.37",
+      "+test=fill +ring_ns=1.37",
+      "+test=random +ring_ns=1.37 +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/fdir_model_pkg.sv",
   "platform": "asap7",
-  "flow": {"config": "flow/fdir_slice/config.mk", "sdc": ["constraints/fdir_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fdir_slice/config.mk",
+    "sdc": [
+      "constraints/fdir_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
