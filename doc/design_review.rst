@@ -3,9 +3,17 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. All fixes are in the specification.
-The coverage column names the testbench runs and flow checks that are planned to show each fix, and none of them has run
-yet.
+were found afterwards by working the host handshake and the two resets through it. R20 to R22 cover later changes (the
+slice's added stage, the beat select behind S1 and the cell count found at trial synthesis), worked through the same
+way. All fixes are in the specification.
+
+Stage numbers are those of the current pipeline, in which the result registers are S12. The reviewed plan numbered
+them S11.
+
+The last column names the bench run, script or flow check that exercises each fix. The bench runs are ``workload``,
+``core_reset``, ``ring_reset``, ``commands``, ``fill``, ``frames``, ``handshake`` and ``random`` (two seeds), and the
+four-state run is ``tests/four_state/run.sh``. Items marked "not run yet" have no result so far. The table does not
+record pass or fail, and a figure is quoted only beside the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -16,21 +24,23 @@ yet.
      - failing case
      - severity
      - fix or reason for none
-     - covered by (planned)
+     - covered by
    * - R1
      - The platform SRAM model ORs write data into the stored word.
      - Insert K, delete K, look up K. Valid stays set, so the lookup still hits. From power-up the clear writes
        0 OR X = X and ``result_hit`` goes X.
      - serious
      - A replacement ``fakeram_256x128`` model, in which a write replaces the word, named for all simulations.
-     - ``commands`` (insert, delete, re-insert of another key in one slot) and a four-state run from power-up
-       through the clear
+     - ``commands`` (insert, delete and another key in the same slot, then lookups of both), four-state run (power-up
+       through the reset's clear and a clear command, with lookups)
    * - R2
      - One row for all slices fills the table early.
-     - Random inserts with row = CRC bits 7..0 in all slices met the first ``full`` at about 60% of 8,192.
+     - Random inserts with row = CRC bits 7..0 in all slices met the first ``full`` at a median of 4,976 of 8,192
+       filters in a fill model of the placement policy.
      - serious
-     - Each slice takes a separate 8-bit window of the CRC. The first ``full`` then comes at about 91%.
-     - ``fill``
+     - Each slice takes a separate 8-bit window of the CRC. The same model then met the first ``full`` at a median of
+       7,450.
+     - ``fill`` (first ``full`` at 7,567 of 8,192 filters on its seed)
    * - R3
      - A ring reset during a long command hands the next command an old acknowledge.
      - A clear or a starved insert runs, ``ring_rst_n`` pulses, busy drops, and a new command completes on the old
@@ -38,29 +48,30 @@ yet.
      - serious
      - The core finishes a started command but acknowledges only a request that is still high, and returns core-busy.
        After a ring reset, busy holds until both are low.
-     - ``ring_reset`` (reset during a clear and during a starved insert, then a command in the first frame)
+     - ``ring_reset`` (reset during a clear and during an insert held back by back-to-back tuples, then COMMAND written
+       in the first frame), ``handshake``
    * - R4
      - The revision B gate does not fit a 60 ps margin.
-     - With 60 ps of slack kept on the S11 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
+     - With 60 ps of slack kept on the S12 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
        unsized gate, about 80 ps at SS, and the path fails.
      - serious
-     - Revision A keeps 150 ps of setup slack on the S11 hit, queue and filter ID endpoints, with a reserved x2
+     - Revision A keeps 150 ps of setup slack on the S12 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
-     - revision A timing on those endpoints and the revision B ECO run
+     - revision A timing on those endpoints and the revision B ECO run (not run yet)
    * - R5
      - Output budget against clock insertion delay.
-     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S11, fails.
+     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S12, fails.
      - none
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
-       says so and holds the S1 and S11 banks within 30 ps of their mean.
-     - sign-off port budget and port skew, all modes and corners
+       says so and holds the S1 and S12 banks within 30 ps of their mean.
+     - sign-off port budget and port skew, all modes and corners (not run yet)
    * - R6
      - Link allocation could orphan a chain.
      - A (way 0) and B (way 1, holding the link to row X), C in row X. Delete A, delete B, insert D, insert E. E takes
        a new row and overwrites the link, so C is lost.
      - minor
      - A row is taken only when no way has link valid, and a rewrite of the way that holds the link carries the link.
-     - ``commands`` (that sequence, then a lookup of C)
+     - ``commands`` (that sequence, then lookups of C)
    * - R7
      - The plan had a branch for an empty free-row map.
      - The branch cannot be taken, since 256 level-0 rows link at most 256 level-1 rows.
@@ -72,7 +83,7 @@ yet.
      - The reference counts nine bytes after the node address.
      - minor
      - Frame of register address, read/write byte, four data bytes, two reserved bytes and the CRC-8.
-     - ``ring_frames``
+     - ``frames``
    * - R9
      - Command symbols inside a frame are not fully defined by the reference.
      - A frame cut by initialize, then a good write frame, is counted from the wrong byte and fails or commits shifted
@@ -80,26 +91,28 @@ yet.
      - minor
      - The specification states each command's next state, and any command ends a partial frame without a commit and
        clears the count.
-     - ``ring_frames`` (each command symbol at each frame position, then a good frame)
+     - ``frames`` (each of the 16 codes at each frame position, then a good frame)
    * - R10
      - A core reset can change the result while the ring samples it.
      - A core reset while the acknowledge is high clears the held result under the ring's sample.
      - minor
      - The held result and count are not cleared by the core reset and change only while the acknowledge is low.
-     - ``core_reset`` (reset at each phase of the acknowledge)
+     - ``core_reset`` (reset during a clear and during an insert). The phase of the acknowledge at the reset is not
+       steered.
    * - R11
      - A spare flop on a gated leaf could miss its event in revision B.
      - A spare flop on a gated leaf, used for the revision B flag, is clocked only while that gate is enabled and misses
        the insert's completion.
      - minor
      - Spare flops hang on ungated leaves only.
-     - spare map check of the flow
+     - spare insertion of the flow ties each spare flop to the ungated clock of its region. No check reads it back yet.
    * - R12
-     - The latency was counted one short.
-     - S1 to S11 are eleven register ranks, not ten.
+     - The plan's latency was counted one short.
+     - The plan gave one cycle less than its register ranks, so a testbench built on it would fail every lookup.
      - minor
-     - Latency 11 cycles, with five stages to add.
-     - ``workload`` (``FIGURE lookup_latency_cycles``)
+     - The latency is the number of register ranks from S1 to the result registers, carried by ``fdir_pkg`` and the
+       interface note. It is 12 cycles since R20.
+     - ``workload`` (``FIGURE lookup_latency_cycles``, 12)
    * - R13
      - The SRAM power figure was taken below the platform's.
      - The platform Liberty gives about 3.5 mW for each SRAM at 1.25 GHz, not the 2.0 mW that the requirements take, and
@@ -107,42 +120,68 @@ yet.
      - minor
      - The Liberty figure is kept as the conservative one, with a scaled copy at 2.0 mW if it alone breaks a limit.
        SRAM timing figures are marked as estimates.
-     - sign-off IR drop of both levels
+     - sign-off IR drop of both levels (not run yet)
    * - R14
      - The clear and the free-row map disagreed.
      - The plan said the clear empties the row maps, which would mark all level-1 rows used.
      - minor
      - A clear marks all level-1 rows free.
-     - ``fill`` (refill after a clear by command)
+     - ``commands`` (insert and delete after a clear command), ``handshake`` (255 inserts after a clear), ``random``
    * - R15
      - A command field written while busy was lost silently.
      - A key word written during an insert is dropped, and the next insert stores a key made of two writes.
      - serious
      - Writes to command fields while busy are discarded and set the sticky write-rejected bit.
-     - ``handshake``
+     - ``handshake`` (key word written during a clear, then an insert with the old word)
    * - R16
      - After a ring reset the acknowledge and core-busy synchronizers read low at once.
      - A clear is running when the ring is reset. Busy drops, and a new command takes the clear's acknowledge.
      - serious
      - The ring reset sets both flops of both synchronizers to 1.
-     - ``ring_reset`` (reset during a clear, then a command in the first frame)
+     - ``ring_reset``, ``handshake`` (reset during a clear, then a command as soon as busy falls)
    * - R17
      - A ring reset changed the command fields while the core could still sample them.
      - The core samples KEY0 to KEY9 after the synchronized request while a ring reset clears them, and stores a
        corrupted key.
      - serious
      - The command fields are not reset by the ring reset, and writes stay blocked because busy is 1 after it.
-     - ``ring_reset`` (reset during an insert, then a lookup of the key)
+     - ``ring_reset`` (reset during an insert, then lookups of the key)
    * - R18
      - A register read could mix bytes from before and after a command completes.
      - COUNT goes from 0x00FF to 0x0100 between the bytes of one read, which returns 0 or 511.
      - minor
      - The register is captured once, when the read/write byte arrives.
-     - ``handshake`` (COUNT read across that step)
+     - ``handshake`` (COUNT read twelve times while an insert takes it from 255 to 256)
    * - R19
      - The entry count was wrong after either domain was reset alone.
      - After a core reset alone COUNT still shows the entries of the cleared table. After a ring reset alone it shows
        zero while the table still holds entries.
      - minor
      - After either reset an internal no-op refreshes COUNT, and core ready waits for it.
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset``, ``ring_reset``, ``handshake``
+   * - R20
+     - The level-1 compare, the merge and the response register did not fit one cycle.
+     - At global placement of the slice (SS), the path from the level-1 SRAM read data through the 320-bit compare and
+       the merge into the response register missed 800 ps by 42 ps.
+     - serious
+     - The level-1 compare ends in its own register (S8), and the merge and response register follow at S9. The slice
+       answers five cycles after its request and the lookup latency is 12 cycles, four under the limit. The top's
+       later stages become S10 to S12, and the margin of R4 moves with the result registers.
+     - slice timing at global placement with S8 (not run yet), ``workload`` (``FIGURE lookup_latency_cycles``, 12)
+   * - R21
+     - With the beat select behind S1, the engine's beat register is read one cycle after its beat is taken.
+     - An insert's low-word beat is taken at one edge. If the engine loaded the high-word beat at the same edge, the
+       lanes selected in the next cycle would be the high word's, and w0 and w1 would be written with w2's data.
+     - serious
+     - The engine loads its beat register only in cycles in which it offers no beat, with one reload cycle between the
+       two write beats of a command.
+     - ``commands``, ``random`` (two seeds), ``workload`` (inserts and deletes with 20 tuples in every 21 cycles)
+   * - R22
+     - The design is far below the requirements' cell estimate.
+     - The estimate of 183,000 placed cells rests on 21,000 cells a slice. Trial synthesis gives 5,783 cells a slice at
+       ``WAYS`` = 2, and the design comes to about 74,000 placed cells (87,000 at ``WAYS`` = 3).
+     - minor
+     - None in the design. ``WAYS`` = 3 needs 144 SRAMs instead of 96, breaks the slice floorplan of facing way pairs
+       and still stays under half the estimate, and no logic is added to reach a size. ``WAYS`` stays 2, and the cell
+       count is reported as measured.
+     - trial synthesis of the slice at ``WAYS`` = 1, 2 and 3, placed cell count of each flow run

@@ -491,14 +491,16 @@ KEY0 to KEY9, ENTRY, MISS_QUEUE) must be written before COMMAND. While busy is 1
 write rejected, so a host must read busy 0 before it writes a field. When the command completes, result and COUNT are
 updated first and busy falls a few ``ring_clk`` cycles later, when the core has dropped its acknowledge and has no
 command in progress, so a STATUS read that shows busy 0 also shows the command's result. While the core is in reset or
-runs its clear after reset, busy reads 0 and core ready 0; a command written then is accepted and is carried out after
-the clear.
+runs its clear after reset, core ready reads 0. Busy then reads 0 if no command was in progress, and a command written
+then is accepted and carried out after the clear. A command already in progress keeps busy at 1 until it has been
+carried out after the clear.
 
 Resets
 ------
 
-Each reset port is synchronized in its own domain (two cycles of that clock), and every register then resets
-synchronously while the synchronized reset is asserted.
+Each reset port is synchronized in its own domain (two cycles of that clock), and every control register then resets
+synchronously while the synchronized reset is asserted. Data registers are not reset, and no output shows them until
+a control register has marked them valid.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,9 @@ The ports, registers, command results and ordering rules, with all the numbers t
 Sizes
 -----
 
-The table size follows from the SRAM and the number of ways (``WAYS`` in ``fdir_pkg``, planned 2, accepted 1 to 3). A
-way of a level holds one 384-bit entry per row, spread over three ``fakeram_256x128`` macros.
+The table size follows from the SRAM and the number of ways (``WAYS`` in ``fdir_pkg``). The requirements accept 1 to 3
+ways, and ``WAYS`` stays at 2 after trial synthesis (see Budgets). A way of a level holds one 384-bit entry per row,
+spread over three ``fakeram_256x128`` macros.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +60,10 @@ order.
      - work
    * - S1
      - spine west
-     - tuple registers, or the engine's pending beat when ``tuple_valid`` is low
+     - tuple registers and beat kind, with the lane select between tuple and engine beat just behind them
    * - S2
      - spine west
-     - CRC-32 partial XOR trees
+     - eight partial CRC-32 XOR trees and the lanes
    * - S3
      - spine west
      - CRC-32 complete, beat formed from kind, lanes 319:0 and eight rows, one for each slice
@@ -79,43 +80,70 @@ order.
      - slice
      - level-0 compares registered, and level-1 SRAM access at the link selected from the level-0 read data
    * - S8
-     - slice, at the pins
-     - level-1 compares, merge with level 0, response register
+     - slice
+     - level-1 compares registered
    * - S9
+     - slice, at the pins
+     - merge of both levels, response register
+   * - S10
      - spine
      - merge of the north and south slice of each column
-   * - S10
-     - spine east
-     - merge of the four columns
    * - S11
+     - spine east
+     - merge of the four columns, hit masked by the side-band
+   * - S12
      - spine east
      - result registers, with the hit and queue select in their D path
 
-S1 to S11 are eleven register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 11 (``LATENCY`` in
-``fdir_pkg``). The specification's limit is 16 cycles, which leaves five stages to add where placement shows that a wire
-needs one. The likely places are the broadcast to the far slices, the return from the level-1 SRAMs ahead of S8, and the
-responses of the west columns on their way east. An added stage goes into all paths of its rank, and the latency stays
-one constant for hits, misses and all slices. The tag, the flags and a bit that forces a miss wait in a matching delay
-line in the spine. Any added stage changes the latency in the interface note and in ``fdir_pkg`` together.
+S1 to S12 are twelve register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 12 (``LATENCY`` in
+``fdir_pkg``). A slice answers five cycles after its request, S5 to S9 (``SLICE_LATENCY``). The specification's limit is
+16 cycles, which leaves four stages to add where placement shows that a wire needs one. The likely places are the
+broadcast to the far slices and the responses of the west columns on their way east. An added stage goes into all paths
+of its rank, and the latency stays one constant for hits, misses and all slices. The tag, the flags, the valid bit and a
+bit that forces a miss wait in a matching side-band delay line in the spine. Any added stage changes the latency in the
+interface note and in ``fdir_pkg`` together.
+
+S8 was added after the slice's first placement. At global placement (SS), the path from the level-1 SRAM read data
+through the 320-bit compare and the merge into the response register missed 800 ps by 42 ps. The level-1 compare now
+ends in a register of its own, and the merge and the response register follow at S9. This cost one cycle of latency
+and moved the top's stages after the slices up by one.
+
+Beat select
+~~~~~~~~~~~
+
+The tuple key goes straight into its S1 register in every cycle, and the S1 kind register holds the beat's kind. The
+engine's beat is taken when ``tuple_valid`` is low, and in every cycle of a clear. The lanes are chosen between the S1
+tuple key and the engine's beat just after S1, by a registered select. The ``tuple_valid`` input, which arrives 350 ps
+into the cycle, therefore drives a few control flops and no 320-bit multiplexer.
+
+The engine holds its beat's lanes in a register of its own, which the lane select reads in the cycle after the beat is
+taken. That register must not change in that cycle. The engine loads it only in cycles in which it offers no beat, and
+spends one reload cycle between the two write beats of a command. A write beat's row is registered at S1 beside the
+key and replaces the CRC rows at S3.
 
 Hash and rows
 ~~~~~~~~~~~~~
 
 The hash is the Ethernet CRC-32 over the whole key, in its unreflected form with the most significant key bit first. The
 preset, the bit order and the shift-register form are defined in *Interface of the flow-steering filter*, section Hash
-and rows. Each CRC bit is the XOR of roughly half of the 320 key bits, about eight levels of XOR2, and each key bit
-feeds about half of the 32 trees. The trees are split over S2 and S3, which leaves about four XOR levels in each cycle
-beside the wires that gather the key bits from the whole S1 bank.
+and rows. Each CRC bit is the XOR of 144 to 178 of the 320 key bits, and each key bit feeds 10 to 24 of the 32 CRC bits.
+The XOR matrix is computed at elaboration from the shift-register form, so the RTL holds no hand-written table.
+
+The key is cut into eight parts of 40 adjacent bits. For each part and each CRC bit, a partial tree of 11 to 27 inputs
+(at most five levels of XOR2) follows the lane select, and the 256 partial bits are registered at S2. Between S2 and S3
+the eight partials of each CRC bit are XORed (three levels) with the CRC of an all-zero key, which carries the initial
+value, and the eight row windows are taken from the result. A partial tree draws only on its own part of the S1 bank,
+so the wires that gather across the whole bank run after S2 and carry the 256 partial bits.
 
 Each slice takes its own 8-bit window of the CRC as its row. The window of slice *s* starts four bits above that of
 slice *s* - 1 and wraps round at bit 31. S4 sends each slice only its row, and a slice still receives 330 bits.
 
 We give each slice a separate row because one row for all slices fills the table unevenly. With a common row, all keys
 of one row value compete for the same 32 slots (8 slices x 2 levels x 2 ways). A random-key fill model of the placement
-policy below met the first ``full`` at a median of about 4,900 filters (60% of the table). With a row per slice a key
-has eight different candidate rows, and the same model met the first ``full`` at about 7,400 filters (91%). Neighbouring
-windows share four bits and the eight rows are not independent. The 91% already includes that. The ``fill`` run of the
-testbench measures the figure on the RTL.
+policy below met the first ``full`` at a median of 4,976 filters (61% of the table). With a row per slice a key has
+eight different candidate rows, and the same model met the first ``full`` at a median of 7,450 filters (91%).
+Neighbouring windows share four bits and the eight rows are not independent. The 91% already includes that. On the RTL,
+the testbench's ``fill`` run met its first ``full`` at 7,567 filters (92%) on its seed.
 
 Table and entries
 ~~~~~~~~~~~~~~~~~
@@ -157,7 +185,8 @@ In S6 the slice reads the level-0 row in all ways. Between S6 and S7 it compares
 lanes, two 320-bit compares at ``WAYS`` = 2, qualified by the way's valid bit. At the same time it selects the row's
 link. Because at most one way has link valid, the select is a one-hot AND-OR of the link fields, and its result is
 captured by the level-1 SRAMs as their address in S7. Between S7 and S8 the slice compares the level-1 keys the same
-way, and S8 merges both levels into the response.
+way, and S8 registers the level-1 matches, valid bits and results beside the level-0 ones carried from S7. Between S8
+and S9 both levels are merged, and S9 registers the response at the slice pins.
 
 The level-1 compares and valid bits are masked when no way of the level-0 row has link valid. An unlinked row selects
 link 0, and level-1 row 0 may belong to another row's chain. Without the mask a search status would report that chain's
@@ -168,9 +197,11 @@ enabled on all lookups and searches, since the SRAM model returns X after a cycl
 after an idle beat must not reach the response.
 
 The response of a lookup is hit, queue and filter ID. A slice with no hit drives zeros, and the top merges the eight
-responses with OR gates in S9 and S10. Because the table holds a key only once, at most one slice hits. S11 selects the
-stored queue and filter ID on a hit and the miss queue and a zero filter ID on a miss, and forces a miss when the delay
-line says so (a clear is running, or ``lookup_enable`` was low when the tuple entered).
+responses with OR gates in S10 and S11. Because the table holds a key only once, at most one slice hits. S11 also
+masks the hit with the side-band, which forces a miss when the cycle carried no tuple, when a clear was running or when
+``lookup_enable`` was low as the tuple entered. S12 then selects the stored queue and filter ID on a hit and the miss
+queue and a zero filter ID on a miss. The select is driven straight from the S11 hit register, so that the S12 D path
+holds one multiplexer (see Revision B).
 
 Beats and table updates
 -----------------------
@@ -284,10 +315,21 @@ Insert/delete engine
 --------------------
 
 The engine carries out one host command at a time (the command codes and results are in the interface note, section Host
-commands). For an insert or delete it first injects a search beat with the key, keeps the eight rows of that beat so
-that later write beats can address the chosen slice, and takes the eight search statuses before they are merged. It then
-decides and injects the write beats. Search and write beats wait for cycles without a tuple. A set miss queue command
-only loads the core's miss-queue register, and a no-op only returns the result and the entry count.
+commands). For an insert or delete it first offers a search beat with the key. It keeps the eight rows of that beat as
+it leaves S4, so that later write beats can address the chosen slice, and takes the eight search statuses from the
+slice ports ``SLICE_LATENCY`` cycles later, before they are merged. It then decides in three registered steps, so that
+no cycle carries the whole decision:
+
+- Target. From the eight statuses it chooses the target slice and the outcome (done, exists, not found or full).
+- Select. It selects the target's status and row and encodes the slice number.
+- Decide. It chooses the level and way, whether the entry keeps, takes or frees a link, and the map row, and registers
+  them for the write beats.
+
+A command whose outcome is not done finishes after the decision. Otherwise the engine offers its write beats, with a
+reload cycle between two beats (see Beat select). Search and write beats wait for cycles without a tuple. A command
+completes one cycle after its last beat is taken, so that ``tuple_valid`` reaches neither the result nor the entry
+count. A set miss queue command only loads the core's miss-queue register, and a no-op only returns the result and the
+entry count.
 
 Placement is fixed, and the reference model of the testbench predicts each result. An insert of a key that any slice
 holds ends as ``exists``. Otherwise the entry goes to the lowest-numbered slice with a free way in its level-0 row, then
@@ -343,21 +385,24 @@ Host commands
 The host writes the command fields (COMMAND, KEY0 to KEY9, ENTRY, MISS_QUEUE) on the ring side, and a write to COMMAND
 starts the command. The command crosses to the core by a four-phase request/acknowledge handshake:
 
-1. The ring side sets busy and raises the request.
-2. The core sees the request through a two-flop synchronizer and samples the command fields. The fields are not
-   synchronized. They are held stable from before the request rises until busy falls, The core samples them only after
-   the synchronized request, which qualifies the crossing.
-3. The core carries out the command, loads the result code and the entry count into its crossing registers, and raises
-   the acknowledge if the request is still high.
-4. The ring side sees the synchronized acknowledge, takes the result and the count, and drops the request.
-5. The core drops the acknowledge. The ring side clears busy when the synchronized acknowledge and core-busy are both
-   low.
+1. The ring side sets busy and raises the request in the cycle that the COMMAND write commits.
+2. The core sees the request through a two-flop synchronizer. It samples the command fields at the first edge at which
+   the synchronized request is high, its acknowledge is low, no command is active and the engine is idle and past its
+   clear. The fields are not synchronized. They are held stable from before the request rises until busy falls, and the
+   synchronized request qualifies the crossing.
+3. The core carries out the command. When it completes, the core loads the result code and the entry count into its
+   crossing registers and raises the acknowledge if the synchronized request is still high.
+4. The ring side sees the synchronized acknowledge and drops the request. At the same edge it takes the count into COUNT
+   and, for a host command, the result into STATUS.
+5. The core drops the acknowledge when the synchronized request is low. The ring side clears busy when the request, the
+   synchronized acknowledge and the synchronized core-busy are all low and no count refresh is pending.
 
 The result and count registers in the core are not cleared by the core reset and change only while the acknowledge is
 low. The ring side therefore samples a settled value. The core returns two further levels through two-flop
-synchronizers. Core-busy is high from the start of a command until its acknowledge has fallen, during a clear, and while
-the core is in reset. Core-ready is low from a core reset until its clear has ended. The core always finishes a command
-it has started, but acknowledges it only if the request is still high.
+synchronizers. Core-busy is high from the start of a command until its acknowledge has fallen, while the engine is not
+idle (a clear included), and while the core is in reset. Core-ready is low from a core reset until its clear has ended,
+and a clear by command leaves it high. The core always finishes a command it has started, but acknowledges it only if
+the request is still high.
 
 The following cases are settled here, and each has a row in the design review:
 
@@ -369,9 +414,17 @@ The following cases are settled here, and each has a row in the design review:
   blocked, because busy is 1 after the ring reset.
 - A register read captures the whole 32-bit value once, when the read/write byte of the frame arrives, and sends the
   four data bytes from that copy. A COUNT read across 0x00FF to 0x0100 would otherwise mix bytes of both values.
-- After either reset the ring side runs an internal no-op through the handshake to refresh COUNT. It sends the no-op
-  code in place of the COMMAND register and reports no result for it. Core ready is set in STATUS only once this refresh
-  has completed after the core's clear.
+- After either reset the ring side runs an internal no-op through the handshake to refresh COUNT. A ring reset makes
+  the refresh pending, and so does each rise of the synchronized core-ready. Busy stays high while it is pending, and
+  the no-op is raised once the request, the synchronized acknowledge and core-busy are all low. The ring side sends the
+  no-op code in place of the COMMAND register and reports no result for it. Core ready is set in STATUS only once this
+  refresh has completed after the core's clear. The flag that marks the request as the no-op is not reset, for the same
+  reason as the command fields.
+
+A core reset alone does not set busy. When the ring side is idle, busy reads 0 through the reset and the clear, and a
+command written then waits in the request until the clear has ended. The refresh then sets busy for a few ``ring_clk``
+cycles. When the ring side is busy as the core reset arrives, busy stays high through the reset and the clear, because
+core-busy is high there. A request still high then is carried out again after the clear.
 
 The host's command rate is set by the ring, not by the engine. An insert needs twelve write frames of eleven symbols, at
 least 660 ns at 200 MHz, while the engine needs one search beat, up to two write beats and the pipeline delay of the
@@ -402,10 +455,12 @@ sets the sticky frame-error bit.
 Resets
 ------
 
-Each reset port drives a two-flop synchronizer in its domain, and all registers reset synchronously from the
-synchronized reset, because the ASAP7 scan flops have no asynchronous reset. The top sends each slice a registered copy
-of the core reset on ``core_reset``. In ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester then
-controls the internal resets directly from the ports.
+Each reset port drives a two-flop synchronizer in its domain, and the control registers reset synchronously from the
+synchronized reset, because the ASAP7 scan flops have no asynchronous reset. Data registers (keys, lanes, the side-band
+tag and flags, the row map, the command fields and the crossing result and count) have no reset. The clear after a core
+reset gives the table and the row map their values. The top sends each slice a registered copy of the core reset on
+``core_reset``. In ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester then controls the internal
+resets directly from the ports.
 
 While a domain is in reset, no port of that domain accepts a transfer. Tuples are dropped and ``result_valid`` is low,
 or the ring node forwards nothing. The other domain keeps running. The outcomes are listed in the interface note,
@@ -455,7 +510,7 @@ Setup is closed at SS, 0.63 V, 100 C with on-chip variation, and hold at SS and 
 view, derated by 10%. All SRAM timing figures here are therefore estimates.
 
 Port budgets count from the mean clock arrival at the port registers, not from the clock pin. The place of the clock pin
-and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S11 bank
+and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S12 bank
 (result outputs) must each arrive within 30 ps of their mean. The insertion delay is given in the integration notes once
 the top is routed.
 
@@ -479,7 +534,7 @@ the top is routed.
      - 3.0 ns
 
 The input budget leaves 800 - 350 - 25 = 425 ps for the wire from the west pins to S1 and its setup, and the output
-budget leaves 375 ps from the S11 clock to the east pins.
+budget leaves 375 ps from the S12 clock to the east pins.
 
 The core tree roots at the spine centre. The slices' clock pins are met early by the slice's insertion delay, taken from
 its timing views, so that slice registers and spine registers see the same edge. The SRAM clock pins hang on the
@@ -552,7 +607,7 @@ drop to the slices on M5.
      - 4 x 220 + 3 x 12 + 2 x 10 um
      - about 940 um
    * - spine height
-     - routing and the S1 to S4 and S9 to S11 registers
+     - routing and the S1 to S4 and S10 to S12 registers
      - 40 to 60 um
    * - height
      - 2 x 195 + spine + 2 x 10 um
@@ -646,14 +701,15 @@ Budgets
      - budget
      - derivation or note
    * - cells
-     - slice 21,000, top logic 15,000, placed
-     - 8 x 21,000 + 15,000 = 183,000 in all. Synthesized ceilings 42,000 and 30,000.
+     - as measured, about 74,000 placed (estimate)
+     - from trial synthesis at ``WAYS`` = 2, see Cell count and ways. The requirements estimate 183,000. The locked
+       limits plan 42,000 cells for the slice and 30,000 for the top, and a synthesized netlist may hold 1.5 times that.
    * - SRAMs
      - 12 per slice, 96 in all
      - at ``WAYS`` = 2
    * - latency
      - at most 16 cycles
-     - planned 11, five stages spare
+     - 12 (``LATENCY``), four stages spare
    * - throughput
      - 1,190 Mpps sustained, host commands running
      - 800 Gb/s / (84-byte minimum frame slot x 8) = 1.19 Gpps, 95.2% of 1.25 GHz. The other 4.8% of cycles,
@@ -670,7 +726,7 @@ Budgets
      - from the mean clock arrival at the port registers
    * - revision B margin
      - 150 ps setup slack
-     - on the S11 hit, queue and filter ID endpoints, see Revision B
+     - on the S12 hit, queue and filter ID endpoints, see Revision B
    * - IR drop
      - slice 1.0%, top 2.0%
      - 3% per rail in all
@@ -684,13 +740,55 @@ Budgets
      - 2% of cell area
      - every cell within 30 um of a cluster
 
-The workload run of the testbench prints ``FIGURE lookup_mpps`` and ``FIGURE lookup_latency_cycles`` for the latency and
-throughput rows. No budget above has been measured yet.
+The workload run of the testbench prints ``FIGURE lookup_mpps`` and ``FIGURE lookup_latency_cycles``. It measured
+1,190.5 Mpps with 20 tuples in every 21 cycles and inserts and deletes running, and a latency of 12 cycles. Of the
+other rows, only the slice's compare path has been timed, at global placement before S8 was added (see Pipeline).
 
 We check three risks first. The slice's macro-to-macro and compare paths come first, then the pin access and channel
 crowding of the 1,536 read bits and 1,536 write bits of a slice, and then the broadcast and response wires across the
-spine. The slice is built and placed first, and its placed timing decides whether S7 or S8 needs a register before the
-top is laid out.
+spine. The slice was built and placed first, and its timing at global placement added the S8 register (see Pipeline).
+
+Cell count and ways
+~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate about 183,000 placed cells, from 21,000 cells a slice and 15,000 for the top's own logic. The
+slice was synthesized with Yosys for ``WAYS`` = 1, 2 and 3, with the same script for each value, mapped to ASAP7 RVT
+cells at the slow corner before buffering. The top's own logic maps to about 11,100 cells. The first placed slice at
+``WAYS`` = 2 had 7,576 cells with scan and repair buffers, 1.3 times its trial synthesis, and we scale the whole design
+by that factor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAYS``
+     - slice cells
+     - slice flops
+     - SRAMs, slice and all
+     - filters
+     - design, placed (estimate)
+   * - 1
+     - 4,581
+     - 1,478
+     - 6 and 48
+     - 4,096
+     - about 62,000
+   * - 2
+     - 5,783
+     - 1,566
+     - 12 and 96
+     - 8,192
+     - about 74,000
+   * - 3
+     - 6,996
+     - 1,656
+     - 18 and 144
+     - 12,288
+     - about 87,000
+
+The placed estimate is (8 x slice cells + 11,100) x 1.3. Every value stays well under 183,000. ``WAYS`` = 3 would come
+nearest, but it needs 144 SRAMs instead of the 96 that the requirements name, it breaks the slice floorplan of facing
+way pairs, and it still reaches under half the estimate. We add no logic to reach a size. ``WAYS`` therefore stays 2,
+with 96 SRAMs and 8,192 filters as required, and the cell count is reported as measured.
 
 Revision B
 ----------
@@ -706,11 +804,15 @@ Each change must fit in 30 gates of spare cells and tie changes. No cell is adde
 stay identical to revision A, any net may be rerouted, and the netlist must be equivalent to the revision B RTL.
 Revision A prepares both:
 
-- Flags bits 0 and 1 already reach S11, since they leave as ``result_flags``. The forced miss needs a NAND2 of the two
-  flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S11 registers. A spare
-  gate 30 um away adds about 60 um of wire (10 fF) and an unsized gate, about 80 ps at SS with OCV. Revision A therefore
-  keeps at least 150 ps of setup slack on those endpoints, and a reserved ``core_clk`` cluster of x2 gates (AND2, NAND2,
-  NOR2, INV) lies within 10 um of the hit select driver.
+- Flags bits 0 and 1 already reach the S12 D inputs, since they leave as ``result_flags``. The forced miss needs a NAND2
+  of the two flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S12
+  registers. A spare gate 30 um away adds about 60 um of wire (10 fF) and an unsized gate, about 80 ps at SS with OCV.
+  Revision A therefore keeps at least 150 ps of setup slack on those endpoints, and a reserved ``core_clk`` cluster of
+  x2 gates (AND2, NAND2, NOR2, INV) lies within 10 um of the hit select driver.
 - STATUS already has sticky bits cleared by write, and its write decode exists. The insert result and its completion
   pulse are in the ring domain beside it, and bit 7 is tied to zero. The flag needs one spare flop and a few gates for
   set, clear and the read path, from ``ring_clk`` spare clusters within 30 um.
+
+The new flag must give its set priority over a STATUS write in the same cycle, as the interface note requires. Bits 5
+and 6 give the clear priority in the RTL. That is safe only because they are set by frames, which never coincide with a
+STATUS write, while the insert result arrives from the handshake and can.
