@@ -2,8 +2,11 @@ include = "signoff/fdir_top.limits.toml"
 design = "designs/fdir_top.json"
 patience = 4
 
+[vars]
+slice_views = "build/fdir_slice/views"
+
 [files]
-synth = "build/fdir_top/results/asap7/fdir_top/base/1_synth.v"
+synth = "build/fdir_top/results/asap7/fdir_top/base/1_2_yosys.v"
 odb = "build/fdir_top/results/asap7/fdir_top/base/6_final.odb"
 gds = "build/fdir_top/results/asap7/fdir_top/base/6_final.gds"
 
@@ -13,9 +16,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fdir_slice"
-lef = "build/fdir_slice/views/fdir_slice.lef"
+lef = "$slice_views/fdir_slice.lef"
 gds = "build/fdir_slice/results/asap7/fdir_slice/base/6_final.gds"
-lib = { slow = "build/fdir_slice/views/fdir_slice_slow.lib", fast = "build/fdir_slice/views/fdir_slice_fast.lib" }
+lib = { slow = "$slice_views/fdir_slice_slow.lib", fast = "$slice_views/fdir_slice_fast.lib" }
 
 [[mode]]
 name = "func"

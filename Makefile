@@ -1,0 +1,5 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+export FLOW_HOME
+
+include $(wildcard flow/*.mk)

@@ -1,0 +1,71 @@
+PROJECT_ROOT ?= $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW = $(PROJECT_ROOT)/flow/fdir_top
+
+export DESIGN_NAME = fdir_top
+export DESIGN_NICKNAME = fdir_top
+export PLATFORM = asap7
+
+# SLICE VIEWS
+# The slice flow's own views when they exist, else the stand-in abstract made by slice_stub.tcl.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/fdir_slice/views
+export SLICE_LEF = $(SLICE_VIEWS)/fdir_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/fdir_slice_slow.lib
+
+# SYNTHESIS
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/fdir_top.json'))['files']))")
+# The ring's own modules are missing from the design's file list.
+RING_FILES = rtl/fdir_ring.sv rtl/fdir_ring_handshake.sv
+# The slice is a hardened block here, known to synthesis by its Liberty view only, so its own modules stay out.
+SLICE_FILES = rtl/fdir_slice.sv rtl/fdir_sram.sv rtl/fdir_row_map.sv
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out $(SLICE_FILES),$(DESIGN_FILES)) \
+  $(filter-out $(DESIGN_FILES),$(RING_FILES)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fdir_top_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The flow times the chain paths in functional mode too, so that hold repair covers them.
+export FDIR_TIME_SHIFT_PATHS = 1
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/fdir_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/fdir_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
+
+# FLOORPLAN
+# Four slices a row, 12 um apart and 10 um from the die edge, with the spine between the rows.
+export SLICE_SPACING = 12
+export SLICE_EDGE_MARGIN = 10
+export SPINE_HEIGHT = 50
+SLICE_SIZE := $(shell awk '/^MACRO fdir_slice/ { found = 1 } found && $$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF))
+DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(SLICE_EDGE_MARGIN) + 4 * $$1 + 3 * $(SLICE_SPACING) }')
+DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(SLICE_EDGE_MARGIN) + 2 * $$2 + $(SPINE_HEIGHT) }')
+export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA := 1.08 1.08 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{ printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08 }')
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_slices.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/place_pins.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+
+# PLACEMENT
+# Four core chains and one ring chain of the top's own flops, on scan ports 32 to 36. Ports 0 to 31 belong to the
+# slices' chains, which the RTL connects.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+export SCAN_CHAINS = core_clk {32 33 34 35} ring_clk {36}
+export SCAN_AVOID_LAST = *_sync.first_stage*
+export SPARE_CLOCK = core_clk
+export SPARE_AREA_PCT = 2
+export SPARE_REACH = 30
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

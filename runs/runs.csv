@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+slice-r01,fdir_slice,synth,,,,,,905.5,6000,first synthesis of the five-stage RTL; die 215.35 x 182.52 um for 48%
+slice-r02-before,fdir_slice,3_place,-1051.9,-724524.3,-14.1,,,1316.4,7433,scan_enable buffered as a 22-buffer chain; budgets of 550 ps on every input
+slice-r02,fdir_slice,3_place,-57.5,-57.5,-15.0,,,1308.7,7480,enable tree and U-shaped chains; port budgets for slice_id core_reset scan_enable
+slice-r03,fdir_slice,3_place,-47.0,-1094.5,-14.1,,,1314.7,7514,regions for response registers and row map; four-stage RTL
+slice-r04,fdir_slice,3_place,10.5,0.0,-9.1,,,1353.0,7599,five-stage RTL; setup repair after detailed placement; clock pin moved
+slice-r05-before,fdir_slice,4_cts,,,,,,,,SRAMs on the nearest register leaf; hold repair stopped at 2745 buffers (RSZ-0060)
+slice-r05,fdir_slice,4_cts,0.1,0.0,-18.4,,,1543.8,8917,own buffer per SRAM clock; delay cell ahead of each clock gate; HB cells freed
