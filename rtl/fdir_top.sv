@@ -197,12 +197,10 @@ module fdir_top
 
   // S1 BEAT SELECT
   // A clear takes every cycle, and a tuple that arrives meanwhile only runs
-  // down the side-band, to be answered as a miss. The lane select sits behind
-  // S1, where it comes from a register, so that the late tuple_valid input
-  // drives no 320-bit multiplexer.
+  // down the side-band, to be answered as a miss. The lane select sits in
+  // front of S1, next to the tuple pins: behind S1 its select net spread over
+  // the whole hash and cost 190 ps at placement.
   logic [1:0] s1_kind;
-  logic s1_engine_beat;
-  logic [KEY_BITS-1:0] s1_tuple_key;
   logic [ROW_BITS-1:0] s1_write_row;
   logic [KEY_BITS-1:0] s1_lanes;
 
@@ -211,9 +209,7 @@ module fdir_top
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       s1_kind <= KIND_IDLE;
-      s1_engine_beat <= 1'b0;
     end else begin
-      s1_engine_beat <= beat_taken;
       if (beat_taken) begin
         s1_kind <= beat_kind;
       end else if (tuple_valid) begin
@@ -225,11 +221,9 @@ module fdir_top
   end
 
   always_ff @(posedge core_clk) begin
-    s1_tuple_key <= tuple_key;
+    s1_lanes <= beat_taken ? beat_lanes : tuple_key;
     s1_write_row <= beat_row;
   end
-
-  assign s1_lanes = s1_engine_beat ? beat_lanes : s1_tuple_key;
 
   // SIDE-BAND
   logic [SIDE_STAGES:1] side_valid;
