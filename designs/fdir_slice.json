@@ -24,30 +24,17 @@
     "fakeram_256x128"
   ],
   "bench": {
-    "top": "fdir_top_tb",
+    "top": "fdir_slice_tb",
     "files": [
-      "rtl/fdir_sync.sv",
-      "rtl/fdir_reset_sync.sv",
-      "rtl/fdir_crc32.sv",
-      "rtl/fdir_engine.sv",
-      "rtl/fdir_command_port.sv",
-      "rtl/fdir_ring_node.sv",
-      "rtl/fdir_registers.sv",
-      "rtl/fdir_ring_handshake.sv",
-      "rtl/fdir_ring.sv",
-      "rtl/fdir_top.sv",
       "tb/fdir_model_pkg.sv",
-      "tb/fdir_ring_host.sv",
-      "tb/fdir_top_tb.sv"
+      "tb/fdir_slice_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_slice[0].u_slice",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=commands +ring_ns=1.37",
-      "+test=fill +ring_ns=1.37",
-      "+test=random +ring_ns=1.37 +seed=1"
+      "+slice=0 +seed=1",
+      "+slice=5 +seed=2",
+      "+slice=7 +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,7 @@ mkdir -p build/ci
 # FUNCTION
 step lock verdict build/ci/lock.log lock
 step top_bench verdict build/ci/top_bench.log run signoff/fdir_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
-step slice_bench verdict build/ci/slice_bench.log run signoff/fdir_slice.toml --only lock,design,bench --out build/ci/slice_bench
+step slice_bench verdict build/ci/slice_bench.log run signoff/fdir_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_bench
 step four_state bash tests/four_state/run.sh
 
 # SLICE FLOW TO GLOBAL PLACEMENT

@@ -104,6 +104,8 @@ package fdir_model_pkg;
   endfunction
 
   // TABLE MODEL
+  typedef bit [KEY_BITS-1:0] key_queue_t [$];
+
   class fdir_table_model;
     bit [KEY_BITS-1:0] entry_key [SLICES][2][ROWS][WAYS];
     bit [QUEUE_BITS-1:0] entry_queue [SLICES][2][ROWS][WAYS];
@@ -296,6 +298,17 @@ package fdir_model_pkg;
         default:
           return RESULT_INVALID;
       endcase
+    endfunction
+
+    function key_queue_t stored_keys();
+      key_queue_t keys;
+      for (int s = 0; s < SLICES; s++)
+        for (int level = 0; level < 2; level++)
+          for (int r = 0; r < ROWS; r++)
+            for (int w = 0; w < WAYS; w++)
+              if (entry_valid[s][level][r][w])
+                keys.push_back(entry_key[s][level][r][w]);
+      return keys;
     endfunction
 
     function int level1_entries();

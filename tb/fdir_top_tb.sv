@@ -678,11 +678,108 @@ module fdir_top_tb;
       idle_every = 21;
       wait_ready();
 
+      // at each phase of the acknowledge
+      test_acknowledge_phases();
+
       // normal operation
       for (int i = 0; i < 6; i++)
         insert_random(random.key());
       remove(lookup_keys[lookup_keys.size() - 1]);
       core_cycles(100);
+    endtask
+
+    // The command inserts a key that is already stored, so its own run gives exists and a run after the reset's
+    // clear gives done. Between completion and the ring side taking the acknowledge either may be reported.
+    typedef enum int {
+      PHASE_COMMIT,                         // right after the COMMAND write commits
+      PHASE_RUNNING,                        // the engine holds the command, starved of idle cycles
+      PHASE_COMPLETION,                     // a given number of cycles after the engine gets idle cycles
+      PHASE_TAKEN                           // after the ring side has reported the result
+    } command_phase_t;
+
+    task automatic reset_in_command(input bit [KEY_BITS-1:0] key, input command_phase_t phase, input int delay,
+                                    output bit [2:0] result);
+      if (!filters.lookup(key).hit)
+        insert_random(key);
+      load_key(key);
+
+      // start and reset
+      if (phase == PHASE_RUNNING || phase == PHASE_COMPLETION)
+        idle_every = 0;
+      start_command(CMD_INSERT);
+      case (phase)
+        PHASE_RUNNING:
+          core_cycles(40);
+        PHASE_COMPLETION: begin
+          core_cycles(40);
+          idle_every = 1;
+          core_cycles(delay);
+        end
+        PHASE_TAKEN: begin
+          finish_command();
+          result = last_result;
+        end
+        default: ;
+      endcase
+      assert_core_reset();
+      core_cycles(10);
+      idle_every = 21;
+      release_core_reset();
+
+      // outcome
+      if (phase != PHASE_TAKEN) begin
+        finish_command();
+        result = last_result;
+      end
+      case (phase)
+        PHASE_COMMIT, PHASE_RUNNING:
+          expect_result(RESULT_DONE, "insert cut by a core reset before the acknowledge");
+        PHASE_TAKEN:
+          expect_result(RESULT_EXISTS, "insert reported before a core reset");
+        default:
+          if (result == RESULT_EXISTS)
+            void'(filters.delete(key));
+      endcase
+      registers.busy = EXPECT_EITHER;
+      registers.ready = EXPECT_EITHER;
+      wait_ready();
+      for (int i = 0; i < 10; i++)
+        directed_keys.push_back(key);
+      core_cycles(30);
+    endtask
+
+    // The ring clock's phase differs at every command, so the delays around the acknowledge are repeated.
+    task automatic test_acknowledge_phases();
+      bit [KEY_BITS-1:0] key = random.key();
+      bit [2:0] result;
+      bit [1:0] outcome [25];
+      int first_exists = -1;
+      string text = "";
+      lookup_keys.push_back(key);
+      check_count = 0;
+      reset_in_command(key, PHASE_COMMIT, 0, result);
+      reset_in_command(key, PHASE_RUNNING, 0, result);
+      for (int delay = 0; delay < 25; delay++) begin
+        reset_in_command(key, PHASE_COMPLETION, delay, result);
+        outcome[delay] = {result == RESULT_EXISTS, result == RESULT_DONE};
+        if (result == RESULT_EXISTS && first_exists < 0)
+          first_exists = delay;
+      end
+      if (first_exists > 0)
+        repeat (3)
+          for (int delay = first_exists - 3; delay < first_exists + 3; delay++)
+            if (delay >= 0) begin
+              reset_in_command(key, PHASE_COMPLETION, delay, result);
+              outcome[delay] |= {result == RESULT_EXISTS, result == RESULT_DONE};
+            end
+      reset_in_command(key, PHASE_TAKEN, 0, result);
+      check_count = 1;
+
+      foreach (outcome[delay])
+        text = {text, outcome[delay] == 2'b11 ? "B" : outcome[delay] == 2'b10 ? "E" : "D"};
+      $display("core reset at 0 to 24 cycles into an insert's idle cycles (D done, E exists, B both): %s", text);
+      if (outcome[0] != 2'b01 || outcome[24] != 2'b10)
+        mismatch("the core resets did not reach both sides of the acknowledge");
     endtask
 
     // RING RESET
@@ -765,6 +862,7 @@ module fdir_top_tb;
       bit [31:0] value;
       bit [31:0] crc = random.next32();
       bit [KEY_BITS-1:0] first, second, a, b, c, d, e;
+      key_queue_t held;
       int slice, level, row, way;
       startup();
       traffic_on = 1;
@@ -831,8 +929,22 @@ module fdir_top_tb;
       end
       set_miss_queue(10'h3C7);
       core_cycles(100);
+
+      // clear of a populated table, then a lookup of every key it held and some of them stored again
+      held = filters.stored_keys();
+      if (filters.level1_entries() == 0)
+        mismatch("bench: no level-1 entry before the clear");
       run_command(CMD_CLEAR);
       expect_result(RESULT_DONE, "clear");
+      foreach (held[i])
+        directed_keys.push_back(held[i]);
+      while (directed_keys.size() > 0)
+        core_cycles(1);
+      core_cycles(LATENCY + 2);
+      for (int i = 0; i < held.size(); i += 3) begin
+        insert_random(held[i]);
+        expect_result(RESULT_DONE, "insert of a key held before the clear");
+      end
       core_cycles(100);
       insert_random(a);
       remove(a);
