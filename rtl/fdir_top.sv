@@ -31,13 +31,12 @@ module fdir_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S11, then the result registers
+  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S12, then the result registers
   localparam int COLUMNS = SLICES / 2;
 
   // RESETS
   logic core_reset;
   logic ring_reset;
-  logic [SLICES-1:0] slice_reset;
 
   fdir_reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -52,12 +51,6 @@ module fdir_top
     .scan_mode  (scan_mode),
     .reset      (ring_reset)
   );
-
-  // One copy for each slice, placed at its pins. Synthesis must keep all
-  // eight, because it merges identical flops otherwise.
-  always_ff @(posedge core_clk) begin
-    slice_reset <= {SLICES{core_reset}};
-  end
 
   // HOST COMMAND PATH
   logic request;
@@ -318,15 +311,40 @@ module fdir_top
     s4_rows <= s3_rows;
   end
 
+  // S5 COLUMN BROADCAST
+  // One register copy for each column, between its north and south slice. A
+  // single S4 bank at the spine centre missed the far slices' pins by 146 ps at
+  // placement, so the broadcast takes two cycles. The column also holds the
+  // slices' registered copy of the core reset. Synthesis keeps the copies
+  // apart by keeping this module's hierarchy.
+  logic [COLUMNS-1:0][1:0] s5_kind;
+  logic [COLUMNS-1:0][KEY_BITS-1:0] s5_lanes;
+  logic [COLUMNS-1:0][1:0][ROW_BITS-1:0] s5_rows;
+  logic [COLUMNS-1:0] slice_reset;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    fdir_broadcast u_broadcast (
+      .core_clk   (core_clk),
+      .core_reset (core_reset),
+      .kind_in    (s4_kind),
+      .lanes_in   (s4_lanes),
+      .rows_in    ({s4_rows[c+COLUMNS], s4_rows[c]}),
+      .kind_out   (s5_kind[c]),
+      .lanes_out  (s5_lanes[c]),
+      .rows_out   (s5_rows[c]),
+      .slice_reset (slice_reset[c])
+    );
+  end
+
   // SLICES
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     fdir_slice u_slice (
       .core_clk       (core_clk),
-      .core_reset     (slice_reset[s]),
+      .core_reset     (slice_reset[s%COLUMNS]),
       .slice_id       (3'(s)),
-      .request_kind   (s4_kind),
-      .request_row    (s4_rows[s]),
-      .request_lanes  (s4_lanes),
+      .request_kind   (s5_kind[s%COLUMNS]),
+      .request_row    (s5_rows[s%COLUMNS][s/COLUMNS]),
+      .request_lanes  (s5_lanes[s%COLUMNS]),
       .response_valid (response_valid[s]),
       .response_hit   (response_hit[s]),
       .response_data  (response_data[s]),
@@ -339,21 +357,24 @@ module fdir_top
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
   // SEARCH RESPONSE TIMING
-  // The slices answer SLICE_LATENCY cycles after the beat leaves S4.
-  logic [SLICE_LATENCY-1:0] search_delay;
+  // The slices answer SLICE_LATENCY cycles after the beat leaves S5, one cycle
+  // after S4.
+  localparam int RESPONSE_DELAY = SLICE_LATENCY + 1;
+
+  logic [RESPONSE_DELAY-1:0] search_delay;
 
   assign search_broadcast = s4_kind == KIND_SEARCH;
-  assign search_response = search_delay[SLICE_LATENCY-1];
+  assign search_response = search_delay[RESPONSE_DELAY-1];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       search_delay <= '0;
     end else begin
-      search_delay <= {search_delay[SLICE_LATENCY-2:0], search_broadcast};
+      search_delay <= {search_delay[RESPONSE_DELAY-2:0], search_broadcast};
     end
   end
 
-  // S10 COLUMN MERGE
+  // S11 COLUMN MERGE
   // Slices s and s+4 face each other across the spine.
   logic [COLUMNS-1:0] column_hit;
   logic [COLUMNS-1:0][RESULT_BITS-1:0] column_result;
@@ -365,7 +386,7 @@ module fdir_top
     end
   end
 
-  // S11 FINAL MERGE
+  // S12 FINAL MERGE
   logic [RESULT_BITS-1:0] any_column_result;
   logic merged_hit;
   logic [RESULT_BITS-1:0] merged_result;
@@ -382,7 +403,7 @@ module fdir_top
     merged_result <= any_column_result;
   end
 
-  // S12 RESULT
+  // S13 RESULT
   // Keep this D path short. Revision B gates hit_select with the flags here
   // from spare cells, without resizing anything.
   logic hit_select;
