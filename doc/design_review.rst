@@ -3,11 +3,11 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R22 cover later changes (the
-slice's added stage, the beat select behind S1 and the cell count found at trial synthesis), worked through the same
-way. All fixes are in the specification.
+were found afterwards by working the host handshake and the two resets through it. R20 to R24 cover later changes (the
+slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
+of S1 and the two-cycle broadcast), worked through the same way. All fixes are in the specification.
 
-Stage numbers are those of the current pipeline, in which the result registers are S12. The reviewed plan numbered
+Stage numbers are those of the current pipeline, in which the result registers are S13. The reviewed plan numbered
 them S11.
 
 The last column names the bench run, script or flow check that exercises each fix. The bench runs are ``workload``,
@@ -52,18 +52,18 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        in the first frame), ``handshake``
    * - R4
      - The revision B gate does not fit a 60 ps margin.
-     - With 60 ps of slack kept on the S12 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
+     - With 60 ps of slack kept on the S13 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
        unsized gate, about 80 ps at SS, and the path fails.
      - serious
-     - Revision A keeps 150 ps of setup slack on the S12 hit, queue and filter ID endpoints, with a reserved x2
+     - Revision A keeps 150 ps of setup slack on the S13 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
      - revision A timing on those endpoints and the revision B ECO run (not run yet)
    * - R5
      - Output budget against clock insertion delay.
-     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S12, fails.
+     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S13, fails.
      - none
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
-       says so and holds the S1 and S12 banks within 30 ps of their mean.
+       says so and holds the S1 and S13 banks within 30 ps of their mean.
      - sign-off port budget and port skew, all modes and corners (not run yet)
    * - R6
      - Link allocation could orphan a chain.
@@ -111,8 +111,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - The plan gave one cycle less than its register ranks, so a testbench built on it would fail every lookup.
      - minor
      - The latency is the number of register ranks from S1 to the result registers, carried by ``fdir_pkg`` and the
-       interface note. It is 12 cycles since R20.
-     - ``workload`` (``FIGURE lookup_latency_cycles``, 12)
+       interface note. It is 13 cycles since R24.
+     - ``workload`` (``FIGURE lookup_latency_cycles``, 13)
    * - R13
      - The SRAM power figure was taken below the platform's.
      - The platform Liberty gives about 3.5 mW for each SRAM at 1.25 GHz, not the 2.0 mW that the requirements take, and
@@ -164,17 +164,18 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - At global placement of the slice (SS), the path from the level-1 SRAM read data through the 320-bit compare and
        the merge into the response register missed 800 ps by 42 ps.
      - serious
-     - The level-1 compare ends in its own register (S8), and the merge and response register follow at S9. The slice
-       answers five cycles after its request and the lookup latency is 12 cycles, four under the limit. The top's
-       later stages become S10 to S12, and the margin of R4 moves with the result registers.
-     - slice timing at global placement with S8 (not run yet), ``workload`` (``FIGURE lookup_latency_cycles``, 12)
+     - The level-1 compare ends in its own register (S9), and the merge and response register follow at S10. The
+       slice answers five cycles after its request, and the lookup latency rose by one cycle, to 12 (13 since R24).
+       The margin of R4 moves with the result registers.
+     - slice placement slice-r04 (setup WNS +10.5 ps at SS), ``workload``
    * - R21
-     - With the beat select behind S1, the engine's beat register is read one cycle after its beat is taken.
+     - With the beat select behind S1, the engine's beat register was read one cycle after its beat was taken.
      - An insert's low-word beat is taken at one edge. If the engine loaded the high-word beat at the same edge, the
        lanes selected in the next cycle would be the high word's, and w0 and w1 would be written with w2's data.
      - serious
      - The engine loads its beat register only in cycles in which it offers no beat, with one reload cycle between the
-       two write beats of a command.
+       two write beats of a command. Since R23, S1 captures the lanes at the edge that takes the beat and the hazard
+       no longer arises, but the rule and the reload cycle are kept.
      - ``commands``, ``random`` (two seeds), ``workload`` (inserts and deletes with 20 tuples in every 21 cycles)
    * - R22
      - The design is far below the requirements' cell estimate.
@@ -185,3 +186,26 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        and still stays under half the estimate, and no logic is added to reach a size. ``WAYS`` stays 2, and the cell
        count is reported as measured.
      - trial synthesis of the slice at ``WAYS`` = 1, 2 and 3, placed cell count of each flow run
+   * - R23
+     - The beat select behind S1 spread its select net over the whole hash.
+     - At the top's placement with stand-in slice views (SS), the worst path, at -190 ps, ran from the S1 beat-select
+       register through a 400 ps buffer tree over the whole hash into the S2 CRC partial registers.
+     - serious
+     - The select between tuple and engine beat sits in front of the S1 lane registers, next to the tuple pins.
+       ``tuple_valid`` and the engine's offer select the lanes inside the 350 ps input budget, and S1 to S2 holds only
+       the partial XOR trees.
+     - top timing at placement, tuple inputs to S1 and S1 to S2 (no figure recorded yet), ``commands``, ``random`` (two
+       seeds), ``workload``
+   * - R24
+     - A single broadcast register at the spine centre cannot reach the far slices in one cycle.
+     - At the next top placement, the path from S4 to ``request_lanes`` of slice 3 arrived at 696 ps at SS, 146 ps
+       after the slices' 550 ps input budget.
+     - serious
+     - A new stage S5 holds one register copy of the beat (kind, lanes and the two rows) for each column, between its
+       north and south slice (``fdir_broadcast``, four instances). Synthesis keeps that module's hierarchy
+       (``SYNTH_KEEP_MODULES``), because flat synthesis merges equal registers. Each copy also registers the core
+       reset for its two slices. The plan's reset copy for each slice had been merged by flat synthesis into one flop
+       that drove all eight. The latency is 13 cycles, three under the limit, and the engine takes its search
+       statuses ``SLICE_LATENCY`` + 1 cycles after S4.
+     - top timing at placement, S4 to S5 and S5 to the slice request pins (not run yet), ``workload`` (1,190.5 Mpps,
+       ``FIGURE lookup_latency_cycles``, 13), ``commands``, ``fill``, ``random`` (two seeds), ``core_reset``

@@ -60,66 +60,87 @@ order.
      - work
    * - S1
      - spine west
-     - tuple registers and beat kind, with the lane select between tuple and engine beat just behind them
+     - tuple or engine beat registers (kind, lanes 319:0, write row), with the lane select in front of them
    * - S2
      - spine west
      - eight partial CRC-32 XOR trees and the lanes
    * - S3
      - spine west
-     - CRC-32 complete, beat formed from kind, lanes 319:0 and eight rows, one for each slice
+     - CRC-32 complete, beat formed from kind, lanes and eight rows, one for each slice
    * - S4
      - spine centre
-     - broadcast register driving both halves of the spine, 330 bits to each slice (kind, its row, lanes)
+     - broadcast register, driving the four columns along both halves of the spine
    * - S5
-     - slice, at the pins
-     - request register
+     - spine, one for each column
+     - column copy of kind, lanes and the rows of its two slices, placed between the north and the south slice
    * - S6
-     - slice
-     - level-0 SRAM access at the row (the SRAM's input register is this rank)
+     - slice, at the pins
+     - request register, 330 bits (kind, its row, lanes)
    * - S7
      - slice
-     - level-0 compares registered, and level-1 SRAM access at the link selected from the level-0 read data
+     - level-0 SRAM access at the row (the SRAM's input register is this rank)
    * - S8
      - slice
-     - level-1 compares registered
+     - level-0 compares registered, and level-1 SRAM access at the link selected from the level-0 read data
    * - S9
+     - slice
+     - level-1 compares registered
+   * - S10
      - slice, at the pins
      - merge of both levels, response register
-   * - S10
+   * - S11
      - spine
      - merge of the north and south slice of each column
-   * - S11
+   * - S12
      - spine east
      - merge of the four columns, hit masked by the side-band
-   * - S12
+   * - S13
      - spine east
      - result registers, with the hit and queue select in their D path
 
-S1 to S12 are twelve register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 12 (``LATENCY`` in
-``fdir_pkg``). A slice answers five cycles after its request, S5 to S9 (``SLICE_LATENCY``). The specification's limit is
-16 cycles, which leaves four stages to add where placement shows that a wire needs one. The likely places are the
-broadcast to the far slices and the responses of the west columns on their way east. An added stage goes into all paths
-of its rank, and the latency stays one constant for hits, misses and all slices. The tag, the flags, the valid bit and a
-bit that forces a miss wait in a matching side-band delay line in the spine. Any added stage changes the latency in the
-interface note and in ``fdir_pkg`` together.
+S1 to S13 are thirteen register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 13 (``LATENCY`` in
+``fdir_pkg``). A slice answers five cycles after its request, S6 to S10 (``SLICE_LATENCY``). The specification's limit
+is 16 cycles, which leaves three stages to add where placement shows that a wire needs one. The likely place is now the
+responses of the west columns on their way east. An added stage goes into all paths of its rank, and the latency stays
+one constant for hits, misses and all slices. The tag, the flags, the valid bit and a bit that forces a miss wait in a
+matching side-band delay line in the spine. Any added stage changes the latency in the interface note and in
+``fdir_pkg`` together.
 
-S8 was added after the slice's first placement. At global placement (SS), the path from the level-1 SRAM read data
-through the 320-bit compare and the merge into the response register missed 800 ps by 42 ps. The level-1 compare now
-ends in a register of its own, and the merge and the response register follow at S9. This cost one cycle of latency
-and moved the top's stages after the slices up by one.
+Two stages were added after placement:
+
+- The level-1 compare register (S9). At global placement of the slice (SS), the path from the level-1 SRAM read data
+  through the 320-bit compare and the merge into the response register missed 800 ps by 42 ps. The level-1 compare
+  now ends in a register of its own, and the merge and the response register follow at S10.
+- The column copies (S5). At the top's placement a single S4 bank at the spine centre drove all eight slices, and the
+  path from S4 to ``request_lanes`` of slice 3 arrived at 696 ps at SS, 146 ps after the slices' 550 ps input budget.
+  S5 now holds one register copy of the beat for each column (``fdir_broadcast``, four instances), between the
+  column's north and south slice. S4 to S5 has a whole cycle for the run along the spine, and each copy drives only
+  the short drop to its two slices.
+
+Each added stage cost one cycle of latency and moved the later stages up by one. The four S5 copies have equal inputs,
+and flat synthesis merges equal registers into one. Synthesis therefore keeps the hierarchy of ``fdir_broadcast``
+(``SYNTH_KEEP_MODULES`` in the ORFS configuration) to hold the copies apart. The same module holds the slices' copy of
+the core reset (see Resets).
 
 Beat select
 ~~~~~~~~~~~
 
-The tuple key goes straight into its S1 register in every cycle, and the S1 kind register holds the beat's kind. The
-engine's beat is taken when ``tuple_valid`` is low, and in every cycle of a clear. The lanes are chosen between the S1
-tuple key and the engine's beat just after S1, by a registered select. The ``tuple_valid`` input, which arrives 350 ps
-into the cycle, therefore drives a few control flops and no 320-bit multiplexer.
+The lanes are selected between the tuple key and the engine's beat in front of the S1 lane registers, next to the tuple
+pins. The engine's beat is taken when the engine offers one and ``tuple_valid`` is low, and in every cycle of a clear.
+``tuple_valid`` and the engine's offer therefore drive the select of a 320-bit multiplexer. The input budget leaves
+room for that select between the west pins and S1 (see Clocking). The kind and the write row are registered at S1
+beside the lanes, and S1 to S2 holds only the partial XOR trees.
 
-The engine holds its beat's lanes in a register of its own, which the lane select reads in the cycle after the beat is
-taken. That register must not change in that cycle. The engine loads it only in cycles in which it offers no beat, and
-spends one reload cycle between the two write beats of a command. A write beat's row is registered at S1 beside the
-key and replaces the CRC rows at S3.
+The select first sat just behind S1, driven by a registered select, so that the late ``tuple_valid`` drove no
+multiplexer. At the top's placement with stand-in slice views (SS) the worst path, at -190 ps, then ran from that
+select register through a 400 ps buffer tree spread over the whole hash into the S2 CRC partial registers. In front of
+S1 the select net stays beside the west pins.
+
+The engine holds its beat's lanes in a register of its own, which S1 captures at the edge that takes the beat.
+The engine loads that register only in cycles in which it offers no beat, so an offered beat does not change while it
+waits for a free cycle. It spends one reload cycle between the two write beats of a command. The reload was needed
+while the select sat behind S1 and read the register one cycle after the take, and it is kept at the cost of one cycle
+for each two-beat command. A write beat's row replaces the CRC rows at S3.
 
 Hash and rows
 ~~~~~~~~~~~~~
@@ -130,13 +151,14 @@ and rows. Each CRC bit is the XOR of 144 to 178 of the 320 key bits, and each ke
 The XOR matrix is computed at elaboration from the shift-register form, so the RTL holds no hand-written table.
 
 The key is cut into eight parts of 40 adjacent bits. For each part and each CRC bit, a partial tree of 11 to 27 inputs
-(at most five levels of XOR2) follows the lane select, and the 256 partial bits are registered at S2. Between S2 and S3
+(at most five levels of XOR2) is fed from the S1 lanes, and the 256 partial bits are registered at S2. Between S2 and S3
 the eight partials of each CRC bit are XORed (three levels) with the CRC of an all-zero key, which carries the initial
 value, and the eight row windows are taken from the result. A partial tree draws only on its own part of the S1 bank,
 so the wires that gather across the whole bank run after S2 and carry the 256 partial bits.
 
 Each slice takes its own 8-bit window of the CRC as its row. The window of slice *s* starts four bits above that of
-slice *s* - 1 and wraps round at bit 31. S4 sends each slice only its row, and a slice still receives 330 bits.
+slice *s* - 1 and wraps round at bit 31. S4 holds all eight rows and each S5 copy the rows of its two slices, so a
+slice receives only its own row and 330 bits in all.
 
 We give each slice a separate row because one row for all slices fills the table unevenly. With a common row, all keys
 of one row value compete for the same 32 slots (8 slices x 2 levels x 2 ways). A random-key fill model of the placement
@@ -181,12 +203,12 @@ write enable. The sign-off configuration names this model for all simulations.
 Lookup
 ------
 
-In S6 the slice reads the level-0 row in all ways. Between S6 and S7 it compares each way's stored key with the request
+In S7 the slice reads the level-0 row in all ways. Between S7 and S8 it compares each way's stored key with the request
 lanes, two 320-bit compares at ``WAYS`` = 2, qualified by the way's valid bit. At the same time it selects the row's
 link. Because at most one way has link valid, the select is a one-hot AND-OR of the link fields, and its result is
-captured by the level-1 SRAMs as their address in S7. Between S7 and S8 the slice compares the level-1 keys the same
-way, and S8 registers the level-1 matches, valid bits and results beside the level-0 ones carried from S7. Between S8
-and S9 both levels are merged, and S9 registers the response at the slice pins.
+captured by the level-1 SRAMs as their address in S8. Between S8 and S9 the slice compares the level-1 keys the same
+way, and S9 registers the level-1 matches, valid bits and results beside the level-0 ones carried from S8. Between S9
+and S10 both levels are merged, and S10 registers the response at the slice pins.
 
 The level-1 compares and valid bits are masked when no way of the level-0 row has link valid. An unlinked row selects
 link 0, and level-1 row 0 may belong to another row's chain. Without the mask a search status would report that chain's
@@ -197,10 +219,10 @@ enabled on all lookups and searches, since the SRAM model returns X after a cycl
 after an idle beat must not reach the response.
 
 The response of a lookup is hit, queue and filter ID. A slice with no hit drives zeros, and the top merges the eight
-responses with OR gates in S10 and S11. Because the table holds a key only once, at most one slice hits. S11 also
+responses with OR gates in S11 and S12. Because the table holds a key only once, at most one slice hits. S12 also
 masks the hit with the side-band, which forces a miss when the cycle carried no tuple, when a clear was running or when
-``lookup_enable`` was low as the tuple entered. S12 then selects the stored queue and filter ID on a hit and the miss
-queue and a zero filter ID on a miss. The select is driven straight from the S11 hit register, so that the S12 D path
+``lookup_enable`` was low as the tuple entered. S13 then selects the stored queue and filter ID on a hit and the miss
+queue and a zero filter ID on a miss. The select is driven straight from the S12 hit register, so that the S13 D path
 holds one multiplexer (see Revision B).
 
 Beats and table updates
@@ -222,7 +244,7 @@ Beats and table updates
    * - lookup
      - ``KIND_LOOKUP``
      - tuple
-     - level 0 read in S6, level 1 read in S7
+     - level 0 read in S7, level 1 read in S8
      - hit, queue, filter ID
    * - search
      - ``KIND_SEARCH``
@@ -232,7 +254,7 @@ Beats and table updates
    * - write
      - ``KIND_WRITE``
      - engine
-     - level 0 written in S6 or level 1 written in S7, in the target slice only (all slices for a clear)
+     - level 0 written in S7 or level 1 written in S8, in the target slice only (all slices for a clear)
      - zero
 
 Write beats
@@ -316,9 +338,9 @@ Insert/delete engine
 
 The engine carries out one host command at a time (the command codes and results are in the interface note, section Host
 commands). For an insert or delete it first offers a search beat with the key. It keeps the eight rows of that beat as
-it leaves S4, so that later write beats can address the chosen slice, and takes the eight search statuses from the
-slice ports ``SLICE_LATENCY`` cycles later, before they are merged. It then decides in three registered steps, so that
-no cycle carries the whole decision:
+it leaves S4, so that later write beats can address the chosen slice. It takes the eight search statuses from the
+slice ports ``SLICE_LATENCY`` + 1 cycles later (one cycle in S5 and five in the slice), before they are merged. It then
+decides in three registered steps, so that no cycle carries the whole decision:
 
 - Target. From the eight statuses it chooses the target slice and the outcome (done, exists, not found or full).
 - Select. It selects the target's status and row and encodes the slice number.
@@ -458,9 +480,10 @@ Resets
 Each reset port drives a two-flop synchronizer in its domain, and the control registers reset synchronously from the
 synchronized reset, because the ASAP7 scan flops have no asynchronous reset. Data registers (keys, lanes, the side-band
 tag and flags, the row map, the command fields and the crossing result and count) have no reset. The clear after a core
-reset gives the table and the row map their values. The top sends each slice a registered copy of the core reset on
-``core_reset``. In ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester then controls the internal
-resets directly from the ports.
+reset gives the table and the row map their values. Each S5 column copy also registers the core reset and drives
+``core_reset`` of its north and south slice from beside both. Each slice had a copy of its own at first, but flat
+synthesis merged the eight copies into one flop that drove every slice. In ``shift`` mode ``scan_mode`` bypasses the
+synchronizers, and the tester then controls the internal resets directly from the ports.
 
 While a domain is in reset, no port of that domain accepts a transfer. Tuples are dropped and ``result_valid`` is low,
 or the ring node forwards nothing. The other domain keeps running. The outcomes are listed in the interface note,
@@ -510,7 +533,7 @@ Setup is closed at SS, 0.63 V, 100 C with on-chip variation, and hold at SS and 
 view, derated by 10%. All SRAM timing figures here are therefore estimates.
 
 Port budgets count from the mean clock arrival at the port registers, not from the clock pin. The place of the clock pin
-and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S12 bank
+and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S13 bank
 (result outputs) must each arrive within 30 ps of their mean. The insertion delay is given in the integration notes once
 the top is routed.
 
@@ -534,7 +557,7 @@ the top is routed.
      - 3.0 ns
 
 The input budget leaves 800 - 350 - 25 = 425 ps for the wire from the west pins to S1 and its setup, and the output
-budget leaves 375 ps from the S12 clock to the east pins.
+budget leaves 375 ps from the S13 clock to the east pins.
 
 The core tree roots at the spine centre. The slices' clock pins are met early by the slice's insertion delay, taken from
 its timing views, so that slice registers and spine registers see the same edge. The SRAM clock pins hang on the
@@ -550,7 +573,7 @@ The slice is drawn in the north row's orientation (R0), with its pin edge facing
 stand in three columns, one for each word. Each column holds a level-0 pair next to the spine edge and a level-1 pair
 above it. In a pair the two ways face each other, MY on the west and R0 on the east, so that their M4 pins share one
 channel of at most 12 um. Bit *i* of both SRAMs then meets lane *i* of the key at one height. The channel runs from the
-spine edge through both levels and holds the lane wires, the XNORs, the S6 and S7 key registers and the SRAM hold
+spine edge through both levels and holds the lane wires, the XNORs, the S7 and S8 key registers and the SRAM hold
 buffers. Back-to-back SRAMs keep 2 um halos. The link select sits in the w2 column, and a 10 um band between the levels
 carries the level-1 address across the three columns. A logic strip on the east side holds the row map, the write
 decode, the response logic and spares.
@@ -594,8 +617,9 @@ Top
 
 Four slices stand in each row, 12 um apart and 10 um from the die edge. The south row is mirrored (MX), which turns the
 pins of all slices toward the spine. The spine between the rows holds the top's logic, and its height is set by routing.
-The 322 request bits common to all slices, the eight rows and the eight responses run east and west on M4 and M6 and
-drop to the slices on M5.
+The 322 request bits common to all slices, the eight rows and the eight responses run east and west on M4 and M6. The
+four S5 column copies are placed in the spine between the north and the south slice of their column, and the request
+bits drop from each copy to its two slices on M5.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +631,7 @@ drop to the slices on M5.
      - 4 x 220 + 3 x 12 + 2 x 10 um
      - about 940 um
    * - spine height
-     - routing and the S1 to S4 and S10 to S12 registers
+     - routing and the S1 to S5 and S11 to S13 registers
      - 40 to 60 um
    * - height
      - 2 x 195 + spine + 2 x 10 um
@@ -709,7 +733,7 @@ Budgets
      - at ``WAYS`` = 2
    * - latency
      - at most 16 cycles
-     - 12 (``LATENCY``), four stages spare
+     - 13 (``LATENCY``), three stages spare
    * - throughput
      - 1,190 Mpps sustained, host commands running
      - 800 Gb/s / (84-byte minimum frame slot x 8) = 1.19 Gpps, 95.2% of 1.25 GHz. The other 4.8% of cycles,
@@ -726,7 +750,7 @@ Budgets
      - from the mean clock arrival at the port registers
    * - revision B margin
      - 150 ps setup slack
-     - on the S12 hit, queue and filter ID endpoints, see Revision B
+     - on the S13 hit, queue and filter ID endpoints, see Revision B
    * - IR drop
      - slice 1.0%, top 2.0%
      - 3% per rail in all
@@ -741,12 +765,15 @@ Budgets
      - every cell within 30 um of a cluster
 
 The workload run of the testbench prints ``FIGURE lookup_mpps`` and ``FIGURE lookup_latency_cycles``. It measured
-1,190.5 Mpps with 20 tuples in every 21 cycles and inserts and deletes running, and a latency of 12 cycles. Of the
-other rows, only the slice's compare path has been timed, at global placement before S8 was added (see Pipeline).
+1,190.5 Mpps with 20 tuples in every 21 cycles and inserts and deletes running, and a latency of 13 cycles, after S5 was
+added. Of the other rows, the slice's paths have been timed. The level-1 compare missed by 42 ps before S9 was added
+(see Pipeline), and the placed slice with S9 (run slice-r04) met setup at SS with 10.5 ps to spare. That figure is an
+estimate, because it rests on the typical-only SRAM view.
 
 We check three risks first. The slice's macro-to-macro and compare paths come first, then the pin access and channel
 crowding of the 1,536 read bits and 1,536 write bits of a slice, and then the broadcast and response wires across the
-spine. The slice was built and placed first, and its timing at global placement added the S8 register (see Pipeline).
+spine. The slice was built and placed first, and its timing at global placement added the S9 register. The top's
+placement then moved the beat select in front of S1 and added the S5 column copies (see Pipeline).
 
 Cell count and ways
 ~~~~~~~~~~~~~~~~~~~
@@ -804,8 +831,8 @@ Each change must fit in 30 gates of spare cells and tie changes. No cell is adde
 stay identical to revision A, any net may be rerouted, and the netlist must be equivalent to the revision B RTL.
 Revision A prepares both:
 
-- Flags bits 0 and 1 already reach the S12 D inputs, since they leave as ``result_flags``. The forced miss needs a NAND2
-  of the two flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S12
+- Flags bits 0 and 1 already reach the S13 D inputs, since they leave as ``result_flags``. The forced miss needs a NAND2
+  of the two flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S13
   registers. A spare gate 30 um away adds about 60 um of wire (10 fF) and an unsized gate, about 80 ps at SS with OCV.
   Revision A therefore keeps at least 150 ps of setup slack on those endpoints, and a reserved ``core_clk`` cluster of
   x2 gates (AND2, NAND2, NOR2, INV) lies within 10 um of the hit select driver.

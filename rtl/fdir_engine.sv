@@ -438,9 +438,9 @@ module fdir_engine
   end
 
   // BEAT REGISTER
-  // The top selects a taken beat's lanes one cycle later, behind its S1
-  // register, so this register never loads in the cycle its beat is taken.
-  // During a reset it loads the clear beat, because it has no reset of its own.
+  // It loads only in cycles with no beat on offer, so two write beats of one
+  // command are a cycle apart. During a reset it loads the clear beat, because
+  // it has no reset of its own.
   logic beat_load;
   logic [KEY_BITS-1:0] beat_lanes_held;
   logic [ROW_BITS-1:0] beat_row_held;
