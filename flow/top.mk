@@ -31,7 +31,7 @@ TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json; print(' '.jo
 TOP_COMMON_HOOKS = $(wildcard $(TOP_ROOT)/flow/common/*.tcl)
 
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/designs/fdir_top.json $(TOP_RTL) $(TOP_ROOT)/constraints/fdir_top_func.sdc \
-  $(TOP_ROOT)/flow/fdir_top/config.mk $(TOP_SLICE_FILES)
+  $(TOP_ROOT)/flow/fdir_top/config.mk $(TOP_ROOT)/flow/fdir_top/synth_keep.tcl $(TOP_SLICE_FILES)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/fdir_top/,post_floorplan.tcl place_slices.tcl floorplan.tcl place_pins.tcl pdn.tcl) $(TOP_COMMON_HOOKS)
 TOP_PLACE_INPUTS = $(wildcard $(TOP_ROOT)/flow/fdir_top/post_*.tcl $(TOP_ROOT)/flow/fdir_top/revision_b_spares.tcl)
 

@@ -27,8 +27,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# The four column copies of the broadcast register are equal, and flat synthesis would merge them into one bank.
-export SYNTH_KEEP_MODULES = fdir_broadcast
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/fdir_top/synth_keep.tcl
 
 # The flow times the chain paths in functional mode too, so that hold repair covers them.
 export FDIR_TIME_SHIFT_PATHS = 1
