@@ -23,12 +23,12 @@ step() {
 }
 
 verdict() {
-  # signoff prints its verdict last; PASS, OPEN and PARTIAL are accepted here.
+  # signoff prints its verdict last; PASS, OPEN and PARTIAL are accepted here, and LOCK PASS for the lock.
   local log=$1
   shift
   signoff "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^(SIGNOFF (PASS|OPEN|PARTIAL)|LOCK PASS)'
 }
 
 mkdir -p build/ci
