@@ -69,6 +69,10 @@ if {$time_shift_paths} {
   set_false_path -setup -from [get_ports {scan_enable scan_in[*]}]
   set_false_path -setup -to [get_ports scan_out[*]]
 } else {
+  set_input_delay {*}$core_outside 0 [get_ports scan_in[*]]
+  set_output_delay {*}$core_outside 0 [get_ports scan_out[*]]
+  # Scan inputs reach only SI pins, which scan_enable (held low here) keeps out of every functional path.
+  set_false_path -from [get_ports scan_in[*]]
   # The chains' last flops reach scan_out, which only the tester reads, and only in shift mode.
   set_false_path -to [get_ports scan_out[*]]
 }

@@ -20,7 +20,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN CONTROLS
+# The tester holds scan_mode high in this mode, so the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds scan_enable high while the chains shift, so every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_enable]
 
 # PORT ELECTRICAL

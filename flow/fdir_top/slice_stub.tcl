@@ -1,4 +1,4 @@
-# Writes a stand-in abstract of fdir_slice (LEF and slow and fast Liberty) for floorplan and grid work before the
+# Writes a stand-in abstract of fdir_slice (LEF and slow, typical and fast Liberty) for floorplan and grid work before the
 # slice's own views exist. Usage: tclsh slice_stub.tcl OUT_DIR
 
 set out_dir [lindex $argv 0]
@@ -86,10 +86,11 @@ close $lef
 # Arcs are taken at the clock pin, so they carry the slice's own clock insertion delay. The top's tree reads that delay
 # from the clock tree path arcs and drives the pin early by the same amount. The figures follow the slice's port
 # budgets at SS: inputs due 550 ps and outputs valid 350 ps after the slice's mean register clock, with at least
-# 40 ps of hold. The fast corner scales them by 0.6.
+# 40 ps of hold. At FF the slice's own share of each budget shrinks by 0.6 and the rest goes to the top.
 set corners {
   slow {insertion 250 setup -25 hold 290 clock_to_output 600 transition 30 voltage 0.63 temperature 100}
-  fast {insertion 140 setup 305 hold 164 clock_to_output 360 transition 18 voltage 0.77 temperature 25}
+  typical {insertion 190 setup -15 hold 220 clock_to_output 470 transition 24 voltage 0.70 temperature 25}
+  fast {insertion 140 setup -5 hold 164 clock_to_output 350 transition 18 voltage 0.77 temperature 25}
 }
 
 proc scalar {group value} {
