@@ -409,25 +409,20 @@ module fdir_top
   logic hit_select;
   logic [QUEUE_BITS-1:0] miss_result_queue;
 
-  assign hit_select = merged_hit;
+  assign hit_select = merged_hit & side_valid[SIDE_STAGES];
   assign miss_result_queue = side_valid[SIDE_STAGES] ? miss_queue : '0;
 
+  // The result registers take no reset of their own: the reset clears the
+  // side-band's valid bits, and with those low every result register loads
+  // zero. A reset on their D path cost 108 ps of the revision-B margin at
+  // placement, since the reset arrives from the synchronizer at the west end.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      result_valid <= 1'b0;
-      result_hit <= 1'b0;
-      result_queue <= '0;
-      result_filter_id <= '0;
-      result_tag <= '0;
-      result_flags <= '0;
-    end else begin
-      result_valid <= side_valid[SIDE_STAGES];
-      result_hit <= hit_select;
-      result_queue <= hit_select ? merged_result[QUEUE_BITS-1:0] : miss_result_queue;
-      result_filter_id <= hit_select ? merged_result[QUEUE_BITS +: FILTER_ID_BITS] : '0;
-      result_tag <= side_valid[SIDE_STAGES] ? side_tag[SIDE_STAGES] : '0;
-      result_flags <= side_valid[SIDE_STAGES] ? side_flags[SIDE_STAGES] : '0;
-    end
+    result_valid <= side_valid[SIDE_STAGES];
+    result_hit <= hit_select;
+    result_queue <= hit_select ? merged_result[QUEUE_BITS-1:0] : miss_result_queue;
+    result_filter_id <= hit_select ? merged_result[QUEUE_BITS +: FILTER_ID_BITS] : '0;
+    result_tag <= side_valid[SIDE_STAGES] ? side_tag[SIDE_STAGES] : '0;
+    result_flags <= side_valid[SIDE_STAGES] ? side_flags[SIDE_STAGES] : '0;
   end
 
 endmodule
