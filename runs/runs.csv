@@ -6,3 +6,6 @@ slice-r03,fdir_slice,3_place,-47.0,-1094.5,-14.1,,,1314.7,7514,regions for respo
 slice-r04,fdir_slice,3_place,10.5,0.0,-9.1,,,1353.0,7599,five-stage RTL; setup repair after detailed placement; clock pin moved
 slice-r05-before,fdir_slice,4_cts,,,,,,,,SRAMs on the nearest register leaf; hold repair stopped at 2745 buffers (RSZ-0060)
 slice-r05,fdir_slice,4_cts,0.1,0.0,-18.4,,,1543.8,8917,own buffer per SRAM clock; delay cell ahead of each clock gate; HB cells freed
+slice-r07,fdir_slice,4_cts,1.4,0.0,14.9,,,1511.3,8834,root buffer at the pin; BUFx12f tree; ICGx4 gates; SRAM clocks on own buffer pairs; corners timed one at a time
+slice-r08,fdir_slice,5_route,-7.2,-19.8,-1.1,0,0,1523.6,8952,extracted parasitics; level-0 compare OR4x1 chain short at SS; one scan input short at FF
+slice-r09,fdir_slice,5_route_eco,8.0,0.0,-1.6,0,11009,1524.6,8962,two ECO rounds with full reroute; patches lost to extraction before the write (sign-off markers); 21 slews over 320 ps

@@ -12,15 +12,20 @@ read_db $::env(VIEW_ODB)
 
 # CONSTRAINTS
 # The SDC leaves the clock port undriven when WRITE_VIEWS is set. A database with its clock tree (VIEW_PROPAGATED)
-# gives propagated clocks, and its port budgets count from the mean clock arrival, as in the flow.
+# gives propagated clocks, and its port budgets count from the mean clock arrival, as in the flow. The parasitics
+# come first, from VIEW_SPEF where it is given, so that the register nearest the mean is chosen on them.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 set ::env(WRITE_VIEWS) 1
 set propagated $::env(VIEW_PROPAGATED)
 if {$propagated} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }

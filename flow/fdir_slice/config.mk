@@ -41,7 +41,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_INPUTS)/flow/fdir_slice/floorplan.tcl
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+# repair_design overfixes slews by 15%. The compare cones' registers drive two XNORs and a scan input across the
+# channel, and on extracted wires 21 of those pins came out 1 to 30 ps over the 320 ps limit at SS (slice-r09).
 export PLACE_DENSITY = 0.60
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)/flow/common/post_global_place.tcl
 export SCAN_CHAINS = core_clk {0 1 2 3}
 export SPARE_CLOCK = core_clk
@@ -50,10 +54,16 @@ export SPARE_REACH = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_INPUTS)/flow/common/post_detail_place.tcl
 
 # CLOCK TREE
+# The port feeds one root buffer at its pin, the tree is built of BUFx12f under a BUFx16f root, and the three
+# clock gates are upsized from the RTL's ICGx1 so that their branches arrive with the ungated registers. The
+# tree then needs no delay cells in front of the gates (slice-r07).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_INPUTS)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_INPUTS)/flow/common/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_BALANCE = 0
 export HOLD_SLACK_MARGIN = 15
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-export SRAM_CLOCK_EARLY_PS = 30
-export CLOCK_DELAY_VT = L
+export SRAM_CLOCK_EARLY_PS = 15

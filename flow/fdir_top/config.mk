@@ -14,12 +14,9 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/fdir_slice_slow.lib
 
 # SYNTHESIS
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/fdir_top.json'))['files']))")
-# The ring's own modules are missing from the design's file list.
-RING_FILES = rtl/fdir_ring.sv rtl/fdir_ring_handshake.sv
 # The slice is a hardened block here, known to synthesis by its Liberty view only, so its own modules stay out.
 SLICE_FILES = rtl/fdir_slice.sv rtl/fdir_sram.sv rtl/fdir_row_map.sv
-export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out $(SLICE_FILES),$(DESIGN_FILES)) \
-  $(filter-out $(DESIGN_FILES),$(RING_FILES)))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out $(SLICE_FILES),$(DESIGN_FILES)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/fdir_top_func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang

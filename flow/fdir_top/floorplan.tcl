@@ -27,10 +27,17 @@ foreach row [$block getRows] {
 utl::info FLW 3 "Removed $removed rows outside the spine, kept [llength [$block getRows]]."
 
 # REGISTER BANKS
-# The tuple registers (S1) sit at the west end of the spine by the tuple pins, the broadcast registers (S4) at its
-# centre, halfway to every slice, and the result registers (S11) at the east end by the result pins. The ring
-# registers take the north side of the centre, under the ring pins. Each bank is an inclusive region: its
-# registers must stay inside, and other cells may join them.
+# Each pipeline stage's registers sit where their wires go, as an inclusive region: the registers must stay inside,
+# and other cells may join them. The regions do not overlap, since the global placer diverged where they did.
+# - Tuple registers (S1), and the engine's state, which tuple_valid steers, at the west end by the tuple pins.
+# - The hash stages (S2, S3), the engine's beat registers, which feed the S1 lane select, and the command fields
+#   that the beats carry, in the west part.
+# - Each column's copy of the broadcast (S5) in the south half under its slices' request pins, and its column merge
+#   (S10) in the north half under their response pins.
+# - The broadcast registers (S4), halfway to every column, and the engine's capture of the search statuses, which
+#   its target logic combines from all eight slices, in the south half of the centre.
+# - Ring registers in the north half of the centre, under the ring pins.
+# - Result registers at the east end by the result pins.
 proc bank {name cells x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,24 +48,89 @@ proc bank {name cells x1 y1 x2 y2} {
   set count 0
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [dict exists $::banked $inst]} continue
+    dict set ::banked $inst $name
     $group addInst $inst
     incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 5 "Bank $name has no registers."
   }
   utl::info FLW 4 [format "Bank %s: %d registers in (%.1f %.1f) to (%.1f %.1f) um." $name $count $x1 $y1 \
     $x2 $y2]
 }
 
-set tuple_data [get_ports {tuple_key* tuple_tag* tuple_flags*}]
-set s1 [get_fanout -from $tuple_data -endpoints_only -only_cells -flat]
+# The x span of a list of pins, in microns
+proc pin_span {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap pin $pins { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1 }]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]]
+}
+
+# A register joins the first bank that claims it.
+set ::banked {}
+set hash_end [expr {$west + 100}]
+set centre_west [expr {$centre - 35}]
+set centre_east [expr {$centre + 20}]
+set ring_west [expr {$centre - 7}]
+
+set s1 [get_fanout -from [get_ports tuple_*] -endpoints_only -only_cells -flat]
 bank s1_bank $s1 $west $spine_bottom [expr {$west + 15}] $spine_top
 
-set slice_requests [get_pins -of_objects [get_cells -filter "ref_name == fdir_slice"] -filter "name =~ request_*"]
-set s4 [get_fanin -to $slice_requests -startpoints_only -only_cells -flat]
-bank s4_bank $s4 [expr {$centre - 15}] $spine_bottom [expr {$centre + 15}] $spine_middle
+set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_* u_command_port.command_*}]
+bank hash_bank $hash [expr {$west + 15}] $spine_bottom $hash_end $spine_top
 
-set s11 [get_fanin -to [get_ports result_*] -startpoints_only -only_cells -flat]
-bank s11_bank $s11 [expr {$east - 10}] $spine_bottom $east $spine_top
+set requests {}
+set responses {}
+foreach slice [get_cells -filter "ref_name == fdir_slice"] {
+  regexp {\[(\d+)\]} [get_full_name $slice] -> number
+  set column [expr {$number % 4}]
+  dict lappend requests $column {*}[get_pins -of_objects $slice -filter "name =~ request_*"]
+  dict lappend responses $column {*}[get_pins -of_objects $slice -filter "name =~ response_*"]
+}
+
+set s5 {}
+dict for {column pins} $requests {
+  set copy [get_fanin -to $pins -startpoints_only -only_cells -flat]
+  lappend s5 {*}$copy
+  lassign [pin_span $pins] x1 x2
+  if {$x1 < $centre} {
+    set x1 [expr {max($x1 - 5, $hash_end)}]
+    set x2 [expr {min($x2 + 5, $centre_west)}]
+  } else {
+    set x1 [expr {max($x1 - 5, $centre_east)}]
+    set x2 [expr {$x2 + 5}]
+  }
+  bank request_${column}_bank $copy $x1 $spine_bottom $x2 $spine_middle
+}
+
+set engine_status {}
+set merges {}
+dict for {column pins} $responses {
+  foreach cell [get_fanout -from $pins -endpoints_only -only_cells -flat] {
+    if {[string match u_engine.* [get_full_name $cell]]} {
+      lappend engine_status $cell
+    } else {
+      dict lappend merges $column $cell
+    }
+  }
+}
+
+set s4 [get_fanin -to [get_pins -of_objects $s5 -filter "name == D"] -startpoints_only -only_cells -flat]
+bank s4_bank [concat $s4 $engine_status] $centre_west $spine_bottom $centre_east $spine_middle
+
+dict for {column cells} $merges {
+  lassign [pin_span [dict get $responses $column]] x1 x2
+  if {$x1 < $centre} {
+    set x2 [expr {min($x2 + 5, $ring_west)}]
+  } else {
+    set x2 [expr {$x2 + 5}]
+  }
+  bank response_${column}_bank $cells [expr {$x1 - 5}] $spine_middle $x2 $spine_top
+}
 
 set ring [get_cells u_ring.*]
-bank ring_bank $ring [expr {$centre - 30}] $spine_middle [expr {$centre + 30}] $spine_top
+bank ring_bank $ring $ring_west $spine_middle [expr {$centre + 53}] $spine_top
+
+set s12 [get_fanin -to [get_ports result_*] -startpoints_only -only_cells -flat]
+bank result_bank $s12 [expr {$east - 10}] $spine_bottom $east $spine_top

@@ -1,7 +1,66 @@
+# BROADCAST TREES
+# An S4 register reaches the four column copies (S5) through the inverter that restores Q from the scan flop's QN,
+# and sometimes a buffer that placement added ahead of it. Within the net's span the placer may put these anywhere,
+# and repair then buffered the net along its Steiner tree, which doubled back across the centre. Each broadcast bit
+# gets its tree here instead. The inverter goes next to its register at the centre, and from it a west and an east
+# chain of BUFx12f, one buffer at each column's copy, drive the copies in turn.
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trees 0
+foreach inst [[$block findGroup s4_bank] getInsts] {
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  set net [[$inst findITerm QN] getNet]
+  set root ""
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set driver [[lindex $loads 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} break
+    $driver setLocation $x $y
+    set x [expr {$x + [[$driver getMaster] getWidth]}]
+    set net [[$driver findITerm Y] getNet]
+    if {[string match INV* $master]} {
+      set root $net
+      break
+    }
+  }
+  if {$root eq ""} continue
+
+  # Column copies on the root net
+  set columns {}
+  foreach iterm [$root getITerms] {
+    if {[regexp {g_column\\?\[(\d+)} [[$iterm getInst] getName] -> column]} {
+      dict lappend columns $column $iterm
+    }
+  }
+  foreach order {{1 0} {2 3}} {
+    set previous $root
+    foreach column $order {
+      if {![dict exists $columns $column]} continue
+      set pins [dict get $columns $column]
+      lassign [[lindex $pins 0] getAvgXY] found load_x load_y
+      set repeater [odb::dbInst_create $block $buffer "broadcast_${trees}_$column"]
+      $repeater setLocation $load_x $load_y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $previous
+      set branch [odb::dbNet_create $block "broadcast_${trees}_$column"]
+      [$repeater findITerm Y] connect $branch
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set previous $branch
+    }
+  }
+  incr trees
+}
+utl::info FLW 13 "Broadcast trees built for $trees S4 registers."
+
 # SPARE CLOCK REGIONS
 # Clusters within reach of a ring register take ring_clk, so that the status register has ring-clock spare flops
 # within reach for revision B. The rest take core_clk.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach $::env(SPARE_REACH)
 set ring_x {}

@@ -1,0 +1,111 @@
+source $::env(ECO_VARS)
+set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Extracted parasitics, then the SDC, so that the register nearest the mean clock arrival is chosen on the wires
+# as routed.
+proc ::extract_and_time {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc ::misses {} {
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "ECO timing %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      lappend misses $corner
+    }
+  }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ECO electrical: $slews slew and $caps capacitance violations"
+  if {$slews || $caps} {
+    lappend misses electrical
+  }
+  return $misses
+}
+
+# ROUNDS
+# Each round repairs on extracted parasitics, with margins for what the new route changes, and then routes every
+# signal net again. The global router runs first on the database as read, because the resizer's callbacks crash it
+# otherwise (signal 11 in GlobalRouter::addDirtyNet), and an incremental detailed route of the touched nets alone
+# found no guides for their pins. Cells that keep their master stay locked, so only new and resized cells move.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+::extract_and_time $spef
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![llength [::misses]]} break
+  puts "ECO round $round"
+
+  remove_fillers
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # Extraction drops the router's patches (min-area and via enclosure), so the database is written before it.
+  write_db $::env(ECO_OUTPUT)
+  ::extract_and_time $spef
+}
+
+# VERDICT
+# Without a round the routed database goes on as it was read. What still misses is left for the sign-off to
+# measure.
+set misses [::misses]
+puts "ECO: [expr {[llength $misses] ? "misses at [join $misses {, }]" : "timing and slews met"}] after\
+  [expr {$round - 1}] rounds"
+if {$round > 1} {
+  puts "ECO: [detailed_route_num_drvs] routing violations left"
+} else {
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+}
