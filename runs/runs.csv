@@ -9,3 +9,7 @@ slice-r05,fdir_slice,4_cts,0.1,0.0,-18.4,,,1543.8,8917,own buffer per SRAM clock
 slice-r07,fdir_slice,4_cts,1.4,0.0,14.9,,,1511.3,8834,root buffer at the pin; BUFx12f tree; ICGx4 gates; SRAM clocks on own buffer pairs; corners timed one at a time
 slice-r08,fdir_slice,5_route,-7.2,-19.8,-1.1,0,0,1523.6,8952,extracted parasitics; level-0 compare OR4x1 chain short at SS; one scan input short at FF
 slice-r09,fdir_slice,5_route_eco,8.0,0.0,-1.6,0,11009,1524.6,8962,two ECO rounds with full reroute; patches lost to extraction before the write (sign-off markers); 21 slews over 320 ps
+top-r01-a,fdir_top,3_place,-189.7,-18680.6,6.2,,,,,stand-in slice views; S1 select behind S1
+top-r01-b,fdir_top,3_place,-146.4,-1839.5,14.0,,,,,single S4 broadcast bank to the far slices
+top-r01-c,fdir_top,3_place,0.1,0.0,14.7,,,,,S5 column copies; revision-B margin 42.1 ps on the reset path
+top-r01-d,fdir_top,3_place,-184.8,-1465.6,12.1,,,4094.6,25079,hook changes; engine decision path open

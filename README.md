@@ -6,32 +6,37 @@ fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GH
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
 
-![Placed slice, run slice-r07](runs/img/slice_r07_cts.png)
+![Slice after its clock tree, run slice-r07](runs/img/slice_r07_cts.png)
 
 The slice after its clock tree (run slice-r07): three word columns of SRAM pairs facing across 12 um channels, the
 spine edge at the bottom.
 
 ## Status
 
-The design is **not signed off**. Both levels have their RTL, constraints and flow; the slice is routed, the top is
-placed. Open items stand in `signoff/pending`; the run records in `runs/` give the figures.
+The design is **not signed off**. Both levels have their RTL, testbenches, constraints and flow. The slice is placed,
+clock-tree built and routed, with an ECO stage in progress; the top is placed with a stand-in slice abstract and does
+not yet meet timing. No whole sign-off run has passed; what is open is listed in `signoff/pending` and in the run
+records in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 13 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 8,834 after its clock tree, top 22,600 placed | slice-r07, top placement |
+| placed cells | about 183,000 | slice 8,834 after its clock tree; top 25,079 placed | slice-r07, top-r01 |
 | slice utilization at start | 48% | 48.41% | slice-r01 |
-| core setup at SS (slice) | 0 ps | -7.2 ps routed, before ECO | slice-r08 |
-| core hold at FF (slice) | 0 ps | -1.1 ps routed, before ECO | slice-r08 |
-| SLVT share of cells | at most 28% | slice 14.2% | slice-r04 |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.57%, 27.8 um | check-figures-slice |
+| slice setup at SS, placed | within 40 ps | +10.5 ps | slice-r04 |
+| slice setup at SS / hold at FF, routed | 0 ps | -7.2 / -1.1 ps before ECO | slice-r08 |
+| top setup at SS, placed | within 40 ps | -184.8 ps (met at +0.1 ps before the last RTL change) | top-r01 |
+| revision-B margin on the result registers | 150 ps | 42.1 ps, reset path since removed, not measured again | top-r01 |
+| SLVT share of cells | at most 28% | slice 14.2%, top 12.5% | slice-r04, top-r01 |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.57%, 27.8 um | `make check-figures-slice` on slice-r04 |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.5%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top and slice pass | `signoff run --only mutants` |
 
 The table holds 8,192 filters at `WAYS` = 2 as required. The requirements estimated 183,000 placed cells from 21,000
-cells a slice; the RTL needs far fewer, and no value of `WAYS` comes near the estimate (runs/ways.rst).
+cells a slice; the RTL needs far fewer, and no value of `WAYS` comes near the estimate (runs/ways.rst). SRAM timing
+rests on the platform's typical-only view, so every timing figure that includes an SRAM is an estimate.
 
 ## Test
 
