@@ -13,3 +13,4 @@ top-r01-a,fdir_top,3_place,-189.7,-18680.6,6.2,,,,,stand-in slice views; S1 sele
 top-r01-b,fdir_top,3_place,-146.4,-1839.5,14.0,,,,,single S4 broadcast bank to the far slices
 top-r01-c,fdir_top,3_place,0.1,0.0,14.7,,,,,S5 column copies; revision-B margin 42.1 ps on the reset path
 top-r01-d,fdir_top,3_place,-184.8,-1465.6,12.1,,,4094.6,25079,hook changes; engine decision path open
+top-r01-e,fdir_top,3_place,-156.0,-156.0,15.3,,,,,one endpoint: s1_lanes to a CRC partial register

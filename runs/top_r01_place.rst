@@ -14,6 +14,7 @@ estimates of the wires), in the order the runs were made.
    18:33  slow setup_wns_ps -146.4 tns_ps -1839.5 hold_wns_ps 14.0
    20:13  slow setup_wns_ps 0.1 tns_ps 0.0 hold_wns_ps 14.7
    20:30  slow setup_wns_ps -184.8 tns_ps -1465.6 hold_wns_ps 12.1
+   20:55  slow setup_wns_ps -156.0 tns_ps -156.0 hold_wns_ps 15.3
 
 Causes and fixes, each read from the worst paths of the run before it:
 
@@ -28,11 +29,13 @@ Causes and fixes, each read from the worst paths of the run before it:
   clears.
 * -184.8 ps: a later run with further changes to the placement hooks. Its netlist was overwritten by a later
   synthesis, so whether it had the result-register change is not recorded. The engine's slice decision
-  (u_engine.level0_valid[0] to u_engine.target[3], thirteen gates and a 286 ps wire) is the worst path. Not fixed.
+  (u_engine.level0_valid[0] to u_engine.target[3], thirteen gates and a 286 ps wire) is the worst path.
+* -156.0 ps: the latest run, with the committed RTL and a further change to the floorplan hook. One endpoint
+  misses (TNS equals WNS): s1_lanes[121] to the CRC partial register u_crc32.partial[113]. Not fixed.
 
 .. image:: img/top_r01_place.png
 
-The picture is the 20:30 run: the eight stand-in slices in grey, the spine between them.
+The picture is the 20:30 run (not redrawn for the 20:55 run): the eight stand-in slices in grey, the spine between them.
 
 Open: the top does not meet placed timing with the committed RTL and hooks; the engine's decision needs a register
 or its logic kept together. The revision-B margin of 150 ps was not measured on a run that meets timing. SLVT was

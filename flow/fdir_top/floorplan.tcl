@@ -69,7 +69,7 @@ proc pin_span {pins} {
 
 # A register joins the first bank that claims it.
 set ::banked {}
-set hash_end [expr {$west + 100}]
+set hash_end [expr {$west + 130}]
 set centre_west [expr {$centre - 35}]
 set centre_east [expr {$centre + 20}]
 set ring_west [expr {$centre - 7}]

@@ -27,7 +27,7 @@ records in `runs/`.
 | slice utilization at start | 48% | 48.41% | slice-r01 |
 | slice setup at SS, placed | within 40 ps | +10.5 ps | slice-r04 |
 | slice setup at SS / hold at FF, routed | 0 ps | -7.2 / -1.1 ps before ECO | slice-r08 |
-| top setup at SS, placed | within 40 ps | -184.8 ps (met at +0.1 ps before the last RTL change) | top-r01 |
+| top setup at SS, placed | within 40 ps | -156.0 ps on one endpoint (met at +0.1 ps before the last RTL change) | top-r01 |
 | revision-B margin on the result registers | 150 ps | 42.1 ps, reset path since removed, not measured again | top-r01 |
 | SLVT share of cells | at most 28% | slice 14.2%, top 12.5% | slice-r04, top-r01 |
 | spare cells, reach | 2% of cell area, 30 um | slice 2.57%, 27.8 um | `make check-figures-slice` on slice-r04 |
