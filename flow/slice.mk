@@ -38,7 +38,7 @@ SLICE_PLACE_HASH := $(call slice_hash,$(SLICE_FLOORPLAN_HASH),$(addprefix $(SLIC
   spares.tcl scan_stitch.tcl place_checks.tcl post_detail_place.tcl reports.tcl set_rc.tcl))
 SLICE_CTS_HASH := $(call slice_hash,$(SLICE_PLACE_HASH),$(SLICE_HOOKS)/pre_cts.tcl $(SLICE_HOOKS)/post_cts.tcl)
 SLICE_ROUTE_HASH := $(call slice_hash,$(SLICE_CTS_HASH),)
-SLICE_ECO_HASH := $(call slice_hash,$(SLICE_ROUTE_HASH),$(SLICE_HOOKS)/route_eco.tcl)
+SLICE_ECO_HASH := $(call slice_hash,$(SLICE_ROUTE_HASH),$(SLICE_HOOKS)/route_eco.tcl flow/fdir_slice/eco_repair.sdc)
 SLICE_FINAL_HASH := $(call slice_hash,$(SLICE_ECO_HASH),)
 SLICE_VIEWS_HASH := $(call slice_hash,$(SLICE_FINAL_HASH),$(SLICE_HOOKS)/write_views.tcl constraints/fdir_slice.sdc)
 
@@ -90,6 +90,7 @@ $(SLICE_STAMPS)/eco-$(SLICE_ECO_HASH): $(SLICE_STAMPS)/route-$(SLICE_ROUTE_HASH)
 	$(MAKE) --no-print-directory slice-inputs
 	$(SLICE_ORFS) vars
 	ECO_VARS=$(SLICE_VARS) ECO_INPUT=$(SLICE_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(SLICE_RESULTS)/5_route.odb \
+	  ECO_REPAIR_SDC=$(SLICE_INPUTS)/flow/fdir_slice/eco_repair.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(SLICE_INPUTS)/flow/common/route_eco.tcl \
 	  > $(SLICE_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/5_4_eco.log; exit 1)
 	tail -n 12 $(SLICE_LOGS)/5_4_eco.log

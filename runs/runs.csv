@@ -14,3 +14,5 @@ top-r01-b,fdir_top,3_place,-146.4,-1839.5,14.0,,,,,single S4 broadcast bank to t
 top-r01-c,fdir_top,3_place,0.1,0.0,14.7,,,,,S5 column copies; revision-B margin 42.1 ps on the reset path
 top-r01-d,fdir_top,3_place,-184.8,-1465.6,12.1,,,4094.6,25079,hook changes; engine decision path open
 top-r01-e,fdir_top,3_place,-156.0,-156.0,15.3,,,,,one endpoint: s1_lanes to a CRC partial register
+slice-r10,fdir_slice,6_final,7.2,0.0,-1.4,0,0,1573.0,9443,rebuild on renamed RTL; M5 straps at 2.7 um; slew margin 15%; ECO writes before extraction; sign-off: one request input short of hold at FF
+slice-r11,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,ECO hold margin 20 ps and 35 ps on the request inputs; sign-off passes slack clocks electrical routing drc lvs; spare reach 33.1 um

@@ -29,8 +29,8 @@ Without the incremental start the resizer crashed instead, in the global router'
 
 The stage now runs a full global route on the database as read, follows the repair incrementally, and routes
 every signal net again in detailed routing. Cells that keep their master stay locked, so only new and resized
-cells move. Repair uses margins of 10 ps for setup and, after the second form below, 20 ps for hold, because the
-new route of the clock nets moves register arrivals by a few ps. A round takes about 13 minutes on 8 threads.
+cells move. Repair used margins of 10 ps for setup and 10 ps for hold in this run. A round takes about 13 minutes
+on 8 threads.
 
 What the whole sign-off found
 -----------------------------
@@ -66,11 +66,12 @@ CAP_MARGIN).
      - -1.1 ps
      -
      -
-   * - after two rounds, first form
+   * - after two rounds, 10 ps hold margin
      - +8.0 ps
      - -1.6 ps
      - 21
      - 11,009 (patches lost)
 
 The figures come from one-corner sessions on the extracted parasitics, and the last column from the sign-off's
-routing check. The stage as it now stands was run on the rebuilt slice in slice-r10.
+routing check. The stage with these fixes and 20 ps of hold margin was run on the rebuilt slice in slice-r10, and
+its hold margins were settled in slice-r11.

@@ -57,3 +57,12 @@ sdc = ["constraints/fdir_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdir_slice_shift.sdc"]
+
+# SCAN
+# The RTL has the scan ports, with scan_out tied low. The flow swaps in scan flops and stitches the chains after
+# synthesis, so the netlists are compared with the enable held low.
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   set cell [$master getName]
   if {[$master isBlock]} {
     set color {-106 -106 -96}
-  } elseif {[string match TAPCELL* $cell]} {
+  } elseif {[string match TAPCELL* $cell] || [regexp {^(FILLER|DECAP)} $cell]} {
     continue
   } elseif {[string match spare_* $name]} {
     set color {-36 30 30}

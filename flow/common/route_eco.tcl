@@ -23,13 +23,17 @@ proc ::extract_and_time {spef} {
   set_propagated_clock [all_clocks]
 }
 
+# A corner misses when its setup or hold slack is under ECO_GUARD (5 ps). The sign-off times each corner in a
+# session of its own, where the register taken as the mean reference can differ, and it measured a request input
+# 4 ps worse at FF than this two-corner session.
 proc ::misses {} {
+  set guard [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : 5}]
   set misses {}
   foreach corner $::env(CORNERS) {
     set setup [sta::worst_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
     puts [format "ECO timing %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < $guard || $hold < $guard} {
       lappend misses $corner
     }
   }
@@ -43,10 +47,13 @@ proc ::misses {} {
 }
 
 # ROUNDS
-# Each round repairs on extracted parasitics, with margins for what the new route changes, and then routes every
-# signal net again. The global router runs first on the database as read, because the resizer's callbacks crash it
-# otherwise (signal 11 in GlobalRouter::addDirtyNet), and an incremental detailed route of the touched nets alone
-# found no guides for their pins. Cells that keep their master stay locked, so only new and resized cells move.
+# Each round repairs on extracted parasitics, with margins, and routes every signal net again. After the global
+# route no net keeps its wires, the clock nets included, and their new routes moved register arrivals at FF by up
+# to 17 ps. Where that needs more hold margin on some paths only, ECO_REPAIR_SDC names constraints that are read
+# for the repair alone. The global router runs on the whole database first, since the resizer's callbacks crash it
+# otherwise (signal 11 in GlobalRouter::addDirtyNet) and the detailed router needs guides for every pin. Buffer
+# removal stays off, because it crashed the resizer in a second round (signal 11 in Resizer::stitchTrees). Cells
+# that keep their master stay locked, so only new and resized cells move.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
@@ -63,7 +70,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set cells [$inst getName] [[$inst getMaster] getName]
   }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  if {[info exists ::env(ECO_REPAIR_SDC)] && $::env(ECO_REPAIR_SDC) ne ""} {
+    source $::env(ECO_REPAIR_SDC)
+  }
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal -verbose
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -88,8 +98,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 
