@@ -1,6 +1,5 @@
-# Times in ps, capacitances in fF.
-
 # CLOCKS
+# Times are in ps and capacitances in fF.
 create_clock -name core_clk -period 800 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -20,11 +19,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN CONTROLS
-# Functional mode holds the scan controls low. The flow sets FDIR_TIME_SHIFT_PATHS to leave scan_enable free
-# instead, so that hold repair also sees the chain paths, and then times the scan ports as in shift mode.
+# The tester holds scan_mode low in functional mode, so each reset comes from its synchronizer.
 set_case_analysis 0 [get_ports scan_mode]
+# The flow sets FDIR_TIME_SHIFT_PATHS to leave scan_enable free, so that hold repair also sees the chain paths.
 set time_shift_paths [expr {[info exists ::env(FDIR_TIME_SHIFT_PATHS)] && $::env(FDIR_TIME_SHIFT_PATHS)}]
 if {!$time_shift_paths} {
+  # scan_enable is low in functional mode, so every scan flop takes D.
   set_case_analysis 0 [get_ports scan_enable]
 }
 
@@ -51,26 +51,25 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # SCAN PORTS
+# Chains 0 to 35 hold core_clk flops and chain 36 the ring_clk flops.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_in scan_in\[$chain\]
+  lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside 0 [get_ports scan_in\[36\]]
+set_output_delay {*}$ring_outside 0 [get_ports scan_out\[36\]]
+
 if {$time_shift_paths} {
-  # Shift paths have ten core clock periods in shift mode, so only their hold is repaired here. Chain 36 holds the
-  # ring_clk flops.
-  set core_scan_in {}
-  set core_scan_out {}
-  for {set chain 0} {$chain < 36} {incr chain} {
-    lappend core_scan_in scan_in\[$chain\]
-    lappend core_scan_out scan_out\[$chain\]
-  }
-  set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
-  set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
-  set_input_delay {*}$ring_outside 0 [get_ports scan_in\[36\]]
-  set_output_delay {*}$ring_outside 0 [get_ports scan_out\[36\]]
+  # Shift paths have ten core clock periods in shift mode, so only their hold is repaired here.
   set_input_delay {*}$core_outside 0 [get_ports scan_enable]
   set_input_delay {*}$ring_outside 0 -add_delay [get_ports scan_enable]
   set_false_path -setup -from [get_ports {scan_enable scan_in[*]}]
   set_false_path -setup -to [get_ports scan_out[*]]
 } else {
-  set_input_delay {*}$core_outside 0 [get_ports scan_in[*]]
-  set_output_delay {*}$core_outside 0 [get_ports scan_out[*]]
   # Scan inputs reach only SI pins, which scan_enable (held low here) keeps out of every functional path.
   set_false_path -from [get_ports scan_in[*]]
   # The chains' last flops reach scan_out, which only the tester reads, and only in shift mode.

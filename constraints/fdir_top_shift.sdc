@@ -1,6 +1,5 @@
-# Times in ps, capacitances in fF. Scan shift: the tester drives both clock ports at 100 MHz.
-
 # CLOCKS
+# Times are in ps and capacitances in fF. The tester drives both clock ports at 100 MHz while the chains shift.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 150 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]

@@ -1,6 +1,3 @@
-# Make rules for the top level, fdir_top. Stages are rebuilt when the hash of their inputs changes, never on file
-# dates, because the checkout is laid anew each session.
-
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
@@ -8,7 +5,8 @@ TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 4
 
 # SLICE VIEWS
-# The stand-in abstract serves until the slice flow writes its views from a database with its clock tree, because
+# slice_stub.tcl writes a stand-in abstract of the slice with its port list, its outline and arcs from its port
+# budgets. It serves until the slice flow writes its views from a database with its clock tree, because
 # the top's tree balances against the insertion delay that those views give. TOP_SLICE_VIEWS=$(TOP_SLICE_BUILT)
 # selects the slice's own views.
 TOP_SLICE_BUILT = $(TOP_ROOT)/build/fdir_slice/views
@@ -26,6 +24,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # INPUT HASHES
+# A stage is rebuilt when the hash of its inputs changes, not on file dates, because the checkout is laid anew each
+# session. Each stage runs through the flow's do- targets, which skip its own date checks.
 top_hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-16)
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_ROOT)/designs/fdir_top.json'))['files']))"))
 TOP_COMMON_HOOKS = $(wildcard $(TOP_ROOT)/flow/common/*.tcl)
@@ -40,7 +40,7 @@ TOP_FLOORPLAN_HASH := $(shell (echo $(TOP_SYNTH_HASH); cat $(TOP_FLOORPLAN_INPUT
 TOP_PLACE_HASH := $(shell (echo $(TOP_FLOORPLAN_HASH); cat $(TOP_PLACE_INPUTS) /dev/null) | sha1sum | cut -c1-16)
 
 # STAGES
-.PHONY: top-stub top-synth top-floorplan top-place top-early top-clean
+.PHONY: top-stub top-synth top-floorplan top-place top-early top-picture top-clean
 
 top-stub: $(TOP_SLICE_STUB)/fdir_slice.lef
 
@@ -70,8 +70,15 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_H
 	touch $@
 
 # CHECKS
+# The placed top is judged against the slice views that it was built with.
 top-early: top-place
-	signoff run signoff/fdir_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/fdir_top/signoff_early
+	signoff run signoff/fdir_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/fdir_top/signoff_early \
+	  -D slice_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_SLICE_VIEWS)) -j $(TOP_CORES)
+
+TOP_PICTURE_SOURCE ?= 3_place
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_SOURCE).odb PICTURE_PNG=$(TOP_BUILD)/$(TOP_PICTURE_SOURCE).png \
+	  PICTURE_SCALE=1.2 openroad -exit -no_init $(TOP_ROOT)/flow/common/layout_picture.tcl
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -16,3 +16,10 @@ top-r01-d,fdir_top,3_place,-184.8,-1465.6,12.1,,,4094.6,25079,hook changes; engi
 top-r01-e,fdir_top,3_place,-156.0,-156.0,15.3,,,,,one endpoint: s1_lanes to a CRC partial register
 slice-r10,fdir_slice,6_final,7.2,0.0,-1.4,0,0,1573.0,9443,rebuild on renamed RTL; M5 straps at 2.7 um; slew margin 15%; ECO writes before extraction; sign-off: one request input short of hold at FF
 slice-r11,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,ECO hold margin 20 ps and 35 ps on the request inputs; sign-off passes slack clocks electrical routing drc lvs; spare reach 33.1 um
+top-r02,fdir_top,synth,,,,,,2408.4,14768,current RTL with the S5 copies; the first RTL gave 11637 cells and 1875 um2
+top-r03-before,fdir_top,3_place,-872.3,-83395.1,-137.6,,,3938.5,19196,planned stand-in outline; soft blockages; no setup repair before the tree
+top-r03,fdir_top,3_place,-335.8,-175045.5,15.3,,,3267.8,18522,rows only in the spine; slice clock pins 250 ps early until the tree
+top-r04,fdir_top,3_place,-101.1,-4590.6,14.3,,,3639.9,21955,register banks by stage; broadcast drivers beside their S4 registers
+top-r05,fdir_top,3_place,0.0,0.0,9.1,,,4310.2,24754,S5 copies under their columns; broadcast trees; engine status at the centre; revision-B margin 0.3 ps
+top-r06-before,fdir_top,3_place,-10.8,-10.8,11.8,,,3965.3,23776,S11 beside the result registers; miss queue at the centre; revision-B margin 11.4 ps
+top-r06,fdir_top,3_place,0.2,0.0,10.7,,,4035.7,23897,650 ps flow bound on the S12 inputs; revision-B margin 150.8 ps; early sign-off PARTIAL

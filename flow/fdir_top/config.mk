@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = fdir_top
 export PLATFORM = asap7
 
 # SLICE VIEWS
-# The slice flow's own views when they exist, else the stand-in abstract made by slice_stub.tcl.
+# flow/top.mk passes the folder, the stand-in abstract until the slice's views come from its clock tree.
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/fdir_slice/views
 export SLICE_LEF = $(SLICE_VIEWS)/fdir_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF)
@@ -46,18 +46,21 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(SLICE_EDG
 export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA := 1.08 1.08 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{ printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08 }')
 
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_slices.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/place_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 
 # PLACEMENT
-# Four core chains and one ring chain of the top's own flops, on scan ports 32 to 36. Ports 0 to 31 belong to the
-# slices' chains, which the RTL connects.
 export PLACE_DENSITY = 0.55
+# With the register banks' regions, the global placer stopped on divergence (GPL-0307) at the stock upper step
+# coefficient of 1.05, and the smaller step that its message asks for settles it.
+export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+# Four core chains and one ring chain of the top's own flops, on scan ports 32 to 36. Ports 0 to 31 belong to the
+# slices' chains, which the RTL connects.
 export SCAN_CHAINS = core_clk {32 33 34 35} ring_clk {36}
 export SCAN_AVOID_LAST = *_sync.first_stage*
 export SPARE_CLOCK = core_clk

@@ -1,3 +1,4 @@
+# SPINE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,7 +25,7 @@ foreach row [$block getRows] {
     incr removed
   }
 }
-utl::info FLW 3 "Removed $removed rows outside the spine, kept [llength [$block getRows]]."
+utl::info FLW 303 "Removed $removed rows outside the spine, kept [llength [$block getRows]]."
 
 # REGISTER BANKS
 # Each pipeline stage's registers sit where their wires go, as an inclusive region: the registers must stay inside,
@@ -34,10 +35,12 @@ utl::info FLW 3 "Removed $removed rows outside the spine, kept [llength [$block 
 #   that the beats carry, in the west part.
 # - Each column's copy of the broadcast (S5) in the south half under its slices' request pins, and its column merge
 #   (S10) in the north half under their response pins.
-# - The broadcast registers (S4), halfway to every column, and the engine's capture of the search statuses, which
-#   its target logic combines from all eight slices, in the south half of the centre.
+# - The broadcast registers (S4), halfway to every column, the engine's capture of the search statuses, which its
+#   target logic combines from all eight slices, and the engine settings that the results read (the miss queue),
+#   which the host writes from the west, in the south half of the centre.
 # - Ring registers in the north half of the centre, under the ring pins.
-# - Result registers at the east end by the result pins.
+# - Result registers (S12) at the east end by the result pins, with the final merge and the side-band's last
+#   stage (S11) that feed them, which keeps the hit select short for revision B.
 proc bank {name cells x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,9 +57,9 @@ proc bank {name cells x1 y1 x2 y2} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 5 "Bank $name has no registers."
+    utl::error FLW 305 "Bank $name has no registers."
   }
-  utl::info FLW 4 [format "Bank %s: %d registers in (%.1f %.1f) to (%.1f %.1f) um." $name $count $x1 $y1 \
+  utl::info FLW 304 [format "Bank %s: %d registers in (%.1f %.1f) to (%.1f %.1f) um." $name $count $x1 $y1 \
     $x2 $y2]
 }
 
@@ -116,8 +119,19 @@ dict for {column pins} $responses {
   }
 }
 
+set s12 [get_fanin -to [get_ports result_*] -startpoints_only -only_cells -flat]
+set s11 {}
+set engine_settings {}
+foreach cell [get_fanin -to [get_pins -of_objects $s12 -filter "name == D"] -startpoints_only -only_cells -flat] {
+  if {[string match u_engine.* [get_full_name $cell]]} {
+    lappend engine_settings $cell
+  } else {
+    lappend s11 $cell
+  }
+}
+
 set s4 [get_fanin -to [get_pins -of_objects $s5 -filter "name == D"] -startpoints_only -only_cells -flat]
-bank s4_bank [concat $s4 $engine_status] $centre_west $spine_bottom $centre_east $spine_middle
+bank s4_bank [concat $s4 $engine_status $engine_settings] $centre_west $spine_bottom $centre_east $spine_middle
 
 dict for {column cells} $merges {
   lassign [pin_span [dict get $responses $column]] x1 x2
@@ -132,5 +146,4 @@ dict for {column cells} $merges {
 set ring [get_cells u_ring.*]
 bank ring_bank $ring $ring_west $spine_middle [expr {$centre + 53}] $spine_top
 
-set s12 [get_fanin -to [get_ports result_*] -startpoints_only -only_cells -flat]
-bank result_bank $s12 [expr {$east - 10}] $spine_bottom $east $spine_top
+bank result_bank [concat $s12 $s11] [expr {$east - 10}] $spine_bottom $east $spine_top

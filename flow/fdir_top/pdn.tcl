@@ -6,8 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5 and M6 straps serve the spine, the channels and the edge strips, and stop at the slices. M7 straps
-# cross the whole die and carry the supply pins. M6 straps are kept sparse because M6 carries the spine buses.
+# Rails and M5 and M6 straps serve the spine's rows and stop at the slices. M7 straps cross the whole die and carry
+# the supply pins. M6 straps are kept sparse because M6 carries the spine buses.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

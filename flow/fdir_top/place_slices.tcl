@@ -17,7 +17,7 @@ set placed 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $slice_master} continue
   if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice]} {
-    utl::error FLW 1 "Cannot read the slice number of [$inst getName]."
+    utl::error FLW 301 "Cannot read the slice number of [$inst getName]."
   }
   set column [expr {$slice % 4}]
   set x [expr {$margin + $column * ($slice_width + $spacing)}]
@@ -33,5 +33,5 @@ foreach inst [$block getInsts] {
   incr placed
 }
 if {$placed != 8} {
-  utl::error FLW 2 "Placed $placed slices, expected 8."
+  utl::error FLW 302 "Placed $placed slices, expected 8."
 }

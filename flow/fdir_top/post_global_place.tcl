@@ -56,7 +56,7 @@ foreach inst [[$block findGroup s4_bank] getInsts] {
   }
   incr trees
 }
-utl::info FLW 13 "Broadcast trees built for $trees S4 registers."
+utl::info FLW 313 "Broadcast trees built for $trees S4 registers."
 
 # SPARE CLOCK REGIONS
 # Clusters within reach of a ring register take ring_clk, so that the status register has ring-clock spare flops
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 set ::env(SPARE_CLOCK_REGIONS) [list ring_clk \
   [expr {[tcl::mathfunc::min {*}$ring_x] - $reach}] [expr {[tcl::mathfunc::min {*}$ring_y] - $reach}] \
   [expr {[tcl::mathfunc::max {*}$ring_x] + $reach}] [expr {[tcl::mathfunc::max {*}$ring_y] + $reach}]]
-utl::info FLW 12 "Ring-clock spare region: [lrange $::env(SPARE_CLOCK_REGIONS) 1 end] um."
+utl::info FLW 312 "Ring-clock spare region: [lrange $::env(SPARE_CLOCK_REGIONS) 1 end] um."
 
 # SPARES, CHAINS AND CHECKS
 set hooks [file dirname [info script]]

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $drivers] != 1} {
-  utl::error FLW 10 "Expected one hit select register, found [llength $drivers]."
+  utl::error FLW 310 "Expected one hit select register, found [llength $drivers]."
 }
 set driver [lindex $drivers 0]
 lassign [$driver getLocation] driver_x driver_y
@@ -39,5 +39,5 @@ global_connect
 foreach object $held {
   $object setDoNotTouch 1
 }
-utl::info FLW 11 [format "Revision B cluster placed beside %s at (%.2f, %.2f) um." [$driver getName] \
+utl::info FLW 311 [format "Revision B cluster placed beside %s at (%.2f, %.2f) um." [$driver getName] \
   [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]

@@ -1,7 +1,4 @@
-# Writes a stand-in abstract of fdir_slice (LEF and slow, typical and fast Liberty) for floorplan and grid work before the
-# slice's own views exist. Usage: tclsh slice_stub.tcl OUT_DIR
-
-set out_dir [lindex $argv 0]
+set out_dir [lindex $argv 0]                       ;# folder for the LEF and the slow, typical and fast Liberty
 file mkdir $out_dir
 
 # OUTLINE AND PINS

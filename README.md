@@ -14,8 +14,8 @@ spine edge at the bottom.
 ## Status
 
 The design is **not signed off**. Both levels have their RTL, testbenches, constraints and flow. The slice is placed,
-clock-tree built and routed, with an ECO stage in progress; the top is placed with a stand-in slice abstract and does
-not yet meet timing. No whole sign-off run has passed; what is open is listed in `signoff/pending` and in the run
+clock-tree built, routed and taken to GDS; the top is placed, and meets placed timing, only against a stand-in slice
+abstract. No whole sign-off run has passed; what is open is listed in `signoff/pending` and in the run
 records in `runs/`.
 
 | target (specification) | limit | measured | run |
@@ -23,13 +23,13 @@ records in `runs/`.
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 13 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 8,834 after its clock tree; top 25,079 placed | slice-r07, top-r01 |
+| placed cells | about 183,000 | slice 8,834 after its clock tree; top 23,897 placed | slice-r07, top-r06 |
 | slice utilization at start | 48% | 48.41% | slice-r01 |
 | slice setup at SS, placed | within 40 ps | +10.5 ps | slice-r04 |
 | slice setup at SS / hold at FF, routed | 0 ps | -7.2 / -1.1 ps before ECO | slice-r08 |
-| top setup at SS, placed | within 40 ps | -156.0 ps on one endpoint (met at +0.1 ps before the last RTL change) | top-r01 |
-| revision-B margin on the result registers | 150 ps | 42.1 ps, reset path since removed, not measured again | top-r01 |
-| SLVT share of cells | at most 28% | slice 14.2%, top 12.5% | slice-r04, top-r01 |
+| top setup at SS, placed | within 40 ps | +0.2 ps, against the stand-in slice abstract | top-r06 |
+| revision-B margin on the result registers | 150 ps | 150.8 ps, reserved cluster 1.4 um from the hit select | top-r06 |
+| SLVT share of cells | at most 28% | slice 14.2%, top 13.8% | slice-r04, top-r06 |
 | spare cells, reach | 2% of cell area, 30 um | slice 2.57%, 27.8 um | `make check-figures-slice` on slice-r04 |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.5%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top and slice pass | `signoff run --only mutants` |
