@@ -108,7 +108,7 @@ $(SLICE_STAMPS)/views-$(SLICE_VIEWS_HASH): $(SLICE_STAMPS)/final-$(SLICE_FINAL_H
 	$(MAKE) --no-print-directory slice-inputs
 	$(SLICE_ORFS) vars
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_VARS=$(SLICE_VARS) VIEW_CORNER=$$corner VIEW_ODB=$(SLICE_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) VIEW_PROPAGATED=1 \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(SLICE_INPUTS)/flow/common/write_views.tcl || exit 1; \

@@ -5,13 +5,14 @@ TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 4
 
 # SLICE VIEWS
-# slice_stub.tcl writes a stand-in abstract of the slice with its port list, its outline and arcs from its port
-# budgets. It serves until the slice flow writes its views from a database with its clock tree, because
-# the top's tree balances against the insertion delay that those views give. TOP_SLICE_VIEWS=$(TOP_SLICE_BUILT)
-# selects the slice's own views.
+# The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
+# session (make slice-views). slice_stub.tcl writes a stand-in abstract of the slice with its port list, its outline
+# and arcs from its port budgets, so that CI can synthesize and check the top without building the slice first
+# (TOP_SLICE=stub). TOP_SLICE_VIEWS can name another folder of views.
+TOP_SLICE ?= built
 TOP_SLICE_BUILT = $(TOP_ROOT)/build/fdir_slice/views
 TOP_SLICE_STUB = $(TOP_BUILD)/stub_views
-TOP_SLICE_VIEWS ?= $(TOP_SLICE_STUB)
+TOP_SLICE_VIEWS ?= $(if $(filter stub,$(TOP_SLICE)),$(TOP_SLICE_STUB),$(TOP_SLICE_BUILT))
 TOP_SLICE_FILES = $(addprefix $(TOP_SLICE_VIEWS)/,fdir_slice.lef fdir_slice_slow.lib fdir_slice_fast.lib)
 
 # The platform's list bars SDF* and ICG*, which the RTL and the scan swap use, and lacks DFFHQx4, which has no scan
@@ -24,23 +25,37 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # INPUT HASHES
-# A stage is rebuilt when the hash of its inputs changes, not on file dates, because the checkout is laid anew each
-# session. Each stage runs through the flow's do- targets, which skip its own date checks.
-top_hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-16)
+# A stage is rebuilt when the hash of its own inputs and of the stage before it changes, not on file dates, because
+# the checkout is laid anew each session. Each stage runs through the flow's do- targets, which skip its own date
+# checks.
+top_hash = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha1sum | cut -c1-16)
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_ROOT)/designs/fdir_top.json'))['files']))"))
-TOP_COMMON_HOOKS = $(wildcard $(TOP_ROOT)/flow/common/*.tcl)
+TOP_HOOKS = $(TOP_ROOT)/flow/fdir_top
+TOP_COMMON = $(TOP_ROOT)/flow/common
 
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/designs/fdir_top.json $(TOP_RTL) $(TOP_ROOT)/constraints/fdir_top_func.sdc \
-  $(TOP_ROOT)/flow/fdir_top/config.mk $(TOP_ROOT)/flow/fdir_top/synth_keep.tcl $(TOP_SLICE_FILES)
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/fdir_top/,post_floorplan.tcl place_slices.tcl floorplan.tcl place_pins.tcl pdn.tcl) $(TOP_COMMON_HOOKS)
-TOP_PLACE_INPUTS = $(wildcard $(TOP_ROOT)/flow/fdir_top/post_*.tcl $(TOP_ROOT)/flow/fdir_top/revision_b_spares.tcl)
+  $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/synth_keep.tcl $(TOP_SLICE_FILES)
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl place_slices.tcl floorplan.tcl place_pins.tcl \
+  pdn.tcl) $(TOP_COMMON)/scan_swap.tcl
+TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_place.tcl revision_b_spares.tcl) \
+  $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl scan_stitch.tcl place_checks.tcl \
+  post_detail_place.tcl reports.tcl set_rc.tcl)
+TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_COMMON)/pre_cts.tcl $(TOP_COMMON)/post_cts.tcl
+TOP_ECO_INPUTS = $(TOP_COMMON)/route_eco.tcl
+TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
-TOP_SYNTH_HASH := $(call top_hash,$(TOP_SYNTH_INPUTS))
-TOP_FLOORPLAN_HASH := $(shell (echo $(TOP_SYNTH_HASH); cat $(TOP_FLOORPLAN_INPUTS)) | sha1sum | cut -c1-16)
-TOP_PLACE_HASH := $(shell (echo $(TOP_FLOORPLAN_HASH); cat $(TOP_PLACE_INPUTS) /dev/null) | sha1sum | cut -c1-16)
+TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
+TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
+TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
+TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
+TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),)
+TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH),$(TOP_ECO_INPUTS))
+TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),)
+TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
 # STAGES
-.PHONY: top-stub top-synth top-floorplan top-place top-early top-picture top-clean
+.PHONY: top-stub top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds \
+  top-signoff top-early top-picture top-clean
 
 top-stub: $(TOP_SLICE_STUB)/fdir_slice.lef
 
@@ -50,24 +65,67 @@ $(TOP_SLICE_STUB)/fdir_slice.lef: $(TOP_ROOT)/flow/fdir_top/slice_stub.tcl
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
+top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+top-eco: $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
+top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
+top-gds: top-final top-views
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): $(if $(filter $(TOP_SLICE_STUB),$(TOP_SLICE_VIEWS)),top-stub)
+top_stamp = mkdir -p $(TOP_STAMPS) && rm -f $(TOP_STAMPS)/$(1)-* && touch $(TOP_STAMPS)/$(1)-$(2)
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/fdir_top/base
+TOP_VARS = $(TOP_BUILD)/objects/asap7/fdir_top/base/vars.tcl
+
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): $(if $(filter stub,$(TOP_SLICE)),top-stub) \
+  $(if $(filter $(TOP_SLICE_BUILT),$(TOP_SLICE_VIEWS)),slice-views)
 	@echo "fdir_top: slice views from $(TOP_SLICE_VIEWS)"
 	rm -f $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	mkdir -p $(TOP_STAMPS)
-	rm -f $(TOP_STAMPS)/synth-*
-	touch $@
+	$(call top_stamp,synth,$(TOP_SYNTH_HASH))
 
 $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 	$(TOP_ORFS) do-floorplan
-	rm -f $(TOP_STAMPS)/floorplan-*
-	touch $@
+	$(call top_stamp,floorplan,$(TOP_FLOORPLAN_HASH))
 
 $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 	$(TOP_ORFS) do-place
-	rm -f $(TOP_STAMPS)/place-*
-	touch $@
+	$(call top_stamp,place,$(TOP_PLACE_HASH))
+
+$(TOP_STAMPS)/cts-$(TOP_CTS_HASH): $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
+	$(TOP_ORFS) do-cts
+	$(call top_stamp,cts,$(TOP_CTS_HASH))
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+	$(TOP_ORFS) do-route
+	$(call top_stamp,route,$(TOP_ROUTE_HASH))
+
+# ECO
+# As at the slice: the routed database is timed on extracted parasitics one corner at a time, repaired and rerouted
+# incrementally (flow/common/route_eco.tcl). The result replaces 5_route.odb.
+$(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+	$(TOP_ORFS) vars
+	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_COMMON)/route_eco.tcl \
+	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_4_eco.log; exit 1)
+	tail -n 12 $(TOP_LOGS)/5_4_eco.log
+	$(call top_stamp,eco,$(TOP_ECO_HASH))
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+	$(TOP_ORFS) do-finish do-gds
+	$(call top_stamp,final,$(TOP_FINAL_HASH))
+
+# HAND-OFF VIEWS
+# The top's own abstract and timing views, one corner a session, as for the slice.
+TOP_VIEWS = $(TOP_BUILD)/views
+$(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
+	$(TOP_ORFS) vars
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  VIEW_VARS=$(TOP_VARS) VIEW_CORNER=$$corner VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_VIEWS) VIEW_PROPAGATED=1 \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_COMMON)/write_views.tcl || exit 1; \
+	done
+	$(call top_stamp,views,$(TOP_VIEWS_HASH))
 
 # CHECKS
 # The placed top is judged against the slice views that it was built with.
@@ -79,6 +137,13 @@ TOP_PICTURE_SOURCE ?= 3_place
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_SOURCE).odb PICTURE_PNG=$(TOP_BUILD)/$(TOP_PICTURE_SOURCE).png \
 	  PICTURE_SCALE=1.2 openroad -exit -no_init $(TOP_ROOT)/flow/common/layout_picture.tcl
+
+# SIGN-OFF
+# The whole top from its sources to GDS, on the slice's own views, then every check of the sign-off.
+TOP_SIGNOFF_CONFIG ?= signoff/fdir_top.toml
+top-signoff: top-gds
+	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_BUILD)/signoff_full \
+	  -D slice_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_SLICE_VIEWS)) -j $(TOP_CORES)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -46,7 +46,7 @@ step slice_place make ci-slice
 
 # TOP CONSTRAINTS ON THE SYNTHESIZED NETLIST
 # The top is synthesized against the slice's stand-in views, which the early run also reads.
-step top_synth make top-synth
+step top_synth make top-synth TOP_SLICE=stub
 step top_early verdict build/ci/top_early.log run signoff/fdir_top.toml -D slice_views=build/fdir_top/stub_views \
   --early build/fdir_top/results/asap7/fdir_top/base/1_2_yosys.v --out build/ci/top_early
 

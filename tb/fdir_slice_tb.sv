@@ -30,6 +30,22 @@ module fdir_slice_tb;
   logic [RESPONSE_BITS-1:0] response_data;
   logic [SLICE_CHAINS-1:0] scan_out;
 
+  // PIN DRIVER
+  // The class methods only stage a beat and trigger drive_pins, and this process drives the ports. Verilator does not
+  // order logic after a write made inside a class method, so a netlist gate on these ports would keep a stale value.
+  logic next_reset = 1'b1;
+  logic [1:0] next_kind = KIND_IDLE;
+  logic [ROW_BITS-1:0] next_row = '0;
+  logic [KEY_BITS-1:0] next_lanes = '0;
+  event drive_pins;
+
+  always @(drive_pins) begin
+    request_kind = next_kind;
+    request_row = next_row;
+    request_lanes = next_lanes;
+    core_reset = next_reset;
+  end
+
   fdir_slice dut (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
@@ -274,10 +290,11 @@ module fdir_slice_tb;
         mismatch($sformatf("cycle %0d: response valid %b hit %b data 0x%h, expected valid %0d hit %0d data 0x%h",
                            cycle, response_valid, response_hit, response_data, expected.valid, expected.hit,
                            expected.data));
-      request_kind = kind;
-      request_row = row;
-      request_lanes = lanes;
-      core_reset = reset;
+      next_kind = kind;
+      next_row = row;
+      next_lanes = lanes;
+      next_reset = reset;
+      -> drive_pins;
 
       if (reset) begin
         if (checking && cycle - last_write <= SLICE_LATENCY)
@@ -728,6 +745,113 @@ module fdir_slice_tb;
       search(stored.size() > 0 ? stored[0].row : hot_row[0], stored.size() > 0 ? stored[0].key : random.key());
     endtask
 
+    // RESET AND THE ROW MAP
+    // The map keeps its rows through a reset and takes nothing from the beats sent during it. The beats just before
+    // and during each reset carry take and free bits for rows whose state they would change, and a walk over the
+    // map then reads back every row.
+    function automatic int random_row(input bit used, input int skip = -1);
+      int start = random.below(ROWS);
+      for (int i = 0; i < ROWS; i++) begin
+        int r = (start + i) % ROWS;
+        if (model.row_used[r] == used && r != skip)
+          return r;
+      end
+      return -1;
+    endfunction
+
+    function automatic int free_rows();
+      int total = 0;
+      for (int r = 0; r < ROWS; r++)
+        total += !model.row_used[r];
+      return total;
+    endfunction
+
+    task automatic reset_with_map_beats(input int length);
+      control_t take, free, foreign, clear;
+      bit [KEY_BITS-1:0] take_lanes, free_lanes;
+      int used_row, spare_row;
+
+      // one used row and one free row above the lowest
+      if (random_row(1) < 0) begin
+        control_t control = target(random.below(LEVELS), random.below(WAYS));
+        control.map_take = 1;
+        control.map_row = ROW_BITS'(model.free_row());
+        map_write(any_row(), control, {random.key(), random.key()});
+      end
+      used_row = random_row(1);
+      spare_row = random_row(0, model.free_row());
+      if (spare_row < 0)
+        fail_run("bench: no free row above the lowest");
+      take = target(random.below(LEVELS), random.below(WAYS));
+      take.map_take = 1;
+      take.map_row = ROW_BITS'(spare_row);
+      free = target(random.below(LEVELS), random.below(WAYS));
+      free.map_free = 1;
+      free.map_row = ROW_BITS'(used_row);
+      take_lanes = write_lanes(take, {random.key(), random.key()});
+      free_lanes = write_lanes(free, {random.key(), random.key()});
+
+      // the same bits in beats that change nothing
+      foreign = take;
+      foreign.slice = other_slice();
+      foreign.map_free = 1;
+      beat(KIND_WRITE, any_row(), write_lanes(foreign, {random.key(), random.key()}));
+      foreign = free;
+      foreign.slice = other_slice();
+      beat(KIND_WRITE, any_row(), write_lanes(foreign, {random.key(), random.key()}));
+      search(any_row(), free_lanes);
+      while (cycle + 1 - last_write <= SLICE_LATENCY)
+        lookup(any_row(), random.below(2) == 0 ? take_lanes : free_lanes);
+      lookup(any_row(), take_lanes);
+
+      // reset
+      clear = '0;
+      clear.clear = 1;
+      for (int i = 0; i < length; i++)
+        case ((i + length) % 5)
+          0:
+            beat(KIND_WRITE, any_row(), take_lanes, 1);
+          1:
+            beat(KIND_WRITE, any_row(), free_lanes, 1);
+          2:
+            beat(KIND_WRITE, ROW_BITS'(used_row), write_lanes(clear, '0), 1);
+          3:
+            beat(KIND_SEARCH, any_row(), take_lanes, 1);
+          default:
+            beat(KIND_LOOKUP, any_row(), free_lanes, 1);
+        endcase
+
+      // first cycle after it
+      lookup_stored();
+      search(any_row(), random.key());
+    endtask
+
+    task automatic test_reset_map();
+      bit [ROW_BITS-1:0] taken [$];
+      for (int length = 1; length <= 5; length++)
+        reset_with_map_beats(length);
+
+      // read back every row
+      while (free_rows() > 1) begin
+        control_t control = target(random.below(LEVELS), random.below(WAYS));
+        search(any_row(), random.key());
+        control.map_take = 1;
+        control.map_row = ROW_BITS'(model.free_row());
+        taken.push_back(control.map_row);
+        map_write(any_row(), control, {random.key(), random.key()});
+      end
+      search(any_row(), random.key());
+
+      // free the rows of the walk
+      foreach (taken[i]) begin
+        control_t control = target(random.below(LEVELS), random.below(WAYS));
+        control.map_free = 1;
+        control.map_row = taken[i];
+        map_write(any_row(), control, {random.key(), random.key()});
+      end
+      search(any_row(), random.key());
+    endtask
+
     // A clear of a populated table, then every key that it held must miss and can be stored again.
     task automatic clear_populated();
       stored_t held [$] = stored;
@@ -765,6 +889,7 @@ module fdir_slice_tb;
       reset_in_traffic(3);
       test_random(steps / 4);
       reset_in_traffic(1);
+      test_reset_map();
       test_random(steps / 4);
       clear_populated();
       test_clear_words();

@@ -15,6 +15,21 @@ module fdir_top_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // RESET DRIVERS
+  // Class methods stage a reset level and trigger its event, and these processes drive the ports. Verilator does not
+  // order netlist logic after a write made inside a class method, so a gate behind a reset port would keep a stale
+  // value.
+  logic next_core_rst_n = 1'b0;
+  logic next_ring_rst_n = 1'b0;
+  event drive_core_reset;
+  event drive_ring_reset;
+
+  always @(drive_core_reset)
+    core_rst_n = next_core_rst_n;
+
+  always @(drive_ring_reset)
+    ring_rst_n = next_ring_rst_n;
+
   // DESIGN
   logic tuple_valid = 1'b0;
   logic [KEY_BITS-1:0] tuple_key = '0;
@@ -250,10 +265,20 @@ module fdir_top_tb;
   class fdir_bench;
 
     // RESETS
+    function automatic void drive_core_rst_n(input bit level);
+      next_core_rst_n = level;
+      -> drive_core_reset;
+    endfunction
+
+    function automatic void drive_ring_rst_n(input bit level);
+      next_ring_rst_n = level;
+      -> drive_ring_reset;
+    endfunction
+
     task automatic assert_core_reset();
       @(negedge core_clk);
       #(core_period / 4);
-      core_rst_n = 1'b0;
+      drive_core_rst_n(1'b0);
       for (int i = 0; i < SLOTS; i++)
         slot[i].may_drop = 1;
       filters.core_reset();
@@ -267,7 +292,7 @@ module fdir_top_tb;
     task automatic release_core_reset();
       @(negedge core_clk);
       #(core_period / 4);
-      core_rst_n = 1'b1;
+      drive_core_rst_n(1'b1);
       drop_until_cycle = cycle + 1;
       force_until_cycle = cycle + 4;
     endtask
@@ -275,7 +300,7 @@ module fdir_top_tb;
     task automatic assert_ring_reset();
       @(negedge ring_clk);
       #(ring_period / 4);
-      ring_rst_n = 1'b0;
+      drive_ring_rst_n(1'b0);
       host.flush();
       registers.ring_reset();
       if (!lookup_enable_core) begin
@@ -289,7 +314,7 @@ module fdir_top_tb;
     task automatic release_ring_reset();
       @(negedge ring_clk);
       #(ring_period / 4);
-      ring_rst_n = 1'b1;
+      drive_ring_rst_n(1'b1);
       #(ring_period / 2);
       host.send_data(8'hA5);
       host.send_command(SYM_INITIALIZE);
@@ -504,8 +529,8 @@ module fdir_top_tb;
     endtask
 
     task automatic startup();
-      core_rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      drive_core_rst_n(1'b0);
+      drive_ring_rst_n(1'b0);
       core_cycles(8);
       ring_cycles(4);
       checking = 1;
@@ -1102,7 +1127,7 @@ module fdir_top_tb;
       ring_cycles(4);
       @(negedge ring_clk);
       #(ring_period / 4);
-      ring_rst_n = 1'b1;
+      drive_ring_rst_n(1'b1);
       ring_cycles(3);
       host.send_command(4'hC);
       host.transfer(NODE_ID, host.frame_bytes(REG_CONTROL, 8'h01, 32'h0), 0, answered);

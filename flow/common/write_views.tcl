@@ -5,7 +5,14 @@ set design $::env(DESIGN_NAME)
 
 # ONE CORNER
 # Only VIEW_CORNER is loaded, because with both corners loaded the fast view gets the slow clock-to-output.
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+# The flow's configuration names the slow and fast lists; the typical one is the platform's TT list with the same
+# additional views (the SRAM's view is typical only, so it serves every corner).
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)

@@ -70,3 +70,7 @@ export SPARE_REACH = 30
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Kept apart so that a change there reruns the flow from the clock tree, not from synthesis (flow/top.mk).
+include $(TOP_FLOW)/layout.mk
