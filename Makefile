@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 export FLOW_HOME
 
 include $(wildcard flow/*.mk)

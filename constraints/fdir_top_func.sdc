@@ -78,9 +78,10 @@ if {$time_shift_paths} {
 
 # RESETS
 # Each reset port is sampled by its own two-flop synchronizer, so only the wire to the first stage is bounded, to one
-# core clock period. Hold does not apply to an asynchronous input.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# core clock period. The bound counts from the port's own edge, not from the mean register arrival, which the top's
+# tree puts over 700 ps after the port at SS. Hold does not apply to an asynchronous input.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

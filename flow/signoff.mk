@@ -5,7 +5,7 @@
 signoff:
 	@slice=0; top=0; checks=0; \
 	$(MAKE) --no-print-directory slice-signoff NUM_CORES=$(NUM_CORES) || slice=$$?; \
-	$(MAKE) --no-print-directory top-signoff TOP_CORES=$(NUM_CORES) || top=$$?; \
+	$(MAKE) --no-print-directory top-signoff || top=$$?; \
 	$(MAKE) --no-print-directory -k checks || checks=$$?; \
 	echo "signoff: fdir_slice exit $$slice, fdir_top exit $$top, own checks exit $$checks"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$checks -eq 0 ]

@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl place_slices
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_place.tcl revision_b_spares.tcl) \
   $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl scan_stitch.tcl place_checks.tcl \
   post_detail_place.tcl reports.tcl set_rc.tcl)
-TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_COMMON)/pre_cts.tcl $(TOP_COMMON)/post_cts.tcl
+TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_COMMON)/pre_cts.tcl $(TOP_COMMON)/post_cts.tcl
 TOP_ECO_INPUTS = $(TOP_COMMON)/route_eco.tcl
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
@@ -48,7 +48,7 @@ TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
-TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),)
+TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH),$(TOP_ECO_INPUTS))
 TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),)
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))

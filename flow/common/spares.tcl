@@ -126,25 +126,6 @@ foreach {x y} $points {
   }
 }
 
-# Repair and the clock tree later put buffers where no cell stood at global placement (slice-r11 had one 33.1 um
-# from its nearest cluster), so the free core, outside the macros, is covered too, on a 5 um grid.
-for {set gy [expr {$core_lly + 2.5}]} {$gy < $core_ury} {set gy [expr {$gy + 5.0}]} {
-  for {set gx [expr {$core_llx + 2.5}]} {$gx < $core_urx} {set gx [expr {$gx + 5.0}]} {
-    set inside 0
-    foreach box $macros {
-      if {$gx * $dbu >= [$box xMin] && $gx * $dbu <= [$box xMax] && $gy * $dbu >= [$box yMin] &&
-          $gy * $dbu <= [$box yMax]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside && ![::spare_covered $gx $gy $by_reach $reach]} {
-      lappend anchors $gx $gy
-      dict lappend by_reach "[expr {int($gx / $reach)}] [expr {int($gy / $reach)}]" $gx $gy
-    }
-  }
-}
-
 # CLUSTERS
 # Flops take the ungated clock of their region, named by SPARE_CLOCK_REGIONS (port llx lly urx ury ...), or
 # SPARE_CLOCK elsewhere.
