@@ -6,6 +6,7 @@ fdir_slice,excepted_endpoints,0
 fdir_slice,exceptions,1
 fdir_slice,hold_slack_ns,0.012725
 fdir_slice,period_ns,0.8
+fdir_slice,power_mw,54.6203
 fdir_slice,setup_slack_ns,0.007122
 fdir_slice,synth_cells,6000
 fdir_slice,timed_endpoints,11371
