@@ -19,8 +19,6 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fdir_top/pre_global_route.tcl
-# The few tiles that stay over capacity are left to the detailed router, whose markers the sign-off counts.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISHING
 # The slices' layout comes from the slice flow's GDS (flow/top.mk passes SLICE_GDS).
