@@ -9,6 +9,7 @@
     "rtl/fdir_row_map.sv",
     "rtl/fdir_slice.sv",
     "rtl/fdir_broadcast.sv",
+    "rtl/fdir_lane_select.sv",
     "rtl/fdir_crc32.sv",
     "rtl/fdir_engine.sv",
     "rtl/fdir_command_port.sv",

@@ -3,9 +3,9 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R24 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R25 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
-of S1 and the two-cycle broadcast), worked through the same way. All fixes are in the specification.
+of S1, the two-cycle broadcast and the grouped select behind S1), worked through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S13. The reviewed plan numbered
 them S11.
@@ -209,3 +209,12 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        statuses ``SLICE_LATENCY`` + 1 cycles after S4.
      - top timing at placement, S4 to S5 and S5 to the slice request pins (not run yet), ``workload`` (1,190.5 Mpps,
        ``FIGURE lookup_latency_cycles``, 13), ``commands``, ``fill``, ``random`` (two seeds), ``core_reset``
+   * - R25
+     - Port budgets pay for the derates of the whole clock tree, and the select in front of S1 did not fit.
+     - After the top's clock tree (top-r09), ``tuple_valid`` to the S1 lane registers missed by 84.8 ps at SS. The
+       register that the input budget counts from and the S1 register share no credited clock path, and 5% derates on
+       their latencies of about 730 ps took about 73 ps.
+     - serious
+     - The tuple lanes and the engine's beat lanes are registered apart at S1, and the select sits behind S1 in ten
+       groups of 32 lanes, each with its own select register (``fdir_lane_select``, kept apart in synthesis).
+     - ``workload``, ``commands``, ``random`` (two seeds), top timing after the clock tree and at sign-off

@@ -125,22 +125,24 @@ the core reset (see Resets).
 Beat select
 ~~~~~~~~~~~
 
-The lanes are selected between the tuple key and the engine's beat in front of the S1 lane registers, next to the tuple
-pins. The engine's beat is taken when the engine offers one and ``tuple_valid`` is low, and in every cycle of a clear.
-``tuple_valid`` and the engine's offer therefore drive the select of a 320-bit multiplexer. The input budget leaves
-room for that select between the west pins and S1 (see Clocking). The kind and the write row are registered at S1
-beside the lanes, and S1 to S2 holds only the partial XOR trees.
+The tuple lanes go from the west pins straight into S1, and so do the engine's beat lanes, each into a register of
+its own. The select between them sits just behind S1. The engine's beat is taken when the engine offers one and
+``tuple_valid`` is low, and in every cycle of a clear. That decision is registered at S1 as well, once for each group
+of 32 lanes (``fdir_lane_select``, ten instances), so each select register drives 32 multiplexers beside its group.
+Synthesis keeps the hierarchy of ``fdir_lane_select``, because flat synthesis would merge the ten equal select
+registers. The kind and the write row are registered at S1 beside the lanes, and S1 to S2 holds the select and the
+partial XOR trees.
 
-The select first sat just behind S1, driven by a registered select, so that the late ``tuple_valid`` drove no
-multiplexer. At the top's placement with stand-in slice views (SS) the worst path, at -190 ps, then ran from that
-select register through a 400 ps buffer tree spread over the whole hash into the S2 CRC partial registers. In front of
-S1 the select net stays beside the west pins.
+The select has been in three places. Behind S1 with one select register, the worst path at the top's first placement
+(-190 ps at SS) ran from that register through a 400 ps buffer tree spread over the whole hash. In front of S1,
+``tuple_valid`` drove the select of 320 multiplexers inside the 350 ps input budget, and after the top's clock tree the
+tuple inputs missed by 85 ps at SS (top-r09), because the port budget pays for the derates of the whole tree (see
+Clocking). Behind S1 in groups, the input path is a wire, and each select net stays inside its group.
 
-The engine holds its beat's lanes in a register of its own, which S1 captures at the edge that takes the beat.
-The engine loads that register only in cycles in which it offers no beat, so an offered beat does not change while it
-waits for a free cycle. It spends one reload cycle between the two write beats of a command. The reload was needed
-while the select sat behind S1 and read the register one cycle after the take, and it is kept at the cost of one cycle
-for each two-beat command. A write beat's row replaces the CRC rows at S3.
+The engine holds its beat's lanes in a register of its own, which S1 captures in every cycle. The engine loads that
+register only in cycles in which it offers no beat, so an offered beat does not change while it waits for a free
+cycle. It spends one reload cycle between the two write beats of a command, at the cost of one cycle for each
+two-beat command. A write beat's row replaces the CRC rows at S3.
 
 Hash and rows
 ~~~~~~~~~~~~~
@@ -557,7 +559,9 @@ the top is routed.
      - 3.0 ns
 
 The input budget leaves 800 - 350 - 25 = 425 ps for the wire from the west pins to S1 and its setup, and the output
-budget leaves 375 ps from the S13 clock to the east pins.
+budget leaves 375 ps from the S13 clock to the east pins. The register that a budget counts from and the port register
+get no credit for the clock path that they share, so the 5% derates on both latencies come off these figures: about
+73 ps at SS on the top's tree of about 730 ps (top-r09).
 
 The core tree roots at the spine centre. The slices' clock pins are met early by the slice's insertion delay, taken from
 its timing views, so that slice registers and spine registers see the same edge. The SRAM clock pins hang on the
@@ -773,7 +777,8 @@ estimate, because it rests on the typical-only SRAM view.
 We check three risks first. The slice's macro-to-macro and compare paths come first, then the pin access and channel
 crowding of the 1,536 read bits and 1,536 write bits of a slice, and then the broadcast and response wires across the
 spine. The slice was built and placed first, and its timing at global placement added the S9 register. The top's
-placement then moved the beat select in front of S1 and added the S5 column copies (see Pipeline).
+placement then moved the beat select in front of S1 and added the S5 column copies, and the top's clock tree moved the
+select behind S1 again, in groups (see Pipeline).
 
 Cell count and ways
 ~~~~~~~~~~~~~~~~~~~

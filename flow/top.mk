@@ -13,6 +13,7 @@ TOP_SLICE ?= built
 TOP_SLICE_BUILT = $(TOP_ROOT)/build/fdir_slice/views
 TOP_SLICE_STUB = $(TOP_BUILD)/stub_views
 TOP_SLICE_VIEWS ?= $(if $(filter stub,$(TOP_SLICE)),$(TOP_SLICE_STUB),$(TOP_SLICE_BUILT))
+TOP_SLICE_GDS ?= $(TOP_ROOT)/build/fdir_slice/results/asap7/fdir_slice/base/6_final.gds
 TOP_SLICE_FILES = $(addprefix $(TOP_SLICE_VIEWS)/,fdir_slice.lef fdir_slice_slow.lib fdir_slice_fast.lib)
 
 # The platform's list bars SDF* and ICG*, which the RTL and the scan swap use, and lacks DFFHQx4, which has no scan
@@ -21,7 +22,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/fdir_top/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
-  PROJECT_ROOT=$(TOP_ROOT) SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_CORES) \
+  PROJECT_ROOT=$(TOP_ROOT) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # INPUT HASHES
@@ -50,7 +51,7 @@ TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH),$(TOP_ECO_INPUTS))
-TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),)
+TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),$(TOP_SLICE_GDS))
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
 # STAGES
@@ -76,8 +77,9 @@ top_stamp = mkdir -p $(TOP_STAMPS) && rm -f $(TOP_STAMPS)/$(1)-* && touch $(TOP_
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/fdir_top/base
 TOP_VARS = $(TOP_BUILD)/objects/asap7/fdir_top/base/vars.tcl
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): $(if $(filter stub,$(TOP_SLICE)),top-stub) \
-  $(if $(filter $(TOP_SLICE_BUILT),$(TOP_SLICE_VIEWS)),slice-views)
+# The views are order-only prerequisites, built first when missing, and their content enters the synthesis hash.
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(if $(filter stub,$(TOP_SLICE)),$(TOP_SLICE_STUB)/fdir_slice.lef) \
+  $(if $(filter $(TOP_SLICE_BUILT),$(TOP_SLICE_VIEWS)),$(SLICE_STAMPS)/views-$(SLICE_VIEWS_HASH))
 	@echo "fdir_top: slice views from $(TOP_SLICE_VIEWS)"
 	rm -f $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -190,9 +190,13 @@ module fdir_top
 
   // S1 BEAT SELECT
   // A clear takes every cycle, and a tuple that arrives meanwhile only runs
-  // down the side-band, to be answered as a miss. The lane select sits in
-  // front of S1, next to the tuple pins: behind S1 its select net spread over
-  // the whole hash and cost 190 ps at placement.
+  // down the side-band, to be answered as a miss. The tuple lanes go straight
+  // from the pins into S1, and the select between tuple and beat sits behind
+  // S1, in groups of 32 lanes with a select register each: in front of S1 the
+  // select from tuple_valid missed the input budget by 85 ps after the clock
+  // tree, and one select register behind S1 spread its net over the hash.
+  localparam int GROUP_LANES = 32;
+
   logic [1:0] s1_kind;
   logic [ROW_BITS-1:0] s1_write_row;
   logic [KEY_BITS-1:0] s1_lanes;
@@ -213,8 +217,19 @@ module fdir_top
     end
   end
 
+  for (genvar g = 0; g < KEY_BITS / GROUP_LANES; g++) begin : g_lane_group
+    fdir_lane_select #(
+      .WIDTH (GROUP_LANES)
+    ) u_select (
+      .core_clk    (core_clk),
+      .take_beat   (beat_taken),
+      .tuple_lanes (tuple_key[g * GROUP_LANES +: GROUP_LANES]),
+      .beat_lanes  (beat_lanes[g * GROUP_LANES +: GROUP_LANES]),
+      .lanes       (s1_lanes[g * GROUP_LANES +: GROUP_LANES])
+    );
+  end
+
   always_ff @(posedge core_clk) begin
-    s1_lanes <= beat_taken ? beat_lanes : tuple_key;
     s1_write_row <= beat_row;
   end
 

@@ -30,7 +30,8 @@ utl::info FLW 303 "Removed $removed rows outside the spine, kept [llength [$bloc
 # REGISTER BANKS
 # Each pipeline stage's registers sit where their wires go, as an inclusive region: the registers must stay inside,
 # and other cells may join them. The regions do not overlap, since the global placer diverged where they did.
-# - Tuple registers (S1), and the engine's state, which tuple_valid steers, at the west end by the tuple pins.
+# - S1 registers, the tuple's and the engine beat's lanes with their select registers, and the engine's state,
+#   which tuple_valid steers, at the west end by the tuple pins.
 # - The hash stages (S2, S3), the engine's beat registers, which feed the S1 lane select, and the command fields
 #   that the beats carry, in the west part.
 # - Each column's copy of the broadcast (S5) in the south half under its slices' request pins, and its column merge
@@ -78,6 +79,8 @@ set centre_east [expr {$centre + 20}]
 set ring_west [expr {$centre - 7}]
 
 set s1 [get_fanout -from [get_ports tuple_*] -endpoints_only -only_cells -flat]
+set partials [get_pins -of_objects [get_cells u_crc32.partial*] -filter "name == D"]
+lappend s1 {*}[get_fanin -to $partials -startpoints_only -only_cells -flat]
 bank s1_bank $s1 $west $spine_bottom [expr {$west + 15}] $spine_top
 
 set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_* u_command_port.command_*}]

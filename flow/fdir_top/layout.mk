@@ -1,9 +1,10 @@
 # CLOCK TREE
 # As in the slice: one root buffer at each clock port, a BUFx12f tree under a BUFx16f root, the RTL's ICGx1 clock
 # gates upsized before the tree is built, and setup and hold repaired in POST_CTS_TCL once the port budgets can be
-# read against the built tree. Before that repair, the twigs that clock the port registers are fed again, if that
-# brings those registers nearer the mean arrival (flow/fdir_top/post_cts.tcl). The tree builder takes the slices' insertion delay from their views, so their clock
-# pins are met early by it. The top has no SRAM, so the SRAM clock settings are unused here.
+# read against the built tree. Before that repair, the twigs that clock the port registers are fed again where that
+# brings those registers nearer the mean arrival (flow/fdir_top/post_cts.tcl). The tree builder takes the slices'
+# insertion delay from their views, so their clock pins are met early by it. The top has no SRAM, so the SRAM clock
+# settings are unused here.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/fdir_top/post_cts.tcl
@@ -18,5 +19,7 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fdir_top/pre_global_route.tcl
-# The few tiles that stay over capacity are left to the detailed router, whose markers the sign-off counts.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FINISHING
+# The slices' layout comes from the slice flow's GDS (flow/top.mk passes SLICE_GDS).
+export ADDITIONAL_GDS = $(SLICE_GDS)
