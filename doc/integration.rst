@@ -119,8 +119,8 @@ take about 335 mW. The power of the whole block at the testbench workload is not
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views of both levels into ``build/LEVEL/views/``. The views are built from the routed
-databases, and none of them is kept in the repository. The file names below are planned.
+``make slice-gds`` and ``make top-gds`` build the hand-off views of each level into ``build/LEVEL/views/``, from the
+final database after the ECO stage. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +135,14 @@ databases, and none of them is kept in the repository. The file names below are 
      - ``LEVEL.lef``
      - abstract with pins and obstructions, for placement and routing
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
-     - timing at SS and FF, one corner in each file
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one corner in each file, each written in a session of its own, with propagated clocks
    * - netlist
      - ``LEVEL.v``
      - final Verilog netlist with scan stitched
    * - SPEF
      - ``LEVEL.spef``
-     - parasitics extracted from the routed database
+     - parasitics extracted from the final database
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the block's constraints, one file for each mode

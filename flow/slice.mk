@@ -18,7 +18,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
   SLICE_VERILOG="$(SLICE_VERILOG)" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 .PHONY: slice-inputs slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views \
-  slice-gds slice-signoff slice-check slice-early ci-slice slice-picture slice-clean
+  slice-gds slice-handoff slice-signoff slice-check slice-early ci-slice slice-picture slice-clean
 
 # Copies change only with their content, so the flow's date checks rerun exactly the stages whose inputs changed.
 slice-inputs:
@@ -53,6 +53,16 @@ slice-eco: $(SLICE_STAMPS)/eco-$(SLICE_ECO_HASH)
 slice-final: $(SLICE_STAMPS)/final-$(SLICE_FINAL_HASH)
 slice-views: $(SLICE_STAMPS)/views-$(SLICE_VIEWS_HASH)
 slice-gds: slice-final slice-views
+	$(MAKE) --no-print-directory slice-handoff
+
+# HAND-OFF VIEWS
+# Beside the abstract and timing views: the GDS, the final netlist, the parasitics and the constraints of each mode.
+slice-handoff:
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/fdir_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/fdir_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/fdir_slice.spef
+	cp constraints/fdir_slice.sdc $(SLICE_VIEWS)/fdir_slice_func.sdc
+	cp constraints/fdir_slice_shift.sdc $(SLICE_VIEWS)/fdir_slice_shift.sdc
 
 slice_stamp = mkdir -p $(SLICE_STAMPS) && rm -f $(SLICE_STAMPS)/$(1)-* && touch $(SLICE_STAMPS)/$(1)-$(2)
 

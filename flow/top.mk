@@ -55,7 +55,7 @@ TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),$(TOP_SLICE_GDS))
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
 # STAGES
-.PHONY: top-stub top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds \
+.PHONY: top-stub top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds top-handoff \
   top-signoff top-early top-picture top-clean
 
 top-stub: $(TOP_SLICE_STUB)/fdir_slice.lef
@@ -72,6 +72,13 @@ top-eco: $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
 top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
 top-gds: top-final top-views
+	$(MAKE) --no-print-directory top-handoff
+
+top-handoff:
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fdir_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/fdir_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/fdir_top.spef
+	cp $(TOP_ROOT)/constraints/fdir_top_func.sdc $(TOP_ROOT)/constraints/fdir_top_shift.sdc $(TOP_VIEWS)/
 
 top_stamp = mkdir -p $(TOP_STAMPS) && rm -f $(TOP_STAMPS)/$(1)-* && touch $(TOP_STAMPS)/$(1)-$(2)
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/fdir_top/base

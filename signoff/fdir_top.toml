@@ -17,13 +17,11 @@ gds = "build/fdir_top/results/asap7/fdir_top/base/6_final.gds"
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# The resets are asynchronous, bounded only to their synchronizers' first stages, so they count from the port.
 [[timing.port]]
 name = "*_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
-against = "pin"
 
 [[timing.port]]
 name = "scan_*"
