@@ -3,11 +3,11 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R25 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R26 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
-of S1, the two-cycle broadcast and the grouped select behind S1), worked through the same way. All fixes are in the specification.
+of S1, the two-cycle broadcast, the grouped select behind S1 and the column carry), worked through the same way. All fixes are in the specification.
 
-Stage numbers are those of the current pipeline, in which the result registers are S13. The reviewed plan numbered
+Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
 
 The last column names the bench run, script or flow check that exercises each fix. The bench runs are ``workload``,
@@ -52,18 +52,18 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        in the first frame), ``handshake``
    * - R4
      - The revision B gate does not fit a 60 ps margin.
-     - With 60 ps of slack kept on the S13 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
+     - With 60 ps of slack kept on the S14 endpoints, a spare 30 um from the hit select adds about 60 um of wire and an
        unsized gate, about 80 ps at SS, and the path fails.
      - serious
-     - Revision A keeps 150 ps of setup slack on the S13 hit, queue and filter ID endpoints, with a reserved x2
+     - Revision A keeps 150 ps of setup slack on the S14 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
      - revision A timing on those endpoints and the revision B ECO run (not run yet)
    * - R5
      - Output budget against clock insertion delay.
-     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S13, fails.
+     - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S14, fails.
      - none
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
-       says so and holds the S1 and S13 banks within 30 ps of their mean.
+       says so and holds the S1 and S14 banks within 30 ps of their mean.
      - sign-off port budget and port skew, all modes and corners (not run yet)
    * - R6
      - Link allocation could orphan a chain.
@@ -111,8 +111,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - The plan gave one cycle less than its register ranks, so a testbench built on it would fail every lookup.
      - minor
      - The latency is the number of register ranks from S1 to the result registers, carried by ``fdir_pkg`` and the
-       interface note. It is 13 cycles since R24.
-     - ``workload`` (``FIGURE lookup_latency_cycles``, 13)
+       interface note. It is 14 cycles since R26.
+     - ``workload`` (``FIGURE lookup_latency_cycles``, 14)
    * - R13
      - The SRAM power figure was taken below the platform's.
      - The platform Liberty gives about 3.5 mW for each SRAM at 1.25 GHz, not the 2.0 mW that the requirements take, and
@@ -165,7 +165,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        the merge into the response register missed 800 ps by 42 ps.
      - serious
      - The level-1 compare ends in its own register (S9), and the merge and response register follow at S10. The
-       slice answers five cycles after its request, and the lookup latency rose by one cycle, to 12 (13 since R24).
+       slice answers five cycles after its request, and the lookup latency rose by one cycle, to 12 (13 since R24, 14 since R26).
        The margin of R4 moves with the result registers.
      - slice placement slice-r04 (setup WNS +10.5 ps at SS), ``workload``
    * - R21
@@ -205,7 +205,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        north and south slice (``fdir_broadcast``, four instances). Synthesis keeps that module's hierarchy
        (``SYNTH_KEEP_MODULES``), because flat synthesis merges equal registers. Each copy also registers the core
        reset for its two slices. The plan's reset copy for each slice had been merged by flat synthesis into one flop
-       that drove all eight. The latency is 13 cycles, three under the limit, and the engine takes its search
+       that drove all eight. The latency became 13 cycles, and the engine takes its search
        statuses ``SLICE_LATENCY`` + 1 cycles after S4.
      - top timing at placement, S4 to S5 and S5 to the slice request pins (not run yet), ``workload`` (1,190.5 Mpps,
        ``FIGURE lookup_latency_cycles``, 13), ``commands``, ``fill``, ``random`` (two seeds), ``core_reset``
@@ -218,3 +218,12 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - The tuple lanes and the engine's beat lanes are registered apart at S1, and the select sits behind S1 in ten
        groups of 32 lanes, each with its own select register (``fdir_lane_select``, kept apart in synthesis).
      - ``workload``, ``commands``, ``random`` (two seeds), top timing after the clock tree and at sign-off
+   * - R26
+     - The west columns' responses cannot reach the final merge in one cycle.
+     - On the placed top (top-r11) the path from column 0's merge register through the hit masking into the final
+       merge register ran about 750 um along the spine and missed by 62.5 ps at SS, and by up to 173 ps after the
+       clock tree (top-r07 to top-r10).
+     - serious
+     - A new stage S12 carries each column's hit and result one register rank east, in all four columns, so that the
+       latency stays one constant. The latency is 14 cycles, two under the limit.
+     - ``workload`` (1,190.5 Mpps, ``FIGURE lookup_latency_cycles``, 14), ``random`` (two seeds), top timing at sign-off

@@ -3,7 +3,7 @@ Integration notes
 
 ``fdir_top`` is the flow-steering exact-match filter, delivered as a hard block of about 940 x 450 um (planned) with 96
 ``fakeram_256x128`` SRAMs in eight hardened slices. It takes one flow key per ``core_clk`` cycle from the parser and
-returns a queue and filter ID 13 cycles later, and a host programs it over a register ring on ``ring_clk``. These
+returns a queue and filter ID 14 cycles later, and a host programs it over a register ring on ``ring_clk``. These
 notes give what the chip needs to place, clock, power and test the block. The port, register and reset behaviour is
 defined in *Interface of the flow-steering filter*, and the design in the flow-steering filter specification.
 
@@ -68,13 +68,13 @@ Port timing
 
 The port budgets are listed in the specification, section Clocking. They count from the mean clock arrival at the
 block's port registers, not from the clock pin, and the block's clock insertion delay is not part of them. The S1 bank
-behind the tuple inputs and the S13 bank behind the result outputs each arrive within 30 ps of their mean. For the chip
+behind the tuple inputs and the S14 bank behind the result outputs each arrive within 30 ps of their mean. For the chip
 this means that the registers that launch tuples and capture results should be clocked at the same time as the block's
 port registers, which is the block's insertion delay after the clock pin.
 
 .. note::
 
-   Placeholder. The ``core_clk`` insertion delay from the clock pin to the S1 and S13 banks, and the ``ring_clk``
+   Placeholder. The ``core_clk`` insertion delay from the clock pin to the S1 and S14 banks, and the ``ring_clk``
    insertion delay to the ring port registers, are not measured yet. They will be taken from the routed top and given
    here.
 

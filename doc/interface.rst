@@ -2,7 +2,7 @@ Interface of the flow-steering filter
 ======================================
 
 The filter ``fdir_top`` looks up a 320-bit flow key once per ``core_clk`` cycle in a table of up to 8,192 exact-match
-filters and returns the matching filter's queue and ID exactly 13 cycles later. A host fills the table with insert and
+filters and returns the matching filter's queue and ID exactly 14 cycles later. A host fills the table with insert and
 delete commands written over a register ring on ``ring_clk``. This note gives what is seen at the ports and registers, with
 every number that a testbench needs. Sizes are those of ``fdir_pkg`` with ``WAYS`` = 2.
 
@@ -150,7 +150,7 @@ Lookup
 ------
 
 A tuple presented in cycle *t* (``tuple_valid`` high at the rising edge that ends cycle *t*) gives exactly one result
-in cycle *t* + 13, with ``result_valid`` high. The latency is the same for every tuple, hit or miss, and results leave
+in cycle *t* + 14, with ``result_valid`` high. The latency is the same for every tuple, hit or miss, and results leave
 in tuple order. Every cycle can carry a tuple, so the peak rate is 1,250 Mpps. When ``result_valid`` is low, every other
 ``result_`` output is zero.
 

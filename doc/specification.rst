@@ -92,21 +92,23 @@ order.
      - spine
      - merge of the north and south slice of each column
    * - S12
+     - spine
+     - column carry, one register rank for each column on its way east
+   * - S13
      - spine east
      - merge of the four columns, hit masked by the side-band
-   * - S13
+   * - S14
      - spine east
      - result registers, with the hit and queue select in their D path
 
-S1 to S13 are thirteen register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 13 (``LATENCY`` in
+S1 to S14 are fourteen register ranks, and a tuple presented in cycle *t* leaves in cycle *t* + 14 (``LATENCY`` in
 ``fdir_pkg``). A slice answers five cycles after its request, S6 to S10 (``SLICE_LATENCY``). The specification's limit
-is 16 cycles, which leaves three stages to add where placement shows that a wire needs one. The likely place is now the
-responses of the west columns on their way east. An added stage goes into all paths of its rank, and the latency stays
+is 16 cycles, which leaves two stages to add where placement shows that a wire needs one. An added stage goes into all paths of its rank, and the latency stays
 one constant for hits, misses and all slices. The tag, the flags, the valid bit and a bit that forces a miss wait in a
 matching side-band delay line in the spine. Any added stage changes the latency in the interface note and in
 ``fdir_pkg`` together.
 
-Two stages were added after placement:
+Three stages were added after placement:
 
 - The level-1 compare register (S9). At global placement of the slice (SS), the path from the level-1 SRAM read data
   through the 320-bit compare and the merge into the response register missed 800 ps by 42 ps. The level-1 compare
@@ -116,6 +118,10 @@ Two stages were added after placement:
   S5 now holds one register copy of the beat for each column (``fdir_broadcast``, four instances), between the
   column's north and south slice. S4 to S5 has a whole cycle for the run along the spine, and each copy drives only
   the short drop to its two slices.
+- The column carry (S12). On the placed and clock-built top (runs top-r07 to top-r11), the path from column 0's merge
+  register through the hit masking into the final merge register at the east end ran about 750 um along the spine and
+  missed 800 ps at SS by 62 to 173 ps. Every column now passes one register rank on its way east, so the placer can
+  put column 0's carry halfway.
 
 Each added stage cost one cycle of latency and moved the later stages up by one. The four S5 copies have equal inputs,
 and flat synthesis merges equal registers into one. Synthesis therefore keeps the hierarchy of ``fdir_broadcast``
@@ -221,10 +227,10 @@ enabled on all lookups and searches, since the SRAM model returns X after a cycl
 after an idle beat must not reach the response.
 
 The response of a lookup is hit, queue and filter ID. A slice with no hit drives zeros, and the top merges the eight
-responses with OR gates in S11 and S12. Because the table holds a key only once, at most one slice hits. S12 also
+responses with OR gates in S11 and S13, with one register rank (S12) between them. Because the table holds a key only once, at most one slice hits. S13 also
 masks the hit with the side-band, which forces a miss when the cycle carried no tuple, when a clear was running or when
-``lookup_enable`` was low as the tuple entered. S13 then selects the stored queue and filter ID on a hit and the miss
-queue and a zero filter ID on a miss. The select is driven straight from the S12 hit register, so that the S13 D path
+``lookup_enable`` was low as the tuple entered. S14 then selects the stored queue and filter ID on a hit and the miss
+queue and a zero filter ID on a miss. The select is driven straight from the S13 hit register, so that the S14 D path
 holds one multiplexer (see Revision B).
 
 Beats and table updates
@@ -535,7 +541,7 @@ Setup is closed at SS, 0.63 V, 100 C with on-chip variation, and hold at SS and 
 view, derated by 10%. All SRAM timing figures here are therefore estimates.
 
 Port budgets count from the mean clock arrival at the port registers, not from the clock pin. The place of the clock pin
-and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S13 bank
+and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S14 bank
 (result outputs) must each arrive within 30 ps of their mean. The insertion delay is given in the integration notes once
 the top is routed.
 
@@ -559,7 +565,7 @@ the top is routed.
      - 3.0 ns
 
 The input budget leaves 800 - 350 - 25 = 425 ps for the wire from the west pins to S1 and its setup, and the output
-budget leaves 375 ps from the S13 clock to the east pins. The register that a budget counts from and the port register
+budget leaves 375 ps from the S14 clock to the east pins. The register that a budget counts from and the port register
 get no credit for the clock path that they share, so the 5% derates on both latencies come off these figures: about
 73 ps at SS on the top's tree of about 730 ps (top-r09).
 
@@ -623,7 +629,9 @@ Four slices stand in each row, 12 um apart and 10 um from the die edge. The sout
 pins of all slices toward the spine. The spine between the rows holds the top's logic, and its height is set by routing.
 The 322 request bits common to all slices, the eight rows and the eight responses run east and west on M4 and M6. The
 four S5 column copies are placed in the spine between the north and the south slice of their column, and the request
-bits drop from each copy to its two slices on M5.
+bits drop from each copy to its two slices on M5. The spine is 60 um high since top-r12. At 50 um the global routes of
+top-r10 and top-r11 left 85 and 345 tiles over capacity, all around the east end of the hash bank, where the CRC trees
+are densest.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +643,7 @@ bits drop from each copy to its two slices on M5.
      - 4 x 220 + 3 x 12 + 2 x 10 um
      - about 940 um
    * - spine height
-     - routing and the S1 to S5 and S11 to S13 registers
+     - routing and the S1 to S5 and S11 to S14 registers
      - 40 to 60 um
    * - height
      - 2 x 195 + spine + 2 x 10 um
@@ -737,7 +745,7 @@ Budgets
      - at ``WAYS`` = 2
    * - latency
      - at most 16 cycles
-     - 13 (``LATENCY``), three stages spare
+     - 14 (``LATENCY``), two stages spare
    * - throughput
      - 1,190 Mpps sustained, host commands running
      - 800 Gb/s / (84-byte minimum frame slot x 8) = 1.19 Gpps, 95.2% of 1.25 GHz. The other 4.8% of cycles,
@@ -754,7 +762,7 @@ Budgets
      - from the mean clock arrival at the port registers
    * - revision B margin
      - 150 ps setup slack
-     - on the S13 hit, queue and filter ID endpoints, see Revision B
+     - on the S14 hit, queue and filter ID endpoints, see Revision B
    * - IR drop
      - slice 1.0%, top 2.0%
      - 3% per rail in all
@@ -769,7 +777,7 @@ Budgets
      - every cell within 30 um of a cluster
 
 The workload run of the testbench prints ``FIGURE lookup_mpps`` and ``FIGURE lookup_latency_cycles``. It measured
-1,190.5 Mpps with 20 tuples in every 21 cycles and inserts and deletes running, and a latency of 13 cycles, after S5 was
+1,190.5 Mpps with 20 tuples in every 21 cycles and inserts and deletes running, and a latency of 14 cycles, after S12 was
 added. Of the other rows, the slice's paths have been timed. The level-1 compare missed by 42 ps before S9 was added
 (see Pipeline), and the placed slice with S9 (run slice-r04) met setup at SS with 10.5 ps to spare. That figure is an
 estimate, because it rests on the typical-only SRAM view.
@@ -836,8 +844,8 @@ Each change must fit in 30 gates of spare cells and tie changes. No cell is adde
 stay identical to revision A, any net may be rerouted, and the netlist must be equivalent to the revision B RTL.
 Revision A prepares both:
 
-- Flags bits 0 and 1 already reach the S13 D inputs, since they leave as ``result_flags``. The forced miss needs a NAND2
-  of the two flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S13
+- Flags bits 0 and 1 already reach the S14 D inputs, since they leave as ``result_flags``. The forced miss needs a NAND2
+  of the two flags and an AND2 on the hit, ahead of the hit, queue and filter ID select in the D path of the S14
   registers. A spare gate 30 um away adds about 60 um of wire (10 fF) and an unsized gate, about 80 ps at SS with OCV.
   Revision A therefore keeps at least 150 ps of setup slack on those endpoints, and a reserved ``core_clk`` cluster of
   x2 gates (AND2, NAND2, NOR2, INV) lies within 10 um of the hit select driver.

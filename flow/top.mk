@@ -2,7 +2,8 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
-TOP_CORES ?= 4
+TOP_CORES ?= 8
+TOP_ECO_ROUNDS ?= 0
 
 # SLICE VIEWS
 # The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
@@ -50,7 +51,7 @@ TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
-TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH),$(TOP_ECO_INPUTS))
+TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS),$(TOP_ECO_INPUTS))
 TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),$(TOP_SLICE_GDS))
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
@@ -110,10 +111,13 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 
 # ECO
 # As at the slice: the routed database is timed on extracted parasitics one corner at a time, repaired and rerouted
-# incrementally (flow/common/route_eco.tcl). The result replaces 5_route.odb.
+# incrementally (flow/common/route_eco.tcl). The result replaces 5_route.odb. Each round routes every signal net
+# again, and the top's rounds are off (TOP_ECO_ROUNDS) until its routed timing is near closure: top-r11 was missed
+# by more than a round can repair.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_COMMON)/route_eco.tcl \
 	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_4_eco.log; exit 1)
 	tail -n 12 $(TOP_LOGS)/5_4_eco.log

@@ -15,7 +15,7 @@ package fdir_pkg;
   localparam int WORD_BITS = 128;         // one SRAM word
   localparam int WORDS = 3;               // SRAM words per entry
   localparam int COUNT_BITS = 14;         // entry count, 0 to 8,192
-  localparam int LATENCY = 13;            // tuple to result, core cycles
+  localparam int LATENCY = 14;            // tuple to result, core cycles
   localparam int SLICE_LATENCY = 5;       // request to response at the slice ports
 
   // REQUEST KINDS

@@ -31,7 +31,7 @@ module fdir_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S12, then the result registers
+  localparam int SIDE_STAGES = LATENCY - 1;   // S1 to S13, then the result registers
   localparam int COLUMNS = SLICES / 2;
 
   // RESETS
@@ -401,7 +401,20 @@ module fdir_top
     end
   end
 
-  // S12 FINAL MERGE
+  // S12 COLUMN CARRY
+  // The west columns' merges are up to 750 um from the final merge, which
+  // missed the cycle at the slow corner with the hit's masking in the same
+  // path. Every column takes one more rank on its way east, so the latency
+  // stays the same for all slices.
+  logic [COLUMNS-1:0] carried_hit;
+  logic [COLUMNS-1:0][RESULT_BITS-1:0] carried_result;
+
+  always_ff @(posedge core_clk) begin
+    carried_hit <= column_hit;
+    carried_result <= column_result;
+  end
+
+  // S13 FINAL MERGE
   logic [RESULT_BITS-1:0] any_column_result;
   logic merged_hit;
   logic [RESULT_BITS-1:0] merged_result;
@@ -409,16 +422,16 @@ module fdir_top
   always_comb begin
     any_column_result = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      any_column_result = any_column_result | column_result[c];
+      any_column_result = any_column_result | carried_result[c];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    merged_hit <= side_valid[SIDE_STAGES-1] & ~side_force_miss[SIDE_STAGES-1] & |column_hit;
+    merged_hit <= side_valid[SIDE_STAGES-1] & ~side_force_miss[SIDE_STAGES-1] & |carried_hit;
     merged_result <= any_column_result;
   end
 
-  // S13 RESULT
+  // S14 RESULT
   // Keep this D path short. Revision B gates hit_select with the flags here
   // from spare cells, without resizing anything.
   logic hit_select;

@@ -39,7 +39,7 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(MARGIN_SDC)
 
 # RESULT REGISTERS
-# The S11 registers are the start points behind the east result ports, one for each port bit.
+# The S14 registers are the start points behind the east result ports, one for each port bit.
 set ports [get_ports {result_hit result_queue[*] result_filter_id[*]}]
 set registers [get_cells -of_objects [get_fanin -to $ports -startpoints_only -flat]]
 if {[llength $ports] != 27 || [llength $registers] != [llength $ports]} {

@@ -39,7 +39,9 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
 # Four slices a row, 12 um apart and 10 um from the die edge, with the spine between the rows.
 export SLICE_SPACING = 12
 export SLICE_EDGE_MARGIN = 10
-export SPINE_HEIGHT = 50
+# The spine was 50 um high up to top-r11, whose global route crowded around the east end of the hash bank, where the
+# CRC trees are densest. It is now the plan's upper bound.
+export SPINE_HEIGHT = 60
 SLICE_SIZE := $(shell awk '/^MACRO fdir_slice/ { found = 1 } found && $$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF))
 DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(SLICE_EDGE_MARGIN) + 4 * $$1 + 3 * $(SLICE_SPACING) }')
 DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(SLICE_EDGE_MARGIN) + 2 * $$2 + $(SPINE_HEIGHT) }')

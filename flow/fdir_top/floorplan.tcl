@@ -35,13 +35,13 @@ utl::info FLW 303 "Removed $removed rows outside the spine, kept [llength [$bloc
 # - The hash stages (S2, S3), the engine's beat registers, which feed the S1 lane select, and the command fields
 #   that the beats carry, in the west part.
 # - Each column's copy of the broadcast (S5) in the south half under its slices' request pins, and its column merge
-#   (S10) in the north half under their response pins.
+#   (S11) in the north half under their response pins.
 # - The broadcast registers (S4), halfway to every column, the engine's capture of the search statuses, which its
 #   target logic combines from all eight slices, and the engine settings that the results read (the miss queue),
 #   which the host writes from the west, in the south half of the centre.
 # - Ring registers in the north half of the centre, under the ring pins.
-# - Result registers (S12) at the east end by the result pins, with the final merge and the side-band's last
-#   stage (S11) that feed them, which keeps the hit select short for revision B.
+# - Result registers (S14) at the east end by the result pins, with the final merge and the side-band's last
+#   stage (S13) that feed them, which keeps the hit select short for revision B.
 proc bank {name cells x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

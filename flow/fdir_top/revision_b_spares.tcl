@@ -1,5 +1,5 @@
 # RESERVED REVISION B CLUSTER
-# Revision B gates the S11 hit select with the flags and may not resize anything, so x2 gates in SLVT are set
+# Revision B gates the S14 hit select with the flags and may not resize anything, so x2 gates in SLVT are set
 # aside next to the register that drives the hit select. Their inputs sit on the cluster's own low tie.
 
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # fdir: flow-steering exact-match filter
 
 fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GHz. Every core cycle it looks up a
-320-bit flow key in a table of 8,192 exact-match filters and returns the filter's queue and ID 13 cycles later. The top
+320-bit flow key in a table of 8,192 exact-match filters and returns the filter's queue and ID 14 cycles later. The top
 (`fdir_top`) hashes the key with CRC-32 and broadcasts it to eight hardened slices (`fdir_slice`, twelve
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
@@ -21,7 +21,7 @@ records in `runs/`.
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
-| lookup latency, fixed | at most 16 cycles | 13 cycles | bench `workload` |
+| lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
 | placed cells | about 183,000 | slice 8,834 after its clock tree; top 23,897 placed | slice-r07, top-r06 |
 | slice utilization at start | 48% | 48.41% | slice-r01 |
