@@ -23,3 +23,5 @@ top-r04,fdir_top,3_place,-101.1,-4590.6,14.3,,,3639.9,21955,register banks by st
 top-r05,fdir_top,3_place,0.0,0.0,9.1,,,4310.2,24754,S5 copies under their columns; broadcast trees; engine status at the centre; revision-B margin 0.3 ps
 top-r06-before,fdir_top,3_place,-10.8,-10.8,11.8,,,3965.3,23776,S11 beside the result registers; miss queue at the centre; revision-B margin 11.4 ps
 top-r06,fdir_top,3_place,0.2,0.0,10.7,,,4035.7,23897,650 ps flow bound on the S12 inputs; revision-B margin 150.8 ps; early sign-off PARTIAL
+top-r10,fdir_top,5_1_grt,-173.4,-17859.9,-97.5,162,,,,routability placement; twig feeds for port registers; stopped in global route (figures after the tree)
+top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into S1 and grouped select; detailed route cut off by a machine shutdown (figures after the tree)
