@@ -25,3 +25,4 @@ top-r06-before,fdir_top,3_place,-10.8,-10.8,11.8,,,3965.3,23776,S11 beside the r
 top-r06,fdir_top,3_place,0.2,0.0,10.7,,,4035.7,23897,650 ps flow bound on the S12 inputs; revision-B margin 150.8 ps; early sign-off PARTIAL
 top-r10,fdir_top,5_1_grt,-173.4,-17859.9,-97.5,162,,,,routability placement; twig feeds for port registers; stopped in global route (figures after the tree)
 top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into S1 and grouped select; detailed route cut off by a machine shutdown (figures after the tree)
+slice-r14,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,rebuild on a new machine; identical to slice-r13; SIGNOFF PASS

@@ -47,6 +47,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fdir_slice"
 lef = "$slice_views/fdir_slice.lef"
 gds = "build/fdir_slice/results/asap7/fdir_slice/base/6_final.gds"
+report = "build/fdir_slice/signoff_full/report.json"
 lib = { slow = "$slice_views/fdir_slice_slow.lib", typical = "$slice_views/fdir_slice_typical.lib", fast = "$slice_views/fdir_slice_fast.lib" }
 
 [[mode]]
