@@ -64,7 +64,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - none
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
        says so and holds the S1 and S14 banks within 30 ps of their mean.
-     - sign-off port budget and port skew, all modes and corners (not run yet)
+     - sign-off port budget and port skew of the slice, all modes and corners (slice-r14, 38.7 ps); the top's (not run
+       yet; top-r12's flow puts the S1 bank's largest twig 41.9 ps after the mean at SS)
    * - R6
      - Link allocation could orphan a chain.
      - A (way 0) and B (way 1, holding the link to row X), C in row X. Delete A, delete B, insert D, insert E. E takes
@@ -120,7 +121,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - minor
      - The Liberty figure is kept as the conservative one, with a scaled copy at 2.0 mW if it alone breaks a limit.
        SRAM timing figures are marked as estimates.
-     - sign-off IR drop of both levels (not run yet)
+     - sign-off IR drop of the slice (slice-r14, 0.48% at the Liberty's SRAM power); the top's (not run yet)
    * - R14
      - The clear and the free-row map disagreed.
      - The plan said the clear empties the row maps, which would mark all level-1 rows used.
@@ -207,7 +208,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        reset for its two slices. The plan's reset copy for each slice had been merged by flat synthesis into one flop
        that drove all eight. The latency became 13 cycles, and the engine takes its search
        statuses ``SLICE_LATENCY`` + 1 cycles after S4.
-     - top timing at placement, S4 to S5 and S5 to the slice request pins (not run yet), ``workload`` (1,190.5 Mpps,
+     - top timing at placement, S4 to S5 and S5 to the slice request pins (top-r12, met within +3.1 ps at SS overall), ``workload`` (1,190.5 Mpps,
        ``FIGURE lookup_latency_cycles``, 13), ``commands``, ``fill``, ``random`` (two seeds), ``core_reset``
    * - R25
      - Port budgets pay for the derates of the whole clock tree, and the select in front of S1 did not fit.
@@ -226,4 +227,5 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - serious
      - A new stage S12 carries each column's hit and result one register rank east, in all four columns, so that the
        latency stays one constant. The latency is 14 cycles, two under the limit.
-     - ``workload`` (1,190.5 Mpps, ``FIGURE lookup_latency_cycles``, 14), ``random`` (two seeds), top timing at sign-off
+     - ``workload`` (1,190.5 Mpps, ``FIGURE lookup_latency_cycles``, 14), ``random`` (two seeds), top timing at
+       placement (top-r12, +3.1 ps at SS) and at sign-off (not run yet)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``fdir_top`` is the flow-steering exact-match filter, delivered as a hard block of about 940 x 450 um (planned) with 96
+``fdir_top`` is the flow-steering exact-match filter, delivered as a hard block of 917.408 x 445.04 um (floorplan of run top-r12) with 96
 ``fakeram_256x128`` SRAMs in eight hardened slices. It takes one flow key per ``core_clk`` cycle from the parser and
 returns a queue and filter ID 14 cycles later, and a host programs it over a register ring on ``ring_clk``. These
 notes give what the chip needs to place, clock, power and test the block. The port, register and reset behaviour is
@@ -74,9 +74,10 @@ port registers, which is the block's insertion delay after the clock pin.
 
 .. note::
 
-   Placeholder. The ``core_clk`` insertion delay from the clock pin to the S1 and S14 banks, and the ``ring_clk``
-   insertion delay to the ring port registers, are not measured yet. They will be taken from the routed top and given
-   here.
+   The ``core_clk`` insertion delay from the clock pin to the S1 and S14 banks, and the ``ring_clk`` insertion delay
+   to the ring port registers, are not measured yet. The clock-built top of run top-r12 puts the mean ``core_clk``
+   arrival at the port registers at about 430 ps at FF (estimated parasitics). The sign-off figure of the routed top
+   will be given here.
 
 Scan
 ----

@@ -26,3 +26,4 @@ top-r06,fdir_top,3_place,0.2,0.0,10.7,,,4035.7,23897,650 ps flow bound on the S1
 top-r10,fdir_top,5_1_grt,-173.4,-17859.9,-97.5,162,,,,routability placement; twig feeds for port registers; stopped in global route (figures after the tree)
 top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into S1 and grouped select; detailed route cut off by a machine shutdown (figures after the tree)
 slice-r14,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,rebuild on a new machine; identical to slice-r13; SIGNOFF PASS
+top-r12,fdir_top,5_1_grt,0.0,0.0,-82.2,0,,,29742,column carry (S12); 60 um spine; stray side-band leaf 218 ps late; detailed route not finished in the session

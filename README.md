@@ -6,33 +6,40 @@ fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GH
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
 
-![Slice after its clock tree, run slice-r07](runs/img/slice_r07_cts.png)
+![Slice after routing and ECO, run slice-r11](runs/img/slice_r11_final.png)
 
-The slice after its clock tree (run slice-r07): three word columns of SRAM pairs facing across 12 um channels, the
-spine edge at the bottom.
+The routed slice (run slice-r11, rebuilt unchanged as slice-r14): three word columns of SRAM pairs facing across 12 um
+channels, the spine edge at the bottom.
 
 ## Status
 
-The design is **not signed off**. Both levels have their RTL, testbenches, constraints and flow. The slice is placed,
-clock-tree built, routed and taken to GDS; the top is placed, and meets placed timing, only against a stand-in slice
-abstract. No whole sign-off run has passed; what is open is listed in `signoff/pending` and in the run
-records in `runs/`.
+The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
+(run slice-r14). The top is **not signed off**. Its current build
+(run top-r12) is placed, has its clock trees and is globally routed without overflow. It meets setup at SS after
+global routing, and hold at FF misses by 82 ps on 17 side-band registers whose clock leaf the tree builder hung on a
+far branch (runs/top_r12_route.rst). Detailed routing, GDS and the whole sign-off run of the top were not reached, so
+flat timing, the top's scan shift and the revision-B margin on the routed top are not measured. RTL freeze is not
+declared, because the routed top has not yet shown whether the RTL needs another change. Open items are listed in
+`signoff/pending` and in the run records in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 8,834 after its clock tree; top 23,897 placed | slice-r07, top-r06 |
-| slice utilization at start | 48% | 48.41% | slice-r01 |
-| slice setup at SS, placed | within 40 ps | +10.5 ps | slice-r04 |
-| slice setup at SS / hold at FF, routed | 0 ps | -7.2 / -1.1 ps before ECO | slice-r08 |
-| top setup at SS, placed | within 40 ps | +0.2 ps, against the stand-in slice abstract | top-r06 |
-| revision-B margin on the result registers | 150 ps | 150.8 ps, reserved cluster 1.4 um from the hit select | top-r06 |
-| SLVT share of cells | at most 28% | slice 14.2%, top 13.8% | slice-r04, top-r06 |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.57%, 27.8 um | `make check-figures-slice` on slice-r04 |
-| RTL coverage, lines and branches | 90% | top 99.7% / 98.5%, slice 100% / 100% | `signoff run --only coverage` |
-| mutants caught | 85% all, 70% control | top and slice pass | `signoff run --only mutants` |
+| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 29,742 standard cells after global routing (placer's count) | slice-r14, top-r12 |
+| slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r14 |
+| slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
+| slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
+| slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
+| top setup at SS, placed / after global routing | 0 ps | +3.1 / +0.05 ps (flow's timing, estimated parasitics) | top-r12 |
+| top hold at FF after global routing | 0 ps | -82.2 ps (stray side-band clock leaf) | top-r12 |
+| top global-route overflow | 0 | 0 | top-r12 |
+| SLVT share of cells | at most 28% | slice 12.31%, top 12.9% after the clock tree (flow report) | slice-r14 (`make check-figures-slice`), top-r12 |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top not measured on this build | slice-r14 (`make check-figures-slice`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top not run on this build | slice-r14 (`make check-scan-slice`) |
+| RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
+| mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
 The table holds 8,192 filters at `WAYS` = 2 as required. The requirements estimated 183,000 placed cells from 21,000
 cells a slice; the RTL needs far fewer, and no value of `WAYS` comes near the estimate (runs/ways.rst). SRAM timing
@@ -46,8 +53,13 @@ runs the landing checks that CI runs: the lock of the specification's limits, th
 on both levels, the four-state Icarus run, the slice flow through global placement with its own checks, and the early
 sign-off of both levels. It ends with a line `N passed, N failed`.
 
-Other targets: `make slice-place`, `make slice-cts`, `make top-place`, `make checks` (scan shift, flat timing, design
-figures, revision-B margin), `make slice-signoff`.
+`make signoff` rebuilds both levels from the sources to GDS and views (`make slice-gds`, then `make top-gds` on the
+slice's views), runs the whole `signoff run` on each level and then the project's own checks (`make checks`: scan
+shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
+design figures and the revision-B margin). On 8 threads the slice takes about 2 hours to its views and its sign-off run
+16 minutes. Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs
+changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
+SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
 
 ## Tools
 
