@@ -55,15 +55,19 @@ along the 540 um between. Those 17 registers are clocked 218 ps after the mean a
    -87.69   slack (VIOLATED), hold at FF on the clock-built database
 
 Hold repair gave up with RSZ-0064 after the tree and again after global routing, with these paths still 82 ps short
-at FF. Why it stopped there was not looked into. The same leaf breaks the port-register skew limit by far, and the S1 bank's largest
-twig (141 registers) is 41.9 ps late at SS, against 40. The twig hook of the post-CTS stage moves only the buffer
-above a leaf, so it could not reach this case. The fix is to feed such a leaf from the input net of a sibling leaf
-buffer nearby and remove the chain that fed it alone. A first version of that pass timed every candidate with a
-full parasitics estimate and had not finished after 15 minutes on the clock-built database, so it was not put into
-the flow. It stays open for the next run, together with the port-register skew of the S1 bank.
+at FF. Why it stopped there was not looked into. By the hook's own figures (estimated parasitics) the same leaf is
+far outside the sign-off's 40 ps port-register skew, and the S1 bank's largest twig (141 registers) is 41.9 ps late
+at SS. The twig hook of the post-CTS stage moves only the buffer
+above a leaf, so it could not reach this case. A pass that feeds such a leaf from the input net of a sibling leaf
+buffer within 60 um was tried on the clock-built database, outside the flow. The best sibling feeds brought the 17
+registers to 43 ps from the mean, but with 180 to 270 ps of slew at the leaf buffer's input, against the hook's own
+60 ps bound, so the pass changed nothing and was not put into the flow. A leaf that far from its branch needs a
+buffer of its own on a nearer branch, or a tree built with the side-band registers among the S1 bank's sinks. It
+stays open for the next run, together with the port-register skew of the S1 bank.
 
 Not run
 -------
 
-Detailed routing started at 07:41 and had 17,259 violations at 90% of its first pass after 30 minutes, at hand-in. The ECO, finishing, GDS, views, the whole sign-off run of the top, the scan shift through the top's
+Detailed routing left 17,412 violations after its first pass (34 minutes at 8 threads) and was in its second pass
+at hand-in. The ECO, finishing, GDS, views, the whole sign-off run of the top, the scan shift through the top's
 chains, flat timing and the revision-B margin on the routed top were not run.
