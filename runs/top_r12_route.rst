@@ -68,6 +68,6 @@ stays open for the next run, together with the port-register skew of the S1 bank
 Not run
 -------
 
-Detailed routing left 17,412 violations after its first pass (34 minutes at 8 threads) and was in its second pass
-at hand-in. The ECO, finishing, GDS, views, the whole sign-off run of the top, the scan shift through the top's
+Detailed routing left 17,412 violations after its first pass (34 minutes at 8 threads) and 5,369 after its second
+(about 30 minutes), and was in its third pass at hand-in. The ECO, finishing, GDS, views, the whole sign-off run of the top, the scan shift through the top's
 chains, flat timing and the revision-B margin on the routed top were not run.
