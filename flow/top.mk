@@ -3,7 +3,7 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
-TOP_ECO_ROUNDS ?= 0
+TOP_ECO_ROUNDS ?= 1
 
 # SLICE VIEWS
 # The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
@@ -43,7 +43,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_p
   $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl scan_stitch.tcl place_checks.tcl \
   post_detail_place.tcl reports.tcl set_rc.tcl)
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_COMMON)/pre_cts.tcl $(TOP_COMMON)/post_cts.tcl
-TOP_ECO_INPUTS = $(TOP_COMMON)/route_eco.tcl
+TOP_ECO_INPUTS = $(TOP_HOOKS)/route_eco.tcl
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -110,15 +110,14 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 	$(call top_stamp,route,$(TOP_ROUTE_HASH))
 
 # ECO
-# As at the slice: the routed database is timed on extracted parasitics one corner at a time, repaired and rerouted
-# incrementally (flow/common/route_eco.tcl). The result replaces 5_route.odb. Each round routes every signal net
-# again, and the top's rounds are off (TOP_ECO_ROUNDS) until its routed timing is near closure: top-r11 was missed
-# by more than a round can repair.
+# The routed database is timed on extracted parasitics one corner at a time. Where it misses, it is repaired and
+# only the nets whose pins changed or moved are routed again (flow/fdir_top/route_eco.tcl). The result replaces
+# 5_route.odb. Without a miss the round is skipped and the routed database goes on unchanged.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_COMMON)/route_eco.tcl \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/route_eco.tcl \
 	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_4_eco.log; exit 1)
 	tail -n 12 $(TOP_LOGS)/5_4_eco.log
 	$(call top_stamp,eco,$(TOP_ECO_HASH))

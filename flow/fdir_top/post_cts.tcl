@@ -3,6 +3,113 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# STRAY LEAVES
+# The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters along
+# the wire. On top-r12 the leaf of 17 side-band registers at the west end (x = 11 um) hung on a branch buffer at
+# x = 548 um through four repeaters, and those registers were clocked 218 ps after the mean at SS, which left their
+# input paths 88 ps short of hold at FF. A leaf buffer whose input comes through a chain of single-load buffers from
+# a branch more than 200 um away is fed instead from the input net of the nearest leaf buffer under the same clock
+# port and clock gate whose input comes straight from a branch, and the chain is removed.
+proc ::gate_above {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] ""]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list "" [$inst getName]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {"" ""}
+}
+
+proc ::leaf_chain {leaf} {
+  set chain {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    lappend chain [$driver getInst]
+    set net [$input getNet]
+  }
+  set driver [$net getFirstOutput]
+  return [list $chain [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]]
+}
+
+proc ::distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set strays {}
+set straight {}
+dict for {name leaf} $leaf_buffers {
+  lassign [::leaf_chain $leaf] chain branch
+  set domain [::gate_above [[$leaf findITerm A] getNet]]
+  if {![llength $chain]} {
+    dict lappend straight $domain $leaf
+  } elseif {$branch ne "NULL" && [::distance $branch $leaf] > 200000} {
+    lappend strays [list $leaf $chain $branch $domain]
+  }
+}
+foreach stray $strays {
+  lassign $stray leaf chain branch domain
+  set nearest ""
+  if {[dict exists $straight $domain]} {
+    foreach candidate [dict get $straight $domain] {
+      if {$nearest eq "" || [::distance $candidate $leaf] < [::distance $nearest $leaf]} {
+        set nearest $candidate
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    puts "Stray leaf [$leaf getName]: no leaf buffer of its clock to feed it from, left as it is"
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[$nearest findITerm A] getNet]
+  foreach inst $chain {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts [format "Stray leaf %s: %d repeaters from %s (%.0f um away) removed, fed beside %s (%.0f um away)" \
+    [$leaf getName] [llength $chain] [$branch getName] [expr {[::distance $branch $leaf] / 1000.0}] \
+    [$nearest getName] [expr {[::distance $nearest $leaf] / 1000.0}]]
+}
+if {[llength $strays]} {
+  estimate_parasitics -placement
+}
+
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival, so the registers on port paths must arrive within 30 ps of the
 # mean of their clock. The tree builder left the tuple registers at the west end up to 53 ps late at SS (top-r07).

@@ -1,0 +1,142 @@
+# ECO ON THE ROUTED TOP
+# The routed top is timed on extracted parasitics at each corner. Where a corner misses, the resizer repairs it and
+# only the nets whose pins changed or moved are routed again; every other net keeps its wires. The slice's ECO
+# (flow/common/route_eco.tcl) routes every signal net again, which at the top costs a whole detailed route (more
+# than an hour at 8 threads on top-r12). The preamble and the procedures ::extract_and_time and ::misses repeat those
+# of flow/common/route_eco.tcl, whose content enters the hash of the slice's ECO stage: sharing them there would
+# rebuild the signed-off slice from its ECO onward, so that is left for the slice's next rebuild.
+source $::env(ECO_VARS)
+set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+proc ::extract_and_time {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# A corner misses when its setup or hold slack is under ECO_GUARD (5 ps), or when a slew or capacitance limit is
+# broken.
+proc ::misses {} {
+  set guard [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : 5}]
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "ECO timing %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    if {$setup < $guard || $hold < $guard} {
+      lappend misses $corner
+    }
+  }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ECO electrical: $slews slew and $caps capacitance violations"
+  if {$slews || $caps} {
+    lappend misses electrical
+  }
+  return $misses
+}
+
+# The pins of every signal net, with the place and orientation of their cells. A net whose list differs after the
+# repair is routed again.
+proc ::net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# ROUNDS
+# The global router runs on the whole database first, since the resizer's callbacks crash it otherwise (signal 11
+# in GlobalRouter::addDirtyNet) and the detailed router needs guides for the nets that it routes again. Cells that
+# keep their master stay locked, so only new and resized cells move.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+::extract_and_time $spef
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![llength [::misses]]} break
+  puts "ECO round $round"
+
+  remove_fillers
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+  set before [::net_pins $block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set after [::net_pins $block]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "ECO round $round: $rerouted of [dict size $after] signal nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # Extraction drops the router's patches (min-area and via enclosure), so the database is written before it.
+  write_db $::env(ECO_OUTPUT)
+  ::extract_and_time $spef
+}
+
+# VERDICT
+# Without a round the routed database goes on as it was read. What still misses is left for the sign-off to
+# measure.
+set misses [::misses]
+puts "ECO: [expr {[llength $misses] ? "misses at [join $misses {, }]" : "timing and slews met"}] after\
+  [expr {$round - 1}] rounds"
+if {$round > 1} {
+  puts "ECO: [detailed_route_num_drvs] routing violations left"
+} else {
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+}
