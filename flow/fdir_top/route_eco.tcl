@@ -69,6 +69,69 @@ proc ::net_pins {block} {
   return $pins
 }
 
+# DELAY CELLS ON NARROW WINDOWS
+# The tuple inputs' window is narrow at the west end: their registers are clocked after the mean, and the derates
+# widen that to about 115 ps of hold at FF, while a delay cell costs about three times at SS what it gives at FF. On
+# such paths the resizer inserts nothing and stops with RSZ-0064 (top-r13, after the tree). Each endpoint still
+# short of hold at FF here gets delay cells at its pin, one at a time: the largest of HB4 to HB1 (HB1 also in LVT and
+# SLVT) that leaves setup at SS met, and none where even the smallest breaks it. What stays short is left for the
+# sign-off to measure. On the top-r13 clock-built database (estimated parasitics) this took the worst of 330 such
+# endpoints from -40 to -14 ps, with 126 still short.
+proc ::path_slack {pin kind corner} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc ::hold_by_delay_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach cell {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_SL} {
+    lappend cells [[ord::get_db] findMaster $cell]
+  }
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
+    -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set added 0
+  set short 0
+  foreach endpoint $endpoints {
+    for {set step 0} {$step < 4} {incr step} {
+      if {[::path_slack $endpoint min fast] >= 0} break
+      insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins $endpoint \
+        -buffer_name "eco_hold_$added" -net_name "eco_hold_net_$added"
+      set load [sta::sta_to_db_pin $endpoint]
+      set inst [[[$load getNet] getFirstOutput] getInst]
+      set kept 0
+      foreach master $cells {
+        $inst swapMaster $master
+        if {[::path_slack $endpoint max slow] >= 0} {
+          set kept 1
+          break
+        }
+      }
+      if {!$kept} {
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        $load disconnect
+        odb::dbInst_destroy $inst
+        $load connect $input_net
+        odb::dbNet_destroy $output_net
+        break
+      }
+      incr added
+    }
+    if {[::path_slack $endpoint min fast] < 0} {
+      incr short
+    }
+  }
+  puts "ECO delay cells: $added added on [llength $endpoints] endpoints short of hold at FF, $short still short"
+}
+
 # ROUNDS
 # The global router runs on the whole database first, since the resizer's callbacks crash it otherwise (signal 11
 # in GlobalRouter::addDirtyNet) and the detailed router needs guides for the nets that it routes again. Cells that
@@ -91,6 +154,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal -verbose
+  ::hold_by_delay_cells
 
   set locked {}
   foreach inst [$block getInsts] {
