@@ -14,13 +14,16 @@ channels, the spine edge at the bottom.
 ## Status
 
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
-(run slice-r14). The top is **not signed off**. Its current build
-(run top-r12) is placed, has its clock trees and is globally routed without overflow. It meets setup at SS after
-global routing, and hold at FF misses by 82 ps on 17 side-band registers whose clock leaf the tree builder hung on a
-far branch (runs/top_r12_route.rst). Detailed routing, GDS and the whole sign-off run of the top were not reached, so
-flat timing, the top's scan shift and the revision-B margin on the routed top are not measured. RTL freeze is not
-declared, because the routed top has not yet shown whether the RTL needs another change. Open items are listed in
-`signoff/pending` and in the run records in `runs/`.
+(run slice-r14). The top is **not signed off**. Its current build (run top-r13) is placed, has its clock trees and is
+globally routed without overflow; its detailed routing converged to about 120 violations and then slowed to one
+pass in 15 minutes, all at the east edge of the hash bank, where the placer stacked the carried key lanes at 93%
+density (runs/top_r13_route.rst). The next build takes those lanes out of the bank. The tuple inputs' hold at FF
+misses by about 46 ps (flow's estimate after global routing), because the S1 bank at the west end is clocked up to
+59 ps after the mean; a pass of the top's ECO stage that sizes delay cells against setup at SS is ready but has not
+run on a routed top. The functional checks of the top's sign-off pass (design, bench, coverage, mutants and size, in
+a run limited to them). GDS, the whole sign-off run of the top, flat timing, the top's scan shift and the revision-B
+margin on the routed top are not measured yet. RTL freeze is not declared, because the routed top has not yet shown
+whether the RTL needs another change. Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -32,9 +35,10 @@ declared, because the routed top has not yet shown whether the RTL needs another
 | slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
 | slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
 | slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
-| top setup at SS, placed / after global routing | 0 ps | +3.1 / +0.05 ps (flow's timing, estimated parasitics) | top-r12 |
-| top hold at FF after global routing | 0 ps | -82.2 ps (stray side-band clock leaf) | top-r12 |
-| top global-route overflow | 0 | 0 | top-r12 |
+| top setup at SS, placed / after global routing | 0 ps | +3.1 / +0.15 ps (flow's timing, estimated parasitics) | top-r12 / top-r13 |
+| top hold at FF after global routing | 0 ps | -46.4 ps (tuple input to `s1_kind[0]`; flow's estimate) | top-r13 |
+| top global-route overflow | 0 | 0 | top-r13 |
+| top functional checks (design, bench, coverage, mutants, size) | pass | 5 passed | `signoff run --only`, top-r13 |
 | SLVT share of cells | at most 28% | slice 12.31%, top 12.9% after the clock tree (flow report) | slice-r14 (`make check-figures-slice`), top-r12 |
 | spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top not measured on this build | slice-r14 (`make check-figures-slice`) |
 | scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top not run on this build | slice-r14 (`make check-scan-slice`) |
