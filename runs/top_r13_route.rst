@@ -73,14 +73,14 @@ Global and detailed routing
      - 1,107 / 827 / 524 / 471 / 433 / 399 / 231 / 164 / 125 / 124
    * - time of a pass (8 threads)
      - 34 and 39 minutes
-     - 41 and 40 minutes (a CI dry run beside pass 0), 22 for pass 2, 4 to 6 from pass 4 to 11, about 15 from pass 12
+     - 41 and 40 minutes (a CI dry run beside pass 0), 22 for pass 2, 13 for pass 3, 4 to 6 from pass 4 to 12, about 15 from pass 13
 
 The hold repair after the global route ran 1,240 iterations in 23 minutes and ended with RSZ-0064, the last 800
 iterations without gain, on the same tuple paths.
 
 The detailed router's violations gathered in one place. After pass 5 (passes count from 0) 777 of the 827 markers
 lay between x = 100 and 150 um and y = 200 and 240 um (``5_route_drc.rpt-5.rpt``: end-of-line keep-outs and shorts
-on M2 to M4), and from pass 12 on the count fell by one or a few a pass, at about 15 minutes each. There the global-routed
+on M2 to M4), and pass 13 took about 15 minutes to remove one. There the global-routed
 database has a strip of 10 by 40 um (x = 120 to 130 um) at 93% cell density, against 9% over the whole spine, with
 2,500 pins in every 100 um2:
 
