@@ -83,7 +83,10 @@ set partials [get_pins -of_objects [get_cells u_crc32.partial*] -filter "name ==
 lappend s1 {*}[get_fanin -to $partials -startpoints_only -only_cells -flat]
 bank s1_bank $s1 $west $spine_bottom [expr {$west + 15}] $spine_top
 
-set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_* u_command_port.command_*}]
+# The key lanes that the hash stages only carry (s2_lanes, s3_lanes) stay out of every bank: they run from S1 to the
+# broadcast in the centre, and inside the hash bank the placer packed 632 of them against its east edge, at 93% of
+# a 10 um strip, where the detailed router's last violations stayed (top-r13). Free, they can spread along the way.
+set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_* u_command_port.command_*} -filter "name !~ s2_lanes* && name !~ s3_lanes*"]
 bank hash_bank $hash [expr {$west + 15}] $spine_bottom $hash_end $spine_top
 
 set requests {}
