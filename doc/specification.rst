@@ -631,7 +631,9 @@ The 322 request bits common to all slices, the eight rows and the eight response
 four S5 column copies are placed in the spine between the north and the south slice of their column, and the request
 bits drop from each copy to its two slices on M5. The spine is 60 um high since top-r12. At 50 um the global routes of
 top-r10 and top-r11 left 85 and 345 tiles over capacity, all around the east end of the hash bank, where the CRC trees
-are densest.
+are densest. On the 60 um spine (top-r13) the detailed router's last violations stayed at that end too, where the
+placer had stacked the key lanes that S2 and S3 only carry against the bank's edge, at 93% of a 10 um strip; the
+floorplan now keeps those lanes out of every bank.
 
 .. list-table::
    :header-rows: 1

@@ -27,4 +27,4 @@ top-r10,fdir_top,5_1_grt,-173.4,-17859.9,-97.5,162,,,,routability placement; twi
 top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into S1 and grouped select; detailed route cut off by a machine shutdown (figures after the tree)
 slice-r14,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,rebuild on a new machine; identical to slice-r13; SIGNOFF PASS
 top-r12,fdir_top,5_1_grt,0.0,0.0,-82.2,0,,,29742,column carry (S12); 60 um spine; stray side-band leaf 218 ps late; detailed route not finished in the session
-top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,124,4615.9,29691,stray leaf refed; S1 bank up to 59 ps late; detailed route at 124 violations after pass 13 at the hash bank east edge (93% density)
+top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,32,4615.9,29691,stray leaf refed; S1 bank up to 59 ps late; detailed route at 32 violations after pass 15 and unfinished; last ones at the hash bank east edge (93% density)

@@ -2,8 +2,8 @@ top-r13: the stray leaf refed, the top routed
 =============================================
 
 top-r13 continues top-r12 from its placement (same placed database, same stamps up to placement) with the stray-leaf
-pass in the top's post-CTS hook, and takes the top through detailed routing, finishing and a whole sign-off run. It
-was built at 8 threads on the views of slice-r14.
+pass in the top's post-CTS hook, and was taken into detailed routing, which had not ended at hand-in. It was built
+at 8 threads on the views of slice-r14.
 
 Clock tree
 ----------
@@ -68,9 +68,9 @@ Global and detailed routing
    * - detailed route, violations after passes 0 to 3
      - 21,169 / 5,369 / not reached
      - 21,093 / 5,907 / 4,577 / 1,586
-   * - detailed route, violations after passes 4 to 13
+   * - detailed route, violations after passes 4 to 15
      - not reached
-     - 1,107 / 827 / 524 / 471 / 433 / 399 / 231 / 164 / 125 / 124
+     - 1,107 / 827 / 524 / 471 / 433 / 399 / 231 / 164 / 125 / 124 / 54 / 32
    * - time of a pass (8 threads)
      - 34 and 39 minutes
      - 41 and 40 minutes (a CI dry run beside pass 0), 22 for pass 2, 13 for pass 3, 4 to 6 from pass 4 to 12, about 15 from pass 13
@@ -97,5 +97,15 @@ database has a strip of 10 by 40 um (x = 120 to 130 um) at 93% cell density, aga
 The strip is the east edge of the hash bank (x = 16 to 131 um), an inclusive region that holds the hash stages'
 registers. The key lanes that S2 and S3 only carry to the broadcast in the centre are pulled east by their loads, and
 the region's edge stops them, so the placer stacked them there; the placement density of 0.55 counts over the
-whole spine and does not see the strip. The next build takes ``s2_lanes`` and ``s3_lanes`` out of every bank, so
+whole spine and does not see the strip. The floorplan now takes ``s2_lanes`` and ``s3_lanes`` out of every bank, so
 that they can spread along their way to the broadcast.
+
+Not run
+-------
+
+Pass 16 of the detailed route was still running at hand-in, 12 minutes after its last progress line, so top-r13 has
+no routed database. The ECO stage (including its delay-cell pass), finishing, GDS, views, the whole sign-off run,
+flat timing, the scan shift through the top's chains, the design figures of the routed top and the revision-B
+margin were not run on it. A run of the top's sign-off limited to its functional checks passed (design, bench,
+coverage, mutants, size; ``--only``, so no sign-off): bench 1,190.5 Mpps and 14 cycles, 15,568 cells after synthesis.
+

@@ -15,9 +15,10 @@ channels, the spine edge at the bottom.
 
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
 (run slice-r14). The top is **not signed off**. Its current build (run top-r13) is placed, has its clock trees and is
-globally routed without overflow; its detailed routing converged to about 120 violations and then slowed to one
-pass in 15 minutes, all at the east edge of the hash bank, where the placer stacked the carried key lanes at 93%
-density (runs/top_r13_route.rst). The next build takes those lanes out of the bank. The tuple inputs' hold at FF
+globally routed without overflow; its detailed routing came down to 32 violations after 16 passes and was still in
+pass 16 at hand-in, with passes of up to 15 minutes at the east edge of the hash bank, where the placer stacked the
+carried key lanes at 93% density (runs/top_r13_route.rst). The floorplan now keeps those lanes out of every bank; no
+build with that floorplan has a result yet. The tuple inputs' hold at FF
 misses by about 46 ps (flow's estimate after global routing), because the S1 bank at the west end is clocked up to
 59 ps after the mean; a pass of the top's ECO stage that sizes delay cells against setup at SS is ready but has not
 run on a routed top. The functional checks of the top's sign-off pass (design, bench, coverage, mutants and size, in
