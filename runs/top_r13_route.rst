@@ -94,6 +94,11 @@ database has a strip of 10 by 40 um (x = 120 to 130 um) at 93% cell density, aga
 
    registers there by name: s3_lanes 320, s2_lanes 312, u_crc32.partial 255, command_key 143, s3_rows 64, ...
 
+.. image:: img/top_r13_grt.png
+
+The globally routed top (``make top-picture TOP_PICTURE_SOURCE=5_1_grt``, 1.2 pixels a micron): the dense upright
+band near x = 125 um in the west part of the spine is that strip.
+
 The strip is the east edge of the hash bank (x = 16 to 131 um), an inclusive region that holds the hash stages'
 registers. The key lanes that S2 and S3 only carry to the broadcast in the centre are pulled east by their loads, and
 the region's edge stops them, so the placer stacked them there; the placement density of 0.55 counts over the
