@@ -63,7 +63,7 @@ slice's views), runs the whole `signoff run` on each level and then the project'
 shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
 design figures and the revision-B margin). On 8 threads the slice takes about 2 hours to its views and its sign-off run
 16 minutes. The top took 2 hours 15 minutes to the end of global routing (top-r12), 93 minutes of it in global
-placement. Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs
+placement; its detailed routing ran for more than 4 hours 20 minutes without finishing (top-r13). Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs
 changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
 SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
 
