@@ -156,14 +156,128 @@ foreach cell $port_cells {
 # Leaf buffers are moved together with their siblings: each twig, the buffer that drives the leaf buffers of port
 # registers, is fed again from the net on its own path from the root that brings its port registers nearest the
 # mean at SS and at FF alike. A twig stays where it is unless that gains at least 5 ps.
-set twigs {}
-dict for {leaf pins} $leaves {
-  set driver [[$block findNet $leaf] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
-  set twig_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  if {$twig_driver eq "NULL" || [[$twig_driver getInst] findITerm A] eq "NULL"} continue
-  dict lappend twigs [[$twig_driver getInst] getName] {*}$pins
+proc ::port_twigs {block leaves} {
+  set twigs {}
+  dict for {leaf pins} $leaves {
+    set driver [[$block findNet $leaf] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set twig_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$twig_driver eq "NULL" || [[$twig_driver getInst] findITerm A] eq "NULL"} continue
+    dict lappend twigs [[$twig_driver getInst] getName] {*}$pins
+  }
+  return $twigs
 }
+set twigs [::port_twigs $block $leaves]
+
+# FAR LEAVES
+# A twig that drives leaf buffers in two places far apart loads one long wire: on top-r13 the twig of the S1 bank
+# at x = 113 um also drove eleven leaf buffers at the west edge, 100 um away, whose inputs then had 220 ps of slew
+# at SS, and their registers were clocked 43 ps after the nearer ones. Where the leaves of a twig of port registers
+# lie more than 60 um from it, they get a twig of their own, a copy of the first, fed from the same net and placed
+# part-way between them and the first twig, at the point of a few on that segment that brings the twig's port
+# registers nearest the mean at SS and FF. It stays only where that gains at least 5 ps.
+proc ::pins_error {pins target_late target_early} {
+  set worst 0.0
+  foreach pin $pins {
+    set late [expr {[get_property $pin arrival_max_rise] - $target_late}]
+    set early [expr {[get_property $pin arrival_min_rise] - $target_early}]
+    set worst [expr {max($worst, abs($late), abs($early))}]
+  }
+  return $worst
+}
+
+proc ::far_leaves {twig} {
+  lassign [$twig getLocation] tx ty
+  set far {}
+  foreach iterm [[[$twig findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] findITerm Y] eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {abs($lx - $tx) + abs($ly - $ty) > 60000} {
+      lappend far $iterm
+    }
+  }
+  return $far
+}
+
+# Twigs that share an input net load each other, so a copy is judged by the port registers of all of them, the twig
+# with the worst registers first.
+set groups {}
+dict for {twig pins} $twigs {
+  dict lappend groups [[[$block findInst $twig] findITerm A] getNet] $twig
+}
+set split 0
+dict for {feed members} $groups {
+  set group_pins {}
+  set order {}
+  set clock ""
+  foreach twig $members {
+    set pins [dict get $twigs $twig]
+    lappend group_pins {*}$pins
+    set clock [::clock_of [lindex $pins 0]]
+  }
+  lassign [::mean_arrivals [dict get $registers $clock]] target_late target_early
+  foreach twig $members {
+    lappend order [list [::pins_error [dict get $twigs $twig] $target_late $target_early] $twig]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set twig [lindex $entry 1]
+    set buffer [$block findInst $twig]
+    set far [::far_leaves $buffer]
+    if {[llength $far] < 2} continue
+    set before [::pins_error $group_pins $target_late $target_early]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr sum_x $lx
+      incr sum_y $ly
+    }
+    set cx [expr {$sum_x / [llength $far]}]
+    set cy [expr {$sum_y / [llength $far]}]
+    lassign [$buffer getLocation] tx ty
+    set name "clkbuf_far_$split"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set net [odb::dbNet_create $block "clknet_far_$split"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setPlacementStatus PLACED
+    set best ""
+    foreach share {0.2 0.35 0.5 0.65 0.8} {
+      set x [expr {int($cx + $share * ($tx - $cx))}]
+      set y [expr {int($cy + $share * ($ty - $cy))}]
+      $copy setLocation $x $y
+      estimate_parasitics -placement
+      set error [::pins_error $group_pins $target_late $target_early]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $x $y]
+      }
+    }
+    lassign $best error x y
+    if {$error < $before - 5.0} {
+      $copy setLocation $x $y
+      estimate_parasitics -placement
+      incr split
+      puts [format "Far leaves of %s: %d leaf buffers moved to %s at (%.1f, %.1f) um; port registers on %s within %.1f ps of the mean of %s (%.1f before)" \
+        $twig [llength $far] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$feed getName] $error $clock $before]
+    } else {
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "Far leaves of %s: %d leaf buffers left, a twig of their own gains too little (%.1f ps against %.1f)" \
+        $twig [llength $far] $error $before]
+    }
+  }
+}
+set twigs [::port_twigs $block $leaves]
 
 proc ::twig_error {pins target_late target_early} {
   lassign [::mean_arrivals $pins] late early
@@ -205,6 +319,7 @@ dict for {twig pins} $twigs {
   }
   $input disconnect
   $input connect $chosen
+  estimate_parasitics -placement
   if {$chosen ne $original} {
     incr moved
   }
