@@ -3,6 +3,21 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# NAMES
+# Verilog keeps instances and nets in one name space, so a net that bears an instance's name makes the written
+# netlist illegal (Icarus: "has already been declared in this scope"). The top's placement hook gives its broadcast
+# repeaters and their output nets one name (broadcast_TREE_COLUMN, 248 of them on top-r13); those nets take the
+# suffix _net here, so that every netlist written from this stage on reads in a simulator.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL" && [$block findNet "${name}_net"] eq "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "Names: $renamed nets that bore an instance's name renamed."
+
 # STRAY LEAVES
 # The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters along
 # the wire. On top-r12 the leaf of 17 side-band registers at the west end (x = 11 um) hung on a branch buffer at
