@@ -3,7 +3,7 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
-TOP_ECO_ROUNDS ?= 0
+TOP_ECO_ROUNDS ?= 1
 
 # SLICE VIEWS
 # The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
@@ -112,9 +112,9 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 # ECO
 # The routed database is timed on extracted parasitics one corner at a time. Where it misses, it is repaired and
 # only the nets whose pins changed or moved are routed again (flow/fdir_top/route_eco.tcl). The result replaces
-# 5_route.odb. Without a miss the round is skipped and the routed database goes on unchanged. The rounds are off
-# (TOP_ECO_ROUNDS = 0) until the script has run on a routed top: top-r13 was signed off without it, and the script
-# was run only as far as its detailed route, on that build's globally routed database.
+# 5_route.odb. Without a miss the round is skipped and the routed database goes on unchanged. One round: the script
+# ran as far as its detailed route on top-r13's globally routed database, and its delay-cell pass on top-r14's
+# clock-built database (estimated parasitics); top-r14 is the first routed top that it runs on.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \

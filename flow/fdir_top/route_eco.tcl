@@ -72,17 +72,38 @@ proc ::net_pins {block} {
 # DELAY CELLS ON NARROW WINDOWS
 # The tuple inputs' window is narrow at the west end: their registers are clocked after the mean, and the derates
 # widen that to about 115 ps of hold at FF, while a delay cell costs about three times at SS what it gives at FF. On
-# such paths the resizer inserts nothing and stops with RSZ-0064 (top-r13, after the tree). Each endpoint still
-# short of hold at FF here gets delay cells at its pin, one at a time: the largest of HB4 to HB1 (HB1 also in LVT and
-# SLVT) that leaves setup at SS met, and none where even the smallest breaks it. What stays short is left for the
-# sign-off to measure. On the top-r13 clock-built database (estimated parasitics) this took the worst of 330 such
-# endpoints from -40 to -14 ps, with 126 still short.
+# such paths the resizer inserts nothing and stops with RSZ-0064 (top-r13 and top-r14, after the tree). Each
+# endpoint still short of hold at FF here gets delay cells, one at a time, on the cell input of its shortest path
+# whose worst setup slack is the largest, so that a path that shares its start with a long one is delayed after the
+# two part: on top-r14 the shortest path to s1_kind[0] ran from tuple_valid through its input buffer straight into
+# the register's AO32, while the input buffer's other load led a path with 8 ps of setup slack to the same
+# register. Each cell is the largest of HB4 to HB1 (HB1 also in LVT and SLVT) that leaves setup at SS met through
+# it, and none goes in where even the smallest breaks it. What stays short is left for the sign-off to measure.
 proc ::path_slack {pin kind corner} {
   set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner]
   if {![llength $paths]} {
     return 1e9
   }
   return [get_property [lindex $paths 0] slack]
+}
+
+proc ::hold_pin {endpoint} {
+  set paths [find_timing_paths -to $endpoint -path_delay min -corner fast]
+  set best $endpoint
+  set best_slack [get_property $endpoint slack_max]
+  if {![llength $paths]} {
+    return $best
+  }
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack > $best_slack + 1.0} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  return $best
 }
 
 proc ::hold_by_delay_cells {} {
@@ -92,44 +113,53 @@ proc ::hold_by_delay_cells {} {
     HB1xp67_ASAP7_75t_SL} {
     lappend cells [[ord::get_db] findMaster $cell]
   }
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
-    -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
-  }
+  # A delay cell on a shared pin can bring other endpoints short, so the endpoints are gathered again, three sweeps
+  # at most.
   set added 0
-  set short 0
-  foreach endpoint $endpoints {
-    for {set step 0} {$step < 4} {incr step} {
-      if {[::path_slack $endpoint min fast] >= 0} break
-      insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins $endpoint \
-        -buffer_name "eco_hold_$added" -net_name "eco_hold_net_$added"
-      set load [sta::sta_to_db_pin $endpoint]
-      set inst [[[$load getNet] getFirstOutput] getInst]
-      set kept 0
-      foreach master $cells {
-        $inst swapMaster $master
-        if {[::path_slack $endpoint max slow] >= 0} {
-          set kept 1
+  for {set sweep 1} {$sweep <= 3} {incr sweep} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
+      -endpoint_path_count 1] {
+      lappend endpoints [get_property $path endpoint]
+    }
+    set before $added
+    set short 0
+    foreach endpoint $endpoints {
+      for {set step 0} {$step < 4} {incr step} {
+        if {[::path_slack $endpoint min fast] >= 0} break
+        set pin [::hold_pin $endpoint]
+        set load [sta::sta_to_db_pin $pin]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins $pin \
+          -buffer_name "eco_hold_$added" -net_name "eco_hold_net_$added"
+        set inst [[[$load getNet] getFirstOutput] getInst]
+        set output [get_pins "[$inst getName]/Y"]
+        set kept 0
+        foreach master $cells {
+          $inst swapMaster $master
+          if {[get_property $output slack_max] >= 0} {
+            set kept 1
+            break
+          }
+        }
+        if {!$kept} {
+          set input_net [[$inst findITerm A] getNet]
+          set output_net [[$inst findITerm Y] getNet]
+          $load disconnect
+          odb::dbInst_destroy $inst
+          $load connect $input_net
+          odb::dbNet_destroy $output_net
           break
         }
+        incr added
       }
-      if {!$kept} {
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm Y] getNet]
-        $load disconnect
-        odb::dbInst_destroy $inst
-        $load connect $input_net
-        odb::dbNet_destroy $output_net
-        break
+      if {[::path_slack $endpoint min fast] < 0} {
+        incr short
       }
-      incr added
     }
-    if {[::path_slack $endpoint min fast] < 0} {
-      incr short
-    }
+    puts "ECO delay cells, sweep $sweep: [expr {$added - $before}] added on [llength $endpoints] endpoints short of hold\
+      at FF, $short still short"
+    if {$added == $before} break
   }
-  puts "ECO delay cells: $added added on [llength $endpoints] endpoints short of hold at FF, $short still short"
 }
 
 # ROUNDS
