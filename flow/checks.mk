@@ -37,9 +37,10 @@ $(CHECK_WORK)/netlists/fdir_top.v: $(CHECK_TOP_DATABASE)
 	$(CHECK_WRITE_NETLIST)
 
 .PHONY: checks check-scan-slice check-scan-top check-flat-timing check-figures-slice check-figures-top \
-  check-revision-b
+  check-revision-b check-port-banks
 
-checks: check-scan-slice check-scan-top check-flat-timing check-figures-slice check-figures-top check-revision-b
+checks: check-scan-slice check-scan-top check-flat-timing check-figures-slice check-figures-top check-revision-b \
+  check-port-banks
 
 # SCAN SHIFT
 check-scan-slice: $(CHECK_SLICE_NETLIST)
@@ -81,3 +82,13 @@ check-revision-b:
 	  MARGIN_SPEF=$(CHECK_TOP_SPEF) \
 	  MARGIN_LIBRARIES="$(call check_cells,SS) $(CHECK_SLICE_VIEW)" \
 	  openroad -exit -no_init -no_splash -threads $(CHECK_CORES) scripts/revision_b_margin.tcl
+
+# PORT BANKS
+# The S1 and S14 banks within 30 ps of the mean core-clock arrival, one corner a session.
+check-port-banks: check-port-banks-slow check-port-banks-fast
+
+check-port-banks-%:
+	BANKS_ODB=$(CHECK_TOP_DATABASE) BANKS_SPEF=$(CHECK_TOP_SPEF) BANKS_SDC=constraints/fdir_top_func.sdc \
+	  BANKS_CORNER=$* BANKS_LIBRARIES="$(call check_cells,$(if $(filter slow,$*),SS,FF)) \
+	  $(or $(TOP_SLICE_VIEWS),$(CURDIR)/build/fdir_slice/views)/fdir_slice_$*.lib" \
+	  openroad -exit -no_init -no_splash -threads $(CHECK_CORES) scripts/port_banks.tcl
