@@ -114,3 +114,24 @@ flat timing, the scan shift through the top's chains, the design figures of the 
 margin were not run on it. A run of the top's sign-off limited to its functional checks passed (design, bench,
 coverage, mutants, size; ``--only``, so no sign-off): bench 1,190.5 Mpps and 14 cycles, 15,568 cells after synthesis.
 
+Scan shift on the clock-built netlist
+-------------------------------------
+
+After hand-in, ``make check-scan-top`` was run on top-r13's clock-built database (``4_cts.odb``) with the slice's
+routed netlist in every slice instance. The netlist that the check writes did not compile in Icarus: 248 broadcast
+repeaters and their output nets share names (``broadcast_TREE_COLUMN``), which Verilog's single name space forbids.
+With those nets renamed (``NAME_net``, by a short script on a copy; the top's clock-tree hook now does the same in the
+flow), the shift passed through all 37 chains:
+
+.. code-block:: text
+
+   chains   length
+   16       404      slice chains (four in each of the eight slices)
+   16       405
+    4       1,324 to 1,325   the top's core chains
+    1       481      the ring chain
+   PASS
+
+The netlist is the clock-built one, not the routed one that the specification names; routing does not change the
+chains, but the ECO stage inserts cells, so the check is run again on the routed top.
+

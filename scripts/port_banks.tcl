@@ -13,32 +13,9 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [concat $::env(BANKS_ODB) $::env(BANKS_SDC) $::env(BANKS_LIBRARIES) $::env(BANKS_SPEF)] {
-  if {![file isfile $path]} {
-    fail "no file $path"
-  }
-}
 set limit [expr {[info exists ::env(BANKS_LIMIT_PS)] ? $::env(BANKS_LIMIT_PS) : 30.0}]
-suppress_message STA 1212
-foreach library $::env(BANKS_LIBRARIES) {
-  read_liberty $library
-}
-read_db $::env(BANKS_ODB)
-
-if {$::env(BANKS_SPEF) ne ""} {
-  read_spef $::env(BANKS_SPEF)
-} else {
-  if {![info exists ::env(PLATFORM_DIR)]} {
-    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-  }
-  source [file join [file dirname [info script]] .. flow common set_rc.tcl]
-  estimate_parasitics -placement
-  puts "NOTE no SPEF, so the wires are estimated from the placement"
-}
-
-unset -nocomplain ::env(FDIR_TIME_SHIFT_PATHS)
-set ::clock_tree_built 1
-read_sdc $::env(BANKS_SDC)
+source [file join [file dirname [info script]] timed_database.tcl]
+::read_timed_database $::env(BANKS_ODB) $::env(BANKS_LIBRARIES) $::env(BANKS_SPEF) $::env(BANKS_SDC)
 if {[info commands ::clock_arrival::measure] eq ""} {
   fail "the SDC did not source the sign-off's SDC helper"
 }

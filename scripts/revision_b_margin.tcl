@@ -5,38 +5,10 @@ proc fail {message} {
 
 # INPUTS
 # An empty MARGIN_SPEF means that the database has not been routed yet.
-foreach path [concat $::env(MARGIN_ODB) $::env(MARGIN_SDC) $::env(MARGIN_LIBRARIES) $::env(MARGIN_SPEF)] {
-  if {![file isfile $path]} {
-    fail "no file $path"
-  }
-}
-suppress_message STA 1212
-foreach library $::env(MARGIN_LIBRARIES) {
-  read_liberty $library
-}
-read_db $::env(MARGIN_ODB)
+source [file join [file dirname [info script]] timed_database.tcl]
+::read_timed_database $::env(MARGIN_ODB) $::env(MARGIN_LIBRARIES) $::env(MARGIN_SPEF) $::env(MARGIN_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# PARASITICS
-if {$::env(MARGIN_SPEF) ne ""} {
-  read_spef $::env(MARGIN_SPEF)
-} else {
-  if {![info exists ::env(PLATFORM_DIR)]} {
-    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-  }
-  source [file join [file dirname [info script]] .. flow common set_rc.tcl]
-  estimate_parasitics -placement
-  puts "NOTE no SPEF, so the wires are estimated from the placement"
-}
-
-# CONSTRAINTS
-# FDIR_TIME_SHIFT_PATHS is the flow's setting for its hold repair. Without it, functional mode holds the scan
-# controls low.
-unset -nocomplain ::env(FDIR_TIME_SHIFT_PATHS)
-
-set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-read_sdc $::env(MARGIN_SDC)
 
 # RESULT REGISTERS
 # The S14 registers are the start points behind the east result ports, one for each port bit.
