@@ -57,7 +57,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - serious
      - Revision A keeps 150 ps of setup slack on the S14 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
-     - revision A timing on those endpoints and the revision B ECO run (not run yet)
+     - revision A timing on those endpoints (``make check-revision-b``: 150.9 ps on top-r14's clock-built database,
+       estimated; the routed top not run yet) and the revision B ECO run (not run yet)
    * - R5
      - Output budget against clock insertion delay.
      - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S14, fails.
@@ -65,7 +66,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
        says so and holds the S1 and S14 banks within 30 ps of their mean.
      - sign-off port budget and port skew of the slice, all modes and corners (slice-r14, 38.7 ps); the top's (not run
-       yet; top-r12's flow puts the S1 bank's largest twig 41.9 ps after the mean at SS)
+       yet); ``make check-port-banks`` against the specification's 30 ps on top-r14's clock-built database (estimated):
+       S1 up to +32.0 ps at SS (missed) and +26.8 ps at FF, S14 up to +10.8 ps
    * - R6
      - Link allocation could orphan a chain.
      - A (way 0) and B (way 1, holding the link to row X), C in row X. Delete A, delete B, insert D, insert E. E takes

@@ -75,9 +75,9 @@ port registers, which is the block's insertion delay after the clock pin.
 .. note::
 
    The ``core_clk`` insertion delay from the clock pin to the S1 and S14 banks, and the ``ring_clk`` insertion delay
-   to the ring port registers, are not measured yet. The clock-built top of run top-r12 puts the mean ``core_clk``
-   arrival at the port registers at about 430 ps at FF (estimated parasitics). The sign-off figure of the routed top
-   will be given here.
+   to the ring port registers, are not measured on a routed top yet. On the clock-built top of run top-r14 the mean
+   ``core_clk`` arrival over all of the top's registers, from which the port budgets count, is 704 ps at SS and 460 ps
+   at FF (estimated parasitics, ``make check-port-banks``). The sign-off figure of the routed top will be given here.
 
 Scan
 ----

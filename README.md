@@ -14,35 +14,38 @@ channels, the spine edge at the bottom.
 ## Status
 
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
-(run slice-r14). The top is **not signed off**. Its current build (run top-r13) is placed, has its clock trees and is
-globally routed without overflow; its detailed routing came down to 32 violations after 16 passes and was still in
-pass 16 at hand-in, with passes of up to 15 minutes at the east edge of the hash bank, where the placer stacked the
-carried key lanes at 93% density (runs/top_r13_route.rst). The floorplan now keeps those lanes out of every bank; no
-build with that floorplan has a result yet. The tuple inputs' hold at FF
-misses by about 46 ps (flow's estimate after global routing), because the S1 bank at the west end is clocked up to
-59 ps after the mean; a pass of the top's ECO stage that sizes delay cells against setup at SS is ready but has not
-run on a routed top. The functional checks of the top's sign-off pass (design, bench, coverage, mutants and size, in
-a run limited to them). GDS, the whole sign-off run of the top, flat timing, the top's scan shift and the revision-B
-margin on the routed top are not measured yet. RTL freeze is not declared, because the routed top has not yet shown
-whether the RTL needs another change. Open items are listed in `signoff/pending` and in the run records in `runs/`.
+(run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), has the
+floorplan that keeps the carried key lanes out of every bank: it is placed, has its clock trees and is globally routed
+without overflow, and its detailed routing was in progress at hand-in (top-r13, on the earlier floorplan, stalled at
+its last 32 violations at the hash bank's east edge). On top-r14's clock-built database the S1 bank arrives from 1.1 to
+32.0 ps after the mean at SS and from 3.1 ps before to 26.8 ps after it at FF (estimated; `make check-port-banks`,
+against 30 ps), after a new pass that gives far leaf buffers a twig of their own; the tuple inputs' hold at FF
+misses by 13.1 ps after global routing (flow's estimate), and the ECO stage's delay-cell pass, which mended the same
+endpoints on the clock-built database, runs on the routed top for the first time in this build. The functional
+checks of the top's sign-off pass (design, bench, coverage, mutants and size, in a run limited to them), and the scan
+shift passes through all 37 chains of the top's clock-built netlist (top-r13). GDS, the whole sign-off run of the
+top, flat timing and the revision-B margin on the routed top are not measured yet. The RTL is frozen
+(runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 29,742 standard cells after global routing (placer's count) | slice-r14, top-r12 |
+| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 28,219 after the clock tree (flow's count) | slice-r14, top-r14 |
 | slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r14 |
 | slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
 | slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
 | slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
-| top setup at SS, placed / after global routing | 0 ps | +3.1 / +0.15 ps (flow's timing, estimated parasitics) | top-r12 / top-r13 |
-| top hold at FF after global routing | 0 ps | -46.4 ps (tuple input to `s1_kind[0]`; flow's estimate) | top-r13 |
-| top global-route overflow | 0 | 0 | top-r13 |
+| top setup at SS, after the clock tree / after global routing | 0 ps | +0.9 / +0.1 ps (flow's timing, estimated parasitics) | top-r14 |
+| top hold at FF after global routing | 0 ps | -13.1 ps (tuple input to `s1_kind[0]`; flow's estimate) | top-r14 |
+| top global-route overflow | 0 | 0 (8.9% of tracks) | top-r14 |
+| S1 and S14 banks from the mean clock arrival | 30 ps | S1 +1.1 to +32.0 ps at SS (missed), -3.1 to +26.8 ps at FF; S14 within +10.8 ps (clock-built, estimated) | top-r14 (`make check-port-banks`) |
+| revision-B setup margin on the S14 endpoints | 150 ps | 150.9 ps, spare 1.5 um from the hit select (clock-built, estimated) | top-r14 (`make check-revision-b`) |
 | top functional checks (design, bench, coverage, mutants, size) | pass | 5 passed | `signoff run --only`, top-r13 |
-| SLVT share of cells | at most 28% | slice 12.31%, top 12.9% after the clock tree (flow report) | slice-r14 (`make check-figures-slice`), top-r12 |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top not measured on this build | slice-r14 (`make check-figures-slice`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top not run on this build | slice-r14 (`make check-scan-slice`) |
+| SLVT share of cells | at most 28% | slice 12.31%, top 12.82% after the clock tree | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top 2.25%, 28.1 um after the clock tree | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,325, PASS on the clock-built netlist (not yet the routed one) | slice-r14, top-r13 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
@@ -61,10 +64,11 @@ sign-off of both levels. It ends with a line `N passed, N failed`.
 `make signoff` rebuilds both levels from the sources to GDS and views (`make slice-gds`, then `make top-gds` on the
 slice's views), runs the whole `signoff run` on each level and then the project's own checks (`make checks`: scan
 shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
-design figures and the revision-B margin). On 8 threads the slice takes about 2 hours to its views and its sign-off run
-16 minutes. The top took 2 hours 15 minutes to the end of global routing (top-r12), 93 minutes of it in global
-placement; its detailed routing ran for more than 4 hours 20 minutes without finishing (top-r13). Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs
-changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
+design figures, the revision-B margin and the S1 and S14 banks' arrival against the specification's 30 ps, which the
+sign-off's clock check holds only to 40 ps). On 8 threads the slice takes about 2 hours to its views and its sign-off
+run 16 minutes. The top took 78 minutes in global placement, 15 minutes for the clock tree and 20 for global routing
+(top-r14); its detailed routing takes more than 4 hours (top-r13). Each stage is stamped with a hash of its inputs,
+so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
 SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
 
 ## Tools
