@@ -2,8 +2,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at its state of commit ``e0e03df`` ("Column carry (S12) between the column merge and the final
-merge"), the last commit that changed ``rtl/``, ``designs/`` or ``tb/``. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, and its commit names that reason.
+merge"), the last commit that changed ``rtl/``, ``designs/`` or ``tb/``. From here on an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names that reason.
 
 Grounds
 -------
@@ -43,6 +43,6 @@ fdir_top   15,568 standard cells and    23,062 placed standard cells (before the
            8 slice instances            29,691 after global routing                      top-r13
 ========== ============================ ================================================ ===========
 
-With eight slices of 9,450 cells and the top's 29,691 the design holds about 105,000 standard cells and 96 ``fakeram_256x128``
-macros. The requirements estimated 183,000 placed cells from 21,000 a slice; runs/ways.rst records why no value of
-``WAYS`` comes near that estimate at 8,192 filters.
+With eight slices of 9,450 cells and the top's 29,691 the design holds about 105,000 standard cells and 96
+``fakeram_256x128`` macros. The requirements estimated 183,000 placed cells from 21,000 a slice; runs/ways.rst records
+why no value of ``WAYS`` comes near that estimate at 8,192 filters.
