@@ -82,4 +82,28 @@ with RSZ-0064. The stage took 20 minutes.
 Detailed route
 --------------
 
-Pass 0 ended with 21,194 violations after 41 minutes at 8 threads (top-r13: 21,093).
+The detailed route had not finished at hand-in. Violations after each pass (passes count from 0), at 8 threads:
+
+.. code-block:: text
+
+   pass          0       1      2      3      4      5      6
+   top-r14  21,194   6,258  5,082  2,007  1,430  1,263  1,127
+   top-r13  21,093   5,907  4,577  1,586  1,107    827    524
+   minutes      42      56     25     22     15      9      7     (top-r14; a CI dry run beside pass 1)
+
+From pass 4 on the router used under two of its eight threads (pass 6: 13 CPU minutes in 7), because what is left
+lies in one place. After pass 5, 1,188 of the 1,263 markers (``5_route_drc.rpt-5.rpt``: end-of-line keep-outs and
+shorts on M2 to M4) lie in x = 125 to 135 um, y = 215 to 240 um. The globally routed database has, in that height, a
+column of cells packed against x = 131 um, the hash bank's east edge (``hash_end``, 130 um from the core's west
+edge):
+
+.. code-block:: text
+
+   y = 215..240 um (5_1_grt.odb)   x = 120.0  122.5  125.0  127.5  130.0  132.5  135.0 um
+   cell density                          0.52   0.73   1.05   0.79   0.37   0.18   0.10
+   registers at x = 122.5..130 um: u_crc32.partial 158, s3_rows 44, command_key 41, ...
+
+So taking the carried key lanes out of the bank moved the wall's load from the lanes to the CRC's partial registers
+and the row registers, whose loads also lie east, and the placer stacked them at the region's edge in the same way.
+The bank's east edge itself is the cause; the next floorplan has to leave those registers room to spread east, or
+leave them out of the bank. The build was left routing after hand-in.
