@@ -114,6 +114,15 @@ flat timing, the scan shift through the top's chains, the design figures of the 
 margin were not run on it. A run of the top's sign-off limited to its functional checks passed (design, bench,
 coverage, mutants, size; ``--only``, so no sign-off): bench 1,190.5 Mpps and 14 cycles, 15,568 cells after synthesis.
 
+Detailed route, second attempt
+------------------------------
+
+In the next session the detailed route was run again from the globally routed database, by hand with the flow's
+route step, at 7 threads beside top-r14. Every pass ended with the same count as at 8 threads (21,093, 5,907, 4,577,
+... 124, 32), so the router's result does not depend on the thread count here. After pass 15 (4 hours 37 minutes)
+pass 16 had reached 20% of its work in 25 minutes, still with 32 violations, when it was stopped so as not to hold
+cores for a build on a floorplan that is no longer the project's.
+
 Scan shift on the clock-built netlist
 -------------------------------------
 
