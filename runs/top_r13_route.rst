@@ -118,10 +118,11 @@ Detailed route, second attempt
 ------------------------------
 
 In the next session the detailed route was run again from the globally routed database, by hand with the flow's
-route step, at 7 threads beside top-r14. Every pass ended with the same count as at 8 threads (21,093, 5,907, 4,577,
-... 124, 32), so the router's result does not depend on the thread count here. After pass 15 (4 hours 37 minutes)
-pass 16 had reached 20% of its work in 25 minutes, still with 32 violations, when it was stopped so as not to hold
-cores for a build on a floorplan that is no longer the project's.
+route step, at 7 threads beside top-r14. Passes 0 to 15 ended with the same counts as at 8 threads (21,093, 5,907,
+4,577, ... 124, 54, 32), so the router's result does not depend on the thread count here. Passes 16 and 17 ended at
+32 as well. The last passes ran on one thread (pass 17: 19 minutes 49 of CPU in 19 minutes 49), since all that was
+left lay in the one dense place, which a single worker routes. Pass 18 had reached 20% when the run was stopped, so
+as not to hold cores for a build on a floorplan that is no longer the project's.
 
 Scan shift on the clock-built netlist
 -------------------------------------
