@@ -21,8 +21,8 @@ place at the hash bank's east edge, where the CRC's partial registers now stack 
 on the earlier floorplan, stalled at its last 32 violations in the same place). On top-r14's clock-built database the S1 bank arrives from 1.1 to
 32.0 ps after the mean at SS and from 3.1 ps before to 26.8 ps after it at FF (estimated; `make check-port-banks`,
 against 30 ps), after a new pass that gives far leaf buffers a twig of their own; the tuple inputs' hold at FF
-misses by 13.1 ps after global routing (flow's estimate), and the ECO stage's delay-cell pass, which mended the same
-endpoints on the clock-built database, runs on the routed top for the first time in this build. The functional
+misses by 13.1 ps after global routing (flow's estimate); the ECO stage's delay-cell pass mended those endpoints on the
+clock-built database but has not yet run on a routed top. The functional
 checks of the top's sign-off pass (design, bench, coverage, mutants and size, in a run limited to them), and the scan
 shift passes through all 37 chains of the top's clock-built netlist (top-r13). GDS, the whole sign-off run of the
 top, flat timing and the revision-B margin on the routed top are not measured yet. The RTL is frozen
