@@ -86,10 +86,10 @@ The detailed route had not finished at hand-in. Violations after each pass (pass
 
 .. code-block:: text
 
-   pass          0       1      2      3      4      5      6
-   top-r14  21,194   6,258  5,082  2,007  1,430  1,263  1,127
-   top-r13  21,093   5,907  4,577  1,586  1,107    827    524
-   minutes      42      56     25     22     15      9      7     (top-r14; a CI dry run beside pass 1)
+   pass          0       1      2      3      4      5      6      7      8
+   top-r14  21,194   6,258  5,082  2,007  1,430  1,263  1,127    972    872
+   top-r13  21,093   5,907  4,577  1,586  1,107    827    524    471    433
+   minutes      42      56     25     22     15      9      7                 (top-r14; a CI dry run beside pass 1)
 
 From pass 4 on the router used under two of its eight threads (pass 6: 13 CPU minutes in 7), because what is left
 lies in one place. After pass 5, 1,188 of the 1,263 markers (``5_route_drc.rpt-5.rpt``: end-of-line keep-outs and

@@ -16,7 +16,7 @@ channels, the spine edge at the bottom.
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
 (run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), has the
 floorplan that keeps the carried key lanes out of every bank: it is placed, has its clock trees and is globally routed
-without overflow, and its detailed routing was at 1,127 violations after pass 6 at hand-in, slowed again by one dense
+without overflow, and its detailed routing was at 872 violations after pass 8 at hand-in, slowed again by one dense
 place at the hash bank's east edge, where the CRC's partial registers now stack against the region's edge (top-r13,
 on the earlier floorplan, stalled at its last 32 violations in the same place). On top-r14's clock-built database the S1 bank arrives from 1.1 to
 32.0 ps after the mean at SS and from 3.1 ps before to 26.8 ps after it at FF (estimated; `make check-port-banks`,
