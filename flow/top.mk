@@ -4,6 +4,13 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
 TOP_ECO_ROUNDS ?= 1
+# DETAILED ROUTE PASSES
+# On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash
+# bank's east edge, where each pass ran on one or two threads for 5 to 9 minutes. It stops after this many passes
+# and what is left goes to the sign-off's DRC. The ECO round's router, which routes again only the nets that the
+# repair touched but revisits every marker left, stops after TOP_ECO_DRT_PASSES.
+TOP_DRT_PASSES ?= 16
+TOP_ECO_DRT_PASSES ?= 6
 
 # SLICE VIEWS
 # The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
@@ -24,7 +31,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/fdir_top/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   PROJECT_ROOT=$(TOP_ROOT) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) NUM_CORES=$(TOP_CORES) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  DONT_USE_CELLS="$(TOP_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_PASSES)
 
 # INPUT HASHES
 # A stage is rebuilt when the hash of its own inputs and of the stage before it changes, not on file dates, because
@@ -50,13 +57,14 @@ TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
-TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
-TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS),$(TOP_ECO_INPUTS))
+TOP_GRT_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
+TOP_ROUTE_HASH := $(call top_hash,$(TOP_GRT_HASH) $(TOP_DRT_PASSES),)
+TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS) $(TOP_ECO_DRT_PASSES),$(TOP_ECO_INPUTS))
 TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),$(TOP_SLICE_GDS))
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
 # STAGES
-.PHONY: top-stub top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds top-handoff \
+.PHONY: top-stub top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-gds top-handoff \
   top-signoff top-early top-picture top-clean
 
 top-stub: $(TOP_SLICE_STUB)/fdir_slice.lef
@@ -68,6 +76,7 @@ top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+top-grt: $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 top-eco: $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
 top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
@@ -105,8 +114,12 @@ $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 	$(TOP_ORFS) do-cts
 	$(call top_stamp,cts,$(TOP_CTS_HASH))
 
-$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
-	$(TOP_ORFS) do-route
+$(TOP_STAMPS)/grt-$(TOP_GRT_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_stamp,grt,$(TOP_GRT_HASH))
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_stamp,route,$(TOP_ROUTE_HASH))
 
 # ECO
@@ -118,7 +131,7 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
-	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) \
 	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/route_eco.tcl \
 	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_4_eco.log; exit 1)
 	tail -n 12 $(TOP_LOGS)/5_4_eco.log

@@ -217,7 +217,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "ECO round $round: $rerouted of [dict size $after] signal nets routed again"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter [expr {[info exists ::env(ECO_DRT_PASSES)] ? $::env(ECO_DRT_PASSES) :
+      $::env(DETAILED_ROUTE_END_ITERATION)}] -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 
