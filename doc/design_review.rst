@@ -58,16 +58,17 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - Revision A keeps 150 ps of setup slack on the S14 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
      - revision A timing on those endpoints (``make check-revision-b``: 150.9 ps on top-r14's clock-built database,
-       estimated; the routed top not run yet) and the revision B ECO run (not run yet)
+       estimated; 116.1 ps on the routed top-r14, missed) and the revision B ECO run (not run yet)
    * - R5
      - Output budget against clock insertion delay.
      - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S14, fails.
      - none
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
        says so and holds the S1 and S14 banks within 30 ps of their mean.
-     - sign-off port budget and port skew of the slice, all modes and corners (slice-r14, 38.7 ps); the top's (not run
-       yet); ``make check-port-banks`` against the specification's 30 ps on top-r14's clock-built database (estimated):
-       S1 up to +32.0 ps at SS (missed) and +26.8 ps at FF, S14 up to +10.8 ps
+     - sign-off port budget and port skew of the slice, all modes and corners (slice-r14, 38.7 ps); the top's in the
+       whole run of top-r14 (stopped in ``drc``; ``clocks`` failed only on clock slew at TT); ``make check-port-banks``
+       against the specification's 30 ps on the routed top-r14: S1 -4.0 to +35.6 ps and S14 -30.3 to -23.7 ps at SS
+       (missed), within 27.1 ps at FF
    * - R6
      - Link allocation could orphan a chain.
      - A (way 0) and B (way 1, holding the link to row X), C in row X. Delete A, delete B, insert D, insert E. E takes
@@ -123,7 +124,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - minor
      - The Liberty figure is kept as the conservative one, with a scaled copy at 2.0 mW if it alone breaks a limit.
        SRAM timing figures are marked as estimates.
-     - sign-off IR drop of the slice (slice-r14, 0.48% at the Liberty's SRAM power); the top's (not run yet)
+     - sign-off IR drop of the slice (slice-r14, 0.48% at the Liberty's SRAM power); the top's ``ir`` passed in the
+       whole run of top-r14 (stopped in ``drc``)
    * - R14
      - The clear and the free-row map disagreed.
      - The plan said the clear empties the row maps, which would mark all level-1 rows used.
@@ -230,4 +232,6 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - A new stage S12 carries each column's hit and result one register rank east, in all four columns, so that the
        latency stays one constant. The latency is 14 cycles, two under the limit.
      - ``workload`` (1,190.5 Mpps, ``FIGURE lookup_latency_cycles``, 14), ``random`` (two seeds), top timing at
-       placement (top-r12, +3.1 ps at SS) and at sign-off (not run yet)
+       placement (top-r12, +3.1 ps at SS) and at sign-off (top-r14, whole run stopped in ``drc``: the worst setup
+       path, -54.3 ps at SS, runs from ``carried_result[1]`` into ``merged_result[1]``, whose clock arrives 148 ps
+       before the launch register's)

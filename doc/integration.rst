@@ -74,10 +74,11 @@ port registers, which is the block's insertion delay after the clock pin.
 
 .. note::
 
-   The ``core_clk`` insertion delay from the clock pin to the S1 and S14 banks, and the ``ring_clk`` insertion delay
-   to the ring port registers, are not measured on a routed top yet. On the clock-built top of run top-r14 the mean
-   ``core_clk`` arrival over all of the top's registers, from which the port budgets count, is 704 ps at SS and 460 ps
-   at FF (estimated parasitics, ``make check-port-banks``). The sign-off figure of the routed top will be given here.
+   On the routed top of run top-r14 the mean ``core_clk`` arrival over all of the top's registers, from which the
+   port budgets count, is 733.6 ps at SS and 497.5 ps at FF (extracted parasitics, ``make check-port-banks``; 704 and
+   460 ps on the clock-built database). The S1 bank lies from -4.0 to +35.6 ps and the S14 bank from -30.3 to
+   -23.7 ps of it at SS, beyond the 30 ps that the specification allows, so these figures are not yet the block's
+   final ones. The ``ring_clk`` insertion delay to the ring port registers is not reported yet.
 
 Scan
 ----

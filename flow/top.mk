@@ -3,7 +3,13 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
-TOP_ECO_ROUNDS ?= 1
+# The ECO round is off (TOP_ECO_ROUNDS = 0: the routed database is timed and goes on unchanged). Run outside the
+# flow on top-r14's routed database, the round's repair left setup at SS at -0.7 ps and, with 266 hold buffers and
+# 36 delay cells, no endpoint short of hold at FF (on the extraction from before the round). But its detailed router
+# read guides for every net, not only the 672 nets that the round had touched, and began routing them all again
+# over the existing wires: 400,644 violations at a tenth of pass 0 after 9 minutes, when it was stopped. The round
+# stays off until the router is given only the touched nets.
+TOP_ECO_ROUNDS ?= 0
 # DETAILED ROUTE PASSES
 # On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash
 # bank's east edge, where each pass ran on one or two threads for 5 to 9 minutes. It stops after this many passes
@@ -125,9 +131,7 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 # ECO
 # The routed database is timed on extracted parasitics one corner at a time. Where it misses, it is repaired and
 # only the nets whose pins changed or moved are routed again (flow/fdir_top/route_eco.tcl). The result replaces
-# 5_route.odb. Without a miss the round is skipped and the routed database goes on unchanged. One round: the script
-# ran as far as its detailed route on top-r13's globally routed database, and its delay-cell pass on top-r14's
-# clock-built database (estimated parasitics); top-r14 is the first routed top that it runs on.
+# 5_route.odb. Without a miss, or with TOP_ECO_ROUNDS = 0, the routed database goes on unchanged.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \

@@ -82,20 +82,26 @@ with RSZ-0064. The stage took 20 minutes.
 Detailed route
 --------------
 
-The detailed route had not finished at hand-in. Violations after each pass (passes count from 0), at 8 threads:
+The first detailed route (8 threads) was stopped by the end of a session after pass 9; the record of that session
+listed its counts one pass short (it left out pass 8, 961). The route was then run again from the saved global route
+at 14 threads, capped at 16 passes (``TOP_DRT_PASSES``; the router gave the same count after every pass as at 8
+threads). Violations after each pass (passes count from 0), with top-r13's for comparison:
 
 .. code-block:: text
 
-   pass          0       1      2      3      4      5      6      7      8
-   top-r14  21,194   6,258  5,082  2,007  1,430  1,263  1,127    972    872
-   top-r13  21,093   5,907  4,577  1,586  1,107    827    524    471    433
-   minutes      42      56     25     22     15      9      7                 (top-r14; a CI dry run beside pass 1)
+   pass          0      1      2      3      4      5      6      7      8      9     10     11     12     13     14     15
+   top-r14  21,194  6,258  5,082  2,007  1,430  1,263  1,127    972    961    872    656    418    356    264    245    170
+   top-r13  21,093  5,907  4,577  1,586  1,107    827    524    471    433    399    231    164    125    124     54     32
+   minutes      31     38     25     19     14     10      9      6     12      9      9     14     14     17     18     30   (top-r14, 14 threads)
 
-From pass 4 on the router used under two of its eight threads (pass 6: 13 CPU minutes in 7), because what is left
-lies in one place. After pass 5, 1,188 of the 1,263 markers (``5_route_drc.rpt-5.rpt``: end-of-line keep-outs and
-shorts on M2 to M4) lie in x = 125 to 135 um, y = 215 to 240 um. The globally routed database has, in that height, a
-column of cells packed against x = 131 um, the hash bank's east edge (``hash_end``, 130 um from the core's west
-edge):
+The stage took 4 hours 57 minutes. From pass 4 on the router used under two of its threads, and from pass 11 on one,
+because what is left lies in one place. After pass 5, 1,188 of the 1,263 markers (``5_route_drc.rpt-5.rpt``: end-of-line
+keep-outs and shorts on M2 to M4) lay in x = 125 to 135 um, y = 215 to 240 um. After pass 15, 152 of the 170 lie in
+the 10 by 10 um tile x = 130 to 140 um, y = 220 to 230 um, 13 in the tile above it and 5 in the one west of it
+(``5_route_drc.rpt``, counted by marker centre): 39 end-of-line keep-outs on M4, 24 shorts on M2, 18 and 12 keep-outs
+on M3 and M2, 12 and 8 shorts on M3 and M4, and the rest spacing rules. The globally routed database has, in that
+height, a column of cells packed against x = 131 um, the hash bank's east edge (``hash_end``, 130 um from the core's
+west edge):
 
 .. code-block:: text
 
@@ -106,4 +112,94 @@ edge):
 So taking the carried key lanes out of the bank moved the wall's load from the lanes to the CRC's partial registers
 and the row registers, whose loads also lie east, and the placer stacked them at the region's edge in the same way.
 The bank's east edge itself is the cause; the next floorplan has to leave those registers room to spread east, or
-leave them out of the bank. The build was left routing after hand-in.
+leave them out of the bank.
+
+A trial floorplan outside this project's main line also left the S3 registers and the CRC's partial registers out
+of the hash bank (the bank then holds ``s2_*``, the rest of ``u_crc32``, the engine's beat registers and the command
+port's key). Judged at placement with the same 2.5 um columns, its densest column in that height held 0.62 of its
+area against 0.99 for top-r14's placed database; it had no global-route overflow (8.8% of tracks), but after the
+flow's repair at global route its setup at SS was -74.7 ps (``result_queue[7]``, 145 endpoints; top-r14 +0.1), and
+its detailed router's pass 0 left 32,275 violations against top-r14's 21,194. It is not adopted; the floorplan stays
+as built here.
+
+Final stage and GDS
+-------------------
+
+``make top-final`` with ``TOP_ECO_ROUNDS`` = 0 (the ECO round's output was not used; see below), then ``make top-gds``
+for the views: fill, extraction, the final report and the GDS with the eight slices merged took 13 minutes, the
+views (LEF, Liberty at SS, TT and FF, one corner a session) 4 minutes. 29,101 standard cells (flow's count, without
+fill and taps), 209,817 instances in all. On the extraction at SS the routed top misses setup by 54.3 ps and hold by
+47.4 ps at SS and 34.3 ps at FF (flow's timing in the ECO stage), with 18 slew violations.
+
+.. image:: img/top_r14_final_routing.png
+
+The routed top (the flow's final report picture): the spine between the two slice rows, the M2-M4 routing; the white
+markers at the west end of the spine are the detailed router's last violations at the hash bank's east edge.
+
+ECO round, outside the flow
+---------------------------
+
+The ECO script (``flow/fdir_top/route_eco.tcl``, one round, 6 router passes) ran at 4 threads on a copy of the
+routed database in a work folder of its own. Its repair left setup at SS at -0.7 ps (the slice pin
+``g_slice[7].u_slice/core_reset``), inserted 266 hold buffers, and its delay-cell pass added 36 more cells, after
+which no endpoint was short of hold at FF (all on the extraction from before the round). 672 of 29,384 signal nets
+had changed pins. The detailed router then read guides for every net and began routing all of them again over the
+existing wires: 400,644 violations at 10% of pass 0, 9 minutes in, when the run was stopped. The round is off in the
+flow (``TOP_ECO_ROUNDS`` = 0) until the router is given only the touched nets.
+
+Sign-off
+--------
+
+``signoff run signoff/fdir_top.toml --record`` (whole, -j 10) was stopped in ``drc`` after 27 of the deck's 828
+windows, 33 minutes in: at about 2 minutes a window on 10 threads the deck alone would take over two and a half hours.
+The checks that had ended:
+
+.. code-block:: text
+
+   PASS  lock size design structure placement grid parasitics bench corners coverage macros gatesim exceptions power
+         sdc mutants ir
+   FAIL  electrical  slew: 18 pins over 320 ps at SS, worst merged_result[3]$_DFF_P_/D 636 ps
+   FAIL  slack       setup/func/SS -54.3 ps (carried_result[1] to merged_result[1]; 125 endpoints)
+                     hold/func FF -18.8 ps (tuple_valid to s1_kind[0]; 122 endpoints), SS -11.5, TT -15.3
+                     hold/shift SS -47.9 ps (scan_in[35] to spare_1_flop0/SI), TT -37.1, FF -35.4
+   FAIL  clocks      clock slew at TT 127.9 ps (limit 60) at g_column[3].u_broadcast/kind_out[1], 30 of 5,772 pins
+   FAIL  lvs         23 shorts (one to VDD)
+   FAIL  routing     the router's markers at x 130-132 um, y 220-231 um (cut spacing, end-of-line keep-outs, shorts)
+   FAIL  crossings   418 crossings with no [[crossing]] entry        (configuration; passes, see below)
+   FAIL  equiv, rtl  every register differs: no [[inserted]] entry   (configuration; passes, see below)
+   not ended: drc, levels, goals, faults, record
+
+On the setup path the launch register's clock arrives at 808.5 ps and the capture register's at 660.6 ps (SS): the
+capture clock is 148 ps early, and the merged result's D pins carry the slew misses.
+
+The top's configuration had no clock-domain crossing entries and no entry for the scan that the flow inserts. Both
+were added (``signoff/fdir_top.toml``: the handshake synchronisers, the two resets, the command fields and the
+result and count as qualified by the synchronised request and acknowledge, and the scan data as static in
+functional mode; scan as inserted at layout, with scan_enable and scan_mode held at 0), and the three checks were
+run again on the same layout, each in a folder of its own: ``--only crossings`` PASS (7 of 7; the scan data entry is
+listed as not verified), ``--only equiv`` PASS (6 of 6), ``--only rtl`` PASS (7 of 7; 12 of 19,622 compare points rest
+on 20,000 random cycles). ``--only constrained,levels,goals,faults,record``: constrained and levels PASS, faults
+N/A; goals could not be judged in a run without the bench, and record has no whole run to read.
+
+Own checks
+----------
+
+``make -k checks`` on the routed top-r14 and slice-r14 (their final netlists and SPEF):
+
+.. code-block:: text
+
+   scan shift, routed netlists     slice 4 chains, longest 405: PASS; top 37 chains (32 slice chains of 404-405,
+                                   4 core chains of 1,322-1,323, ring chain of 483): PASS
+   flat timing (both netlists,     func  SS setup -54.3 / hold -24.7 ps    FF setup +169.8 / hold -37.1 ps   FAIL
+   each slice copy's SPEF)         shift SS setup +385.4 / hold -82.2 ps   FF setup +572.0 / hold -50.7 ps   FAIL
+   top figures                     utilization at start 78.56%, SLVT 12.59%, spares 2.22% in 86 clusters,
+                                   reach 28.1 um: PASS
+   revision-B margin               116.1 ps on the S14 endpoints at SS (needs 150), spare 1.5 um from the hit
+                                   select: FAIL
+   port banks                      mean core_clk arrival 733.6 ps at SS, 497.5 ps at FF
+                                   SS: S1 -4.0 to +35.6 ps, S14 -30.3 to -23.7 ps: FAIL
+                                   FF: S1 -9.8 to +27.1 ps, S14 -19.9 to -15.2 ps: PASS
+
+The revision-B margin fell from 150.9 ps on the clock-built database to 116.1 ps routed; the S14 bank, within
++10.8 ps of the mean there, now arrives 24 to 30 ps early. Both follow the same clock: on the routed top the result
+registers are clocked earlier than the rest.

@@ -57,3 +57,47 @@ sdc = ["constraints/fdir_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdir_top_shift.sdc"]
+
+# SCAN
+# The RTL has the scan ports; the top's own chains end on scan_out[32] to scan_out[36], which the RTL ties low. The
+# flow swaps in scan flops and stitches the chains after synthesis, so the netlists are compared with the enable and
+# the scan mode held low, as the functional SDC holds them.
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
+
+# CLOCK DOMAIN CROSSINGS
+# The register ring (ring_clk) and the core (core_clk) meet only at the command port's four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_handshake.request", "u_ring.u_registers.lookup_enable", "u_command_port.acknowledge",
+  "u_command_port.core_busy", "u_command_port.core_ready"]
+reason = "handshake and status bits, each into a two-stage fdir_sync in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each raw reset into its domain's reset synchroniser (fdir_reset_sync), asserted at once, released in step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.g_key[*].key_word", "u_ring.u_registers.field_filter_id", "u_ring.u_registers.field_queue",
+  "u_ring.u_registers.field_miss_queue", "u_ring.u_registers.command_code", "u_ring.u_handshake.refresh_request"]
+to = ["u_command_port.command_key", "u_command_port.command_filter_id", "u_command_port.command_queue",
+  "u_command_port.command_miss_queue", "u_command_port.command_code"]
+reason = "command fields, held by the ring while request is high, taken by the core through a clock gate enabled from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_port.held_result", "u_command_port.held_count"]
+to = ["u_ring.u_registers.status_result", "u_ring.u_registers.entry_count"]
+reason = "result and count, held by the core while acknowledge is high, taken by the ring on an enable from the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "scan data into the slices' chains: in functional mode scan_enable is held at 0, so no slice register takes it; shift mode times it against core_clk"

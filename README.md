@@ -14,18 +14,17 @@ channels, the spine edge at the bottom.
 ## Status
 
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
-(run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), has the
-floorplan that keeps the carried key lanes out of every bank: it is placed, has its clock trees and is globally routed
-without overflow, and its detailed routing was at 872 violations after pass 8 at hand-in, slowed again by one dense
-place at the hash bank's east edge, where the CRC's partial registers now stack against the region's edge (top-r13,
-on the earlier floorplan, stalled at its last 32 violations in the same place). On top-r14's clock-built database the S1 bank arrives from 1.1 to
-32.0 ps after the mean at SS and from 3.1 ps before to 26.8 ps after it at FF (estimated; `make check-port-banks`,
-against 30 ps), after a new pass that gives far leaf buffers a twig of their own; the tuple inputs' hold at FF
-misses by 13.1 ps after global routing (flow's estimate); the ECO stage's delay-cell pass mended those endpoints on the
-clock-built database but has not yet run on a routed top. The functional
-checks of the top's sign-off pass (design, bench, coverage, mutants and size, in a run limited to them), and the scan
-shift passes through all 37 chains of the top's clock-built netlist (top-r13). GDS, the whole sign-off run of the
-top, flat timing and the revision-B margin on the routed top are not measured yet. The RTL is frozen
+(run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), is routed and
+has its GDS and views, but dirty: the detailed route, capped at 16 passes, left 170 violations, 152 of them in one
+10 um tile at the hash bank's east edge, where the CRC's partial registers and the S3 row registers stack against the
+bank's edge. Its whole sign-off run was stopped in `drc`, whose 828 windows would take over two and a half hours;
+every other check had ended, and the misses are in `signoff/pending`: setup -54.3 ps at SS on the final merge
+(the capture clock 148 ps early), hold -18.8 ps at FF on the tuple inputs and -47.9 ps in shift mode, 18 slew
+misses, clock slew at TT, and the router's shorts in `lvs` and `routing`. The top's ECO round is off: on the routed
+database its repair left setup 0.7 ps short and mended hold (on the extraction from before the round), but its
+detailed router began routing every net again. The scan shift passes through
+all 37 chains of the routed netlists; flat timing across the hierarchy, the revision-B margin (116.1 ps against 150)
+and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. The RTL is frozen
 (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
 | target (specification) | limit | measured | run |
@@ -33,20 +32,22 @@ top, flat timing and the revision-B margin on the routed top are not measured ye
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 28,219 after the clock tree (flow's count) | slice-r14, top-r14 |
+| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 29,101 routed (flow's count) | slice-r14, top-r14 |
 | slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r14 |
 | slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
 | slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
 | slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
-| top setup at SS, after the clock tree / after global routing | 0 ps | +0.9 / +0.1 ps (flow's timing, estimated parasitics) | top-r14 |
-| top hold at FF after global routing | 0 ps | -13.1 ps (tuple input to `s1_kind[0]`; flow's estimate) | top-r14 |
+| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge; +0.1 ps after global routing, flow's estimate) | top-r14, whole run stopped in `drc` |
+| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14, whole run stopped in `drc` |
+| top detailed-route violations | 0 | 170 after 16 passes (152 in one 10 um tile) | top-r14 |
+| flat timing, func SS setup / hold, FF hold | 0 ps | -54.3 / -24.7 / -37.1 ps | top-r14 with slice-r14 (`make check-flat-timing`) |
 | top global-route overflow | 0 | 0 (8.9% of tracks) | top-r14 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | S1 +1.1 to +32.0 ps at SS (missed), -3.1 to +26.8 ps at FF; S14 within +10.8 ps (clock-built, estimated) | top-r14 (`make check-port-banks`) |
-| revision-B setup margin on the S14 endpoints | 150 ps | 150.9 ps, spare 1.5 um from the hit select (clock-built, estimated) | top-r14 (`make check-revision-b`) |
+| S1 and S14 banks from the mean clock arrival | 30 ps | routed: S1 -4.0 to +35.6 ps and S14 -30.3 to -23.7 ps at SS (missed); S1 -9.8 to +27.1 ps, S14 -19.9 to -15.2 ps at FF | top-r14 (`make check-port-banks`) |
+| revision-B setup margin on the S14 endpoints | 150 ps | 116.1 ps routed (missed; 150.9 ps on the clock-built database), spare 1.5 um from the hit select | top-r14 (`make check-revision-b`) |
 | top functional checks (design, bench, coverage, mutants, size) | pass | 5 passed | `signoff run --only`, top-r13 |
-| SLVT share of cells | at most 28% | slice 12.31%, top 12.82% after the clock tree | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top 2.25%, 28.1 um after the clock tree | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,325, PASS on the clock-built netlist (not yet the routed one) | slice-r14, top-r13 (`make check-scan-slice`, `check-scan-top`) |
+| SLVT share of cells | at most 28% | slice 12.31%, top 12.59% routed | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top 2.22%, 28.1 um routed | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,323, PASS | slice-r14, top-r14 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
@@ -67,8 +68,9 @@ slice's views), runs the whole `signoff run` on each level and then the project'
 shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
 design figures, the revision-B margin and the S1 and S14 banks' arrival against the specification's 30 ps, which the
 sign-off's clock check holds only to 40 ps). On 8 threads the slice takes about 2 hours to its views and its sign-off
-run 16 minutes. The top took 78 minutes in global placement, 15 minutes for the clock tree and 20 for global routing
-(top-r14); its detailed routing takes more than 4 hours (top-r13). Each stage is stamped with a hash of its inputs,
+run 16 minutes. The top took 78 minutes in global placement, 15 minutes for the clock tree, 20 for global routing,
+and 4 hours 57 minutes for its 16 detailed-route passes at 14 threads (top-r14); the final stage and views 17 minutes.
+Its sign-off run's `drc` alone would take over two and a half hours at `-j 10`. Each stage is stamped with a hash of its inputs,
 so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
 SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
 
