@@ -7,7 +7,8 @@ TOP_CORES ?= 8
 # flow on top-r14's routed database, the round's repair left setup at SS at -0.7 ps and, with 266 hold buffers and
 # 36 delay cells, no endpoint short of hold at FF (on the extraction from before the round). But its detailed router
 # read guides for every net, not only the 672 nets that the round had touched, and began routing them all again
-# over the existing wires: 400,644 violations at a tenth of pass 0 after 9 minutes, when it was stopped. The round
+# over the existing wires: 400,644 violations at a tenth of pass 0 after 9 minutes, 1,684,882 at eight tenths after
+# 58 minutes, when it was stopped. The round
 # stays off until the router is given only the touched nets.
 TOP_ECO_ROUNDS ?= 0
 # DETAILED ROUTE PASSES

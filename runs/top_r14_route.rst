@@ -144,7 +144,8 @@ routed database in a work folder of its own. Its repair left setup at SS at -0.7
 ``g_slice[7].u_slice/core_reset``), inserted 266 hold buffers, and its delay-cell pass added 36 more cells, after
 which no endpoint was short of hold at FF (all on the extraction from before the round). 672 of 29,384 signal nets
 had changed pins. The detailed router then read guides for every net and began routing all of them again over the
-existing wires: 400,644 violations at 10% of pass 0, 9 minutes in, when the run was stopped. The round is off in the
+existing wires: 400,644 violations at 10% of pass 0, 9 minutes in, and 1,684,882 at 80%, 58 minutes in, when the
+run was stopped. The round is off in the
 flow (``TOP_ECO_ROUNDS`` = 0) until the router is given only the touched nets.
 
 Sign-off
