@@ -3,13 +3,13 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
-# The ECO round is off (TOP_ECO_ROUNDS = 0: the routed database is timed and goes on unchanged). Run outside the
-# flow on top-r14's routed database, the round's repair left setup at SS at -0.7 ps and, with 266 hold buffers and
-# 36 delay cells, no endpoint short of hold at FF (on the extraction from before the round). But its detailed router
-# read guides for every net, not only the 672 nets that the round had touched, and began routing them all again
-# over the existing wires: 400,644 violations at a tenth of pass 0 after 9 minutes, 1,684,882 at eight tenths after
-# 58 minutes, when it was stopped. The round
-# stays off until the router is given only the touched nets.
+# The ECO round (flow/fdir_top/route_eco.tcl) is off: the routed database is timed and goes on unchanged. On
+# top-r14 the round's detailed router first read guides for every net and routed them all again over the existing
+# wires (400,644 violations a tenth into its first pass); with guides kept only for the nets that the round touches,
+# and the routed database extracted in a session of its own, it began at 425 and ended its 6 passes at 397
+# (top-r14e, runs/top_r14e_eco.rst). That round's repair had taken HB1xp67 delay cells as long-wire repeaters, which
+# left setup at -406.4 ps once routed; the script now frees the delay cells for hold alone. The round stays off
+# until a whole sign-off run has judged its output.
 TOP_ECO_ROUNDS ?= 0
 # DETAILED ROUTE PASSES
 # On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash

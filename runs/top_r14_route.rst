@@ -151,36 +151,45 @@ flow (``TOP_ECO_ROUNDS`` = 0) until the router is given only the touched nets.
 Sign-off
 --------
 
-``signoff run signoff/fdir_top.toml --record`` (whole, -j 10) was stopped in ``drc`` after 27 of the deck's 828
-windows, 33 minutes in: at about 2 minutes a window on 10 threads the deck alone would take over two and a half hours.
-The checks that had ended:
+A first whole run (-j 10) was stopped in ``drc`` after 27 of the deck's 828 windows; its crossings, equiv and rtl
+failed for want of configuration. The top's configuration had no clock-domain crossing entries and no entry for the
+scan that the flow inserts. Both were added (``signoff/fdir_top.toml``: the handshake synchronisers, the two resets,
+the command fields and the result and count as qualified by the synchronised request and acknowledge, and the scan
+data as static in functional mode; scan as inserted at layout, with scan_enable and scan_mode held at 0).
+
+The whole run, ``signoff run signoff/fdir_top.toml -D slice_views=build/fdir_slice/views -j 12 --record``, on the same
+layout with that configuration, ended after 1 hour 34 minutes (``drc`` 80 minutes of it, on 828 of the die's 4,140
+windows). It wrote the top's rows of ``runs/signoff.csv``. Excerpt of its verdicts (long lines cut):
 
 .. code-block:: text
 
-   PASS  lock size design structure placement grid parasitics bench corners coverage macros gatesim exceptions power
-         sdc mutants ir
-   FAIL  electrical  slew: 18 pins over 320 ps at SS, worst merged_result[3]$_DFF_P_/D 636 ps
-   FAIL  slack       setup/func/SS -54.3 ps (carried_result[1] to merged_result[1]; 125 endpoints)
-                     hold/func FF -18.8 ps (tuple_valid to s1_kind[0]; 122 endpoints), SS -11.5, TT -15.3
-                     hold/shift SS -47.9 ps (scan_in[35] to spare_1_flop0/SI), TT -37.1, FF -35.4
-   FAIL  clocks      clock slew at TT 127.9 ps (limit 60) at g_column[3].u_broadcast/kind_out[1], 30 of 5,772 pins
-   FAIL  lvs         23 shorts (one to VDD)
-   FAIL  routing     the router's markers at x 130-132 um, y 220-231 um (cut spacing, end-of-line keep-outs, shorts)
-   FAIL  crossings   418 crossings with no [[crossing]] entry        (configuration; passes, see below)
-   FAIL  equiv, rtl  every register differs: no [[inserted]] entry   (configuration; passes, see below)
-   not ended: drc, levels, goals, faults, record
+   PASS  lock size structure design placement equiv bench grid coverage parasitics corners macros crossings gatesim
+         constrained exceptions power sdc rtl mutants ir levels goals
+   OPEN  electrical   slew/func/SS: 18 pins over; worst merged_result[3]$_DFF_P_/D 0.6364 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.054267 ns, carried_result[1]$_DFF_P_/QN to merged_result[1]$_DFF_P_/D;
+                      125 of 14038 endpoints miss, by 1.251 ns in all
+                      hold/func/SS -0.011511, TT -0.015288 ns (g_slice[2].u_slice/response_data[22] to column_result[74])
+                      hold/func/FF: -0.018775 ns, tuple_valid to s1_kind[0]$_SDFF_PP0_/D; 122 of 13675 endpoints
+                      hold/shift/SS -0.047883, TT -0.03707, FF -0.035406 ns, scan_in[35] to spare_1_flop0/SI
+   OPEN  clocks       slew/func/TT: 127.87 ps (at most 60), g_column[3].u_broadcast/kind_out[1]$_SDFF_PP0_/CLK;
+                      30 of 5772 pins over (shift the same)
+   OPEN  lvs          shorts: 23 shorts: VDD to net24829, VSS to _00000_ to _00036_ to _00800_, ... and 18 more
+   OPEN  routing      4 of 26 items passed: cut spacing V2-V5, end-of-line keep-outs and spacing M2-M5, all at
+                      x 129.9-132.3 um, y 220.8-231.4 um
+   OPEN  drc          3 of 8 items passed: M4.S.2 14, M5.S.2 4, M4.AUX.3 2, V4.S.1-2-3 1, V5.S.1-2-3 1 markers, all at
+                      x 130.2-132.4 um, y 223.3-231.4 um
+                      note: 299674 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  record       nothing fails under the pending row fdir_top:record: remove the row
+   N/A   frozen rebuilt antenna faults
+   figures: bench_lookup_mpps=1190.5 bench_lookup_latency_cycles=14 setup_slack_ns=-0.054267
+            hold_slack_ns=-0.047883 power_mw=471.77 timed_endpoints=28272
+   SIGNOFF FAIL fdir_top (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults
 
-On the setup path the launch register's clock arrives at 808.5 ps and the capture register's at 660.6 ps (SS): the
-capture clock is 148 ps early, and the merged result's D pins carry the slew misses.
-
-The top's configuration had no clock-domain crossing entries and no entry for the scan that the flow inserts. Both
-were added (``signoff/fdir_top.toml``: the handshake synchronisers, the two resets, the command fields and the
-result and count as qualified by the synchronised request and acknowledge, and the scan data as static in
-functional mode; scan as inserted at layout, with scan_enable and scan_mode held at 0), and the three checks were
-run again on the same layout, each in a folder of its own: ``--only crossings`` PASS (7 of 7; the scan data entry is
-listed as not verified), ``--only equiv`` PASS (6 of 6), ``--only rtl`` PASS (7 of 7; 12 of 19,622 compare points rest
-on 20,000 random cycles). ``--only constrained,levels,goals,faults,record``: constrained and levels PASS, faults
-N/A; goals could not be judged in a run without the bench, and record has no whole run to read.
+The one failure is the pending list's own: it still held a row for the missing record, which this run wrote, and
+the row was removed. Every other miss is open under its pending row. On the setup path the launch register's clock
+arrives at 808.5 ps and the capture register's at 660.6 ps (SS): the capture clock is 148 ps early, and the merged
+result's D pins carry the slew misses.
 
 Own checks
 ----------

@@ -5,23 +5,35 @@
 # than an hour at 8 threads on top-r12). The preamble and the procedures ::extract_and_time and ::misses repeat those
 # of flow/common/route_eco.tcl, whose content enters the hash of the slice's ECO stage: sharing them there would
 # rebuild the signed-off slice from its ECO onward, so that is left for the slice's next rebuild.
+set ::eco_script [file normalize [info script]]
 source $::env(ECO_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
+read_db [expr {[info exists ::env(ECO_EXTRACT_DB)] ? $::env(ECO_EXTRACT_DB) : $::env(ECO_INPUT)}]
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-proc ::extract_and_time {spef} {
+# Extraction rewrites each net's wires and drops the detailed router's patches (min-area and via enclosure): after
+# an extraction in this session, top-r14's round began its route at 399,235 violations a tenth of the way into the
+# first pass, against the 170 that the routed database holds. The routed database is therefore extracted in a
+# session of its own (this script with ECO_EXTRACT_ONLY set), and this session reads the parasitics.
+if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef $::env(ECO_EXTRACT_ONLY)
+  exit
+}
+
+proc ::extract_and_time {spef database} {
+  set ::env(ECO_EXTRACT_ONLY) $spef
+  set ::env(ECO_EXTRACT_DB) $database
+  exec openroad -exit -no_init -threads [thread_count] $::eco_script >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT_ONLY) ::env(ECO_EXTRACT_DB)
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -162,6 +174,57 @@ proc ::hold_by_delay_cells {} {
   }
 }
 
+# FAR CLOCK SINKS
+# The tree builder clustered some registers with a leaf buffer over 100 um away: on top-r14 the spare flops of 13
+# clusters and a few column registers, such as g_column[3].u_broadcast/kind_out[1] 120 um west of its leaf buffer,
+# whose clock slew at TT was 127.9 ps against the specification's 60. A register whose leaf buffer of the core
+# clock's register tree lies more than FAR_SINK um away (Manhattan, 50 by default) is moved to the nearest leaf
+# buffer of that tree, if that one is at most half as far and drives fewer than 32 pins. The change in its clock
+# arrival is left to the repair that follows.
+proc ::rehang_far_sinks {block} {
+  set far [expr {[info exists ::env(ECO_FAR_SINK)] ? $::env(ECO_FAR_SINK) : 50}]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk_root_regs [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    lassign [$leaf getLocation] lx ly
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+      if {$distance <= $far} continue
+      set best NULL
+      set best_distance $distance
+      foreach other $leaves {
+        if {$other eq $leaf} continue
+        lassign [$other getLocation] ox oy
+        set d [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
+        if {$d < $best_distance && [llength [[[$other findITerm Y] getNet] getITerms]] < 32} {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if {$best eq "NULL" || $best_distance > $distance / 2} {
+        puts [format "ECO far sink: %s stays %.0f um from %s" [$inst getName] $distance [$leaf getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "ECO far sink: %s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$leaf getName] \
+        $distance [$best getName] $best_distance]
+      incr moved
+    }
+  }
+  puts "ECO far sinks: $moved registers moved to a nearer leaf buffer"
+}
+
 # ROUNDS
 # The global router runs on the whole database first, since the resizer's callbacks crash it otherwise (signal 11
 # in GlobalRouter::addDirtyNet) and the detailed router needs guides for the nets that it routes again. Cells that
@@ -169,7 +232,7 @@ proc ::hold_by_delay_cells {} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-::extract_and_time $spef
+::extract_and_time $spef $::env(ECO_INPUT)
 for {set round 1} {$round <= $rounds} {incr round} {
   if {![llength [::misses]]} break
   puts "ECO round $round"
@@ -182,12 +245,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [[$inst getMaster] getName]
   }
+  ::rehang_far_sinks $block
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   # After the global route of top-r13 the hold repair ran 1,240 iterations in 23 minutes, the last 800 of them
   # without gain on the tuple inputs' paths, which the delay-cell pass below takes instead.
+  # The HB delay cells, which the platform's list bars, serve hold alone. With them free for the whole round,
+  # repair_design took HB1xp67 as the repeater on long wires: on top-r14 two such repeaters on the final merge's
+  # paths, wire28717 and wire28716, switched in 308 and 245 ps at SS once routed, and setup fell to -406.4 ps. The
+  # round itself had seen -0.6 ps, since it times the nets that it creates without parasitics (EST-0027).
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_iterations 500 -verbose
   ::hold_by_delay_cells
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -205,11 +275,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # The detailed router lays a new route along the guides of every net that has guides, over any wires that the net
+  # already has: with the guides of all 29,384 nets kept, top-r14's round began routing every net again (400,644
+  # violations at a tenth of the router's first pass). Only the nets routed again keep their guides; the others
+  # keep their wires and lose their guides.
   set after [::net_pins $block]
   set rerouted 0
   dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      $net clearGuides
+      continue
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -224,7 +302,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Extraction drops the router's patches (min-area and via enclosure), so the database is written before it.
   write_db $::env(ECO_OUTPUT)
-  ::extract_and_time $spef
+  ::extract_and_time $spef $::env(ECO_OUTPUT)
 }
 
 # VERDICT
