@@ -66,7 +66,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - Not a fault, because port budgets count from the mean clock arrival at the port registers. The specification
        says so and holds the S1 and S14 banks within 30 ps of their mean.
      - sign-off port budget and port skew of the slice, all modes and corners (slice-r14, 38.7 ps); the top's in the
-       whole run of top-r14 (stopped in ``drc``; ``clocks`` failed only on clock slew at TT); ``make check-port-banks``
+       whole run of top-r14 (``clocks`` open only on clock slew at TT); ``make check-port-banks``
        against the specification's 30 ps on the routed top-r14: S1 -4.0 to +35.6 ps and S14 -30.3 to -23.7 ps at SS
        (missed), within 27.1 ps at FF
    * - R6
@@ -125,7 +125,7 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - The Liberty figure is kept as the conservative one, with a scaled copy at 2.0 mW if it alone breaks a limit.
        SRAM timing figures are marked as estimates.
      - sign-off IR drop of the slice (slice-r14, 0.48% at the Liberty's SRAM power); the top's ``ir`` passed in the
-       whole run of top-r14 (stopped in ``drc``)
+       whole run of top-r14
    * - R14
      - The clear and the free-row map disagreed.
      - The plan said the clear empties the row maps, which would mark all level-1 rows used.
@@ -232,6 +232,6 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - A new stage S12 carries each column's hit and result one register rank east, in all four columns, so that the
        latency stays one constant. The latency is 14 cycles, two under the limit.
      - ``workload`` (1,190.5 Mpps, ``FIGURE lookup_latency_cycles``, 14), ``random`` (two seeds), top timing at
-       placement (top-r12, +3.1 ps at SS) and at sign-off (top-r14, whole run stopped in ``drc``: the worst setup
+       placement (top-r12, +3.1 ps at SS) and at sign-off (top-r14, whole run: the worst setup
        path, -54.3 ps at SS, runs from ``carried_result[1]`` into ``merged_result[1]``, whose clock arrives 148 ps
        before the launch register's)

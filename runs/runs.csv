@@ -28,4 +28,4 @@ top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into
 slice-r14,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,rebuild on a new machine; identical to slice-r13; SIGNOFF PASS
 top-r12,fdir_top,5_1_grt,0.0,0.0,-82.2,0,,,29742,column carry (S12); 60 um spine; stray side-band leaf 218 ps late; detailed route not finished in the session
 top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,32,4615.9,29691,stray leaf refed; S1 bank up to 59 ps late; detailed route at 32 violations after pass 15 and unfinished; last ones at the hash bank east edge (93% density)
-top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; sign-off (stopped in drc): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS
+top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; whole sign-off run (23 checks pass; slack, electrical, clocks, lvs, routing and drc open; 22 DRC markers at the hash bank east edge): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS

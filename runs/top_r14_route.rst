@@ -146,7 +146,8 @@ which no endpoint was short of hold at FF (all on the extraction from before the
 had changed pins. The detailed router then read guides for every net and began routing all of them again over the
 existing wires: 400,644 violations at 10% of pass 0, 9 minutes in, and 1,684,882 at 80%, 58 minutes in, when the
 run was stopped. The round is off in the
-flow (``TOP_ECO_ROUNDS`` = 0) until the router is given only the touched nets.
+flow (``TOP_ECO_ROUNDS`` = 0). The causes, the router's guides for every net and an extraction in the same session
+that drops the router's patches, were found and fixed afterwards (runs/top_r14e_eco.rst).
 
 Sign-off
 --------
@@ -158,7 +159,7 @@ the command fields and the result and count as qualified by the synchronised req
 data as static in functional mode; scan as inserted at layout, with scan_enable and scan_mode held at 0).
 
 The whole run, ``signoff run signoff/fdir_top.toml -D slice_views=build/fdir_slice/views -j 12 --record``, on the same
-layout with that configuration, ended after 1 hour 34 minutes (``drc`` 80 minutes of it, on 828 of the die's 4,140
+layout with that configuration (from a worktree of commit a3b3027 on the same build folder), ended after 1 hour 34 minutes (``drc`` 80 minutes of it, on 828 of the die's 4,140
 windows). It wrote the top's rows of ``runs/signoff.csv``. Excerpt of its verdicts (long lines cut):
 
 .. code-block:: text
@@ -185,6 +186,9 @@ windows). It wrote the top's rows of ``runs/signoff.csv``. Excerpt of its verdic
             hold_slack_ns=-0.047883 power_mw=471.77 timed_endpoints=28272
    SIGNOFF FAIL fdir_top (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks,
    electrical; not applicable: frozen, antenna, rebuilt, faults
+
+With the ECO script changed since (runs/top_r14e_eco.rst) and the round still off, ``make top-gds`` ran the ECO and
+final stages again; its ``6_final.odb`` is byte for byte the database that the run had judged.
 
 The one failure is the pending list's own: it still held a row for the missing record, which this run wrote, and
 the row was removed. Every other miss is open under its pending row. On the setup path the launch register's clock

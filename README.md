@@ -17,12 +17,14 @@ The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF 
 (run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), is routed and
 has its GDS and views, but dirty: the detailed route, capped at 16 passes, left 170 violations, 152 of them in one
 10 um tile at the hash bank's east edge, where the CRC's partial registers and the S3 row registers stack against the
-bank's edge. Its whole sign-off run was stopped in `drc`, whose 828 windows would take over two and a half hours;
-every other check had ended, and the misses are in `signoff/pending`: setup -54.3 ps at SS on the final merge
-(the capture clock 148 ps early), hold -18.8 ps at FF on the tuple inputs and -47.9 ps in shift mode, 18 slew
-misses, clock slew at TT, and the router's shorts in `lvs` and `routing`. The top's ECO round is off: on the routed
-database its repair left setup 0.7 ps short and mended hold (on the extraction from before the round), but its
-detailed router began routing every net again. The scan shift passes through
+bank's edge. Its whole sign-off run has ended (1 hour 34 minutes at `-j 12`) and wrote the top's rows of
+`runs/signoff.csv`; every miss is open in `signoff/pending`: setup -54.3 ps at SS on the final merge (the capture
+clock 148 ps early), hold -18.8 ps at FF on the tuple inputs and -47.9 ps in shift mode, 18 slew misses, clock slew
+at TT, the router's shorts in `lvs` and `routing`, and 22 markers of the DRC deck, all in that tile. The top's ECO
+round is off (`TOP_ECO_ROUNDS` = 0). Its router now reroutes only the nets that the round touches; a trial on
+top-r14 (runs/top_r14e_eco.rst) met hold at SS and FF, but its repair had used delay cells as long-wire repeaters
+and lost setup, which the script now prevents; the round stays off until a whole sign-off run has judged it. The
+scan shift passes through
 all 37 chains of the routed netlists; flat timing across the hierarchy, the revision-B margin (116.1 ps against 150)
 and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. The RTL is frozen
 (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run records in `runs/`.
@@ -37,9 +39,10 @@ and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. Th
 | slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
 | slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
 | slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
-| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge; +0.1 ps after global routing, flow's estimate) | top-r14, whole run stopped in `drc` |
-| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14, whole run stopped in `drc` |
+| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge; +0.1 ps after global routing, flow's estimate) | top-r14, whole run |
+| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14, whole run |
 | top detailed-route violations | 0 | 170 after 16 passes (152 in one 10 um tile) | top-r14 |
+| top DRC deck, sign-off | 0 | 22 markers in 5 rules on 828 of 4,140 windows, all at x 130-133, y 223-232 um | top-r14, whole run |
 | flat timing, func SS setup / hold, FF hold | 0 ps | -54.3 / -24.7 / -37.1 ps | top-r14 with slice-r14 (`make check-flat-timing`) |
 | top global-route overflow | 0 | 0 (8.9% of tracks) | top-r14 |
 | S1 and S14 banks from the mean clock arrival | 30 ps | routed: S1 -4.0 to +35.6 ps and S14 -30.3 to -23.7 ps at SS (missed); S1 -9.8 to +27.1 ps, S14 -19.9 to -15.2 ps at FF | top-r14 (`make check-port-banks`) |
@@ -70,7 +73,7 @@ design figures, the revision-B margin and the S1 and S14 banks' arrival against 
 sign-off's clock check holds only to 40 ps). On 8 threads the slice takes about 2 hours to its views and its sign-off
 run 16 minutes. The top took 78 minutes in global placement, 15 minutes for the clock tree, 20 for global routing,
 and 4 hours 57 minutes for its 16 detailed-route passes at 14 threads (top-r14); the final stage and views 17 minutes.
-Its sign-off run's `drc` alone would take over two and a half hours at `-j 10`. Each stage is stamped with a hash of its inputs,
+Its whole sign-off run took 1 hour 34 minutes at `-j 12`, `drc` 80 minutes of it (top-r14). Each stage is stamped with a hash of its inputs,
 so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
 SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
 
