@@ -49,3 +49,31 @@ of slew. The script had freed the HB delay cells for the whole round, so repair_
 repeater; and the round times the nets that it creates without parasitics (EST-0027), so it had seen -0.6 ps. The
 script now frees the delay cells only for the hold repair and the delay-cell pass. Trial 1 went no further than the
 ECO stage.
+
+Trial 2: delay cells for hold alone
+-----------------------------------
+
+At 14 threads, with the script's fix, through ``make top-gds`` (final stage and views as well). The far-sink step
+moved the same 42 registers. The repair inserted 20 buffers for slew, resized 120 cells for setup, inserted 249 hold
+buffers and 35 delay cells, after which no endpoint was short of hold at FF; 720 of 29,387 signal nets had changed
+pins.
+
+.. code-block:: text
+
+   router pass        0      1    2    3    4    5
+   violations     2,620    522  475  415  402  400     (395 after fill)
+
+   ECO timing slow: setup -31.7 ps, hold 8.2 ps        (extracted, after the round)
+   ECO timing fast: setup 205.7 ps, hold 3.5 ps
+   ECO electrical: 1 slew and 0 capacitance violations
+
+Against top-r14 without the round (setup -54.3 ps, hold -47.4 ps at SS and -34.3 ps at FF, 18 slew violations, on
+the same flow timing), hold is met at both corners and the slews but one are mended; setup at SS is 22.6 ps better
+but still missed. The worst path is the same one (carried_result[5] to merged_result[5]): the repeater wire28718
+is now a ``BUFx2_ASAP7_75t_L`` (89.8 ps), and the capture clock is still early. TNS at SS on that timing is
+-180.2 ps. Of the router's 395 markers, 148 lie in the tile x 130-140, y 220-230 um at the hash bank's east edge, as
+on top-r14, and 111 in the tiles x 450-470, y 220-250 um, which top-r14 did not have: the round's new cells there
+were not routed clean in 6 passes.
+
+No sign-off run has judged trial 2's database: the session ended its work before one could run. The flow keeps
+``TOP_ECO_ROUNDS`` = 0, so that ``make signoff`` rebuilds the database that the whole run judged.

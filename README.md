@@ -21,9 +21,9 @@ bank's edge. Its whole sign-off run has ended (1 hour 34 minutes at `-j 12`) and
 `runs/signoff.csv`; every miss is open in `signoff/pending`: setup -54.3 ps at SS on the final merge (the capture
 clock 148 ps early), hold -18.8 ps at FF on the tuple inputs and -47.9 ps in shift mode, 18 slew misses, clock slew
 at TT, the router's shorts in `lvs` and `routing`, and 22 markers of the DRC deck, all in that tile. The top's ECO
-round is off (`TOP_ECO_ROUNDS` = 0). Its router now reroutes only the nets that the round touches; a trial on
-top-r14 (runs/top_r14e_eco.rst) met hold at SS and FF, but its repair had used delay cells as long-wire repeaters
-and lost setup, which the script now prevents; the round stays off until a whole sign-off run has judged it. The
+round is off (`TOP_ECO_ROUNDS` = 0). Its router now reroutes only the nets that the round touches; its second trial on
+top-r14 (runs/top_r14e_eco.rst) met hold at SS and FF and took setup at SS from -54.3 to -31.7 ps on the flow's
+timing, but left 395 router markers; no sign-off run has judged it, and the round stays off until one has. The
 scan shift passes through
 all 37 chains of the routed netlists; flat timing across the hierarchy, the revision-B margin (116.1 ps against 150)
 and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. The RTL is frozen
