@@ -739,9 +739,11 @@ Budgets
      - budget
      - derivation or note
    * - cells
-     - as measured, about 74,000 placed (estimate)
-     - from trial synthesis at ``WAYS`` = 2, see Cell count and ways. The requirements estimate 183,000. The locked
-       limits plan 42,000 cells for the slice and 30,000 for the top, and a synthesized netlist may hold 1.5 times that.
+     - about 105,000 placed, planned
+     - eight slices of about 9,450 placed cells (75,600) and the top's own 29,100 routed cells, as built in slice-r14
+       and top-r14; see Cell count and ways. The requirements' first estimate of 183,000 rested on 21,000 cells a
+       slice, which no value of ``WAYS`` bears out. The limits plan 12,000 synthesized cells for the slice (twice its
+       6,000) and 30,000 for the top, and a synthesized netlist may hold 1.5 times that.
    * - SRAMs
      - 12 per slice, 96 in all
      - at ``WAYS`` = 2
@@ -831,6 +833,12 @@ The placed estimate is (8 x slice cells + 11,100) x 1.3. Every value stays well 
 nearest, but it needs 144 SRAMs instead of the 96 that the requirements name, it breaks the slice floorplan of facing
 way pairs, and it still reaches under half the estimate. We add no logic to reach a size. ``WAYS`` therefore stays 2,
 with 96 SRAMs and 8,192 filters as required, and the cell count is reported as measured.
+
+The planned size is therefore about 105,000 placed cells in all, in place of the first estimate of 183,000: eight
+slices of about 9,450 placed cells each (slice-r14) and about 29,100 cells in the top after routing (top-r14), where
+the placed estimate above had 74,000. The difference to the estimate lies in the top, whose repair, clock tree and
+broadcast buffers more than doubled its synthesized 11,100 cells. The slice's planned synthesized size is 12,000
+cells, twice the 6,000 it synthesizes to.
 
 Revision B
 ----------

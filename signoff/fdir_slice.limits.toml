@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 12000
 
 [timing]
 max_delay_ns = 0.8
@@ -23,3 +23,7 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 39310

@@ -80,3 +80,7 @@ min = 1190
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 408300

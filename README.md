@@ -34,7 +34,7 @@ and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. Th
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
 | lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 183,000 | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 29,101 routed (flow's count) | slice-r14, top-r14 |
+| placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 29,101 routed (flow's count) | slice-r14, top-r14 |
 | slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r14 |
 | slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
 | slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
@@ -54,8 +54,10 @@ and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. Th
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
-The table holds 8,192 filters at `WAYS` = 2 as required. The requirements estimated 183,000 placed cells from 21,000
-cells a slice; the RTL needs far fewer, and no value of `WAYS` comes near the estimate (runs/ways.rst). SRAM timing
+The table holds 8,192 filters at `WAYS` = 2 as required. The requirements first estimated 183,000 placed cells from
+21,000 cells a slice; the RTL needs far fewer, and no value of `WAYS` comes near the estimate (runs/ways.rst). The
+planned size is now about 105,000 placed cells (eight slices of about 9,450 and a top of about 29,100), and the
+slice's planned synthesized size 12,000 cells, twice its 6,000 (specification, Cell count and ways). SRAM timing
 rests on the platform's typical-only view, so every timing figure that includes an SRAM is an estimate.
 
 ## Test
