@@ -35,7 +35,7 @@ SLICE_SYNTH_HASH := $(call slice_hash,$(SLICE_DONT_USE),$(SLICE_RTL) constraints
 SLICE_FLOORPLAN_HASH := $(call slice_hash,$(SLICE_SYNTH_HASH),$(wildcard flow/fdir_slice/*.tcl) \
   $(SLICE_HOOKS)/scan_swap.tcl)
 SLICE_PLACE_HASH := $(call slice_hash,$(SLICE_FLOORPLAN_HASH),$(addprefix $(SLICE_HOOKS)/,post_global_place.tcl \
-  spares.tcl scan_stitch.tcl place_checks.tcl post_detail_place.tcl reports.tcl set_rc.tcl))
+  spares.tcl spare_reach.tcl scan_stitch.tcl place_checks.tcl post_detail_place.tcl reports.tcl set_rc.tcl))
 SLICE_CTS_HASH := $(call slice_hash,$(SLICE_PLACE_HASH),$(SLICE_HOOKS)/pre_cts.tcl $(SLICE_HOOKS)/post_cts.tcl)
 SLICE_ROUTE_HASH := $(call slice_hash,$(SLICE_CTS_HASH),)
 SLICE_ECO_HASH := $(call slice_hash,$(SLICE_ROUTE_HASH),$(SLICE_HOOKS)/route_eco.tcl flow/fdir_slice/eco_repair.sdc)

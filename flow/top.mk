@@ -54,7 +54,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/designs/fdir_top.json $(TOP_RTL) $(TOP_ROOT)/cons
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl place_slices.tcl floorplan.tcl place_pins.tcl \
   pdn.tcl) $(TOP_COMMON)/scan_swap.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_place.tcl revision_b_spares.tcl) \
-  $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl scan_stitch.tcl place_checks.tcl \
+  $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl spare_reach.tcl scan_stitch.tcl place_checks.tcl \
   post_detail_place.tcl reports.tcl set_rc.tcl)
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_COMMON)/pre_cts.tcl $(TOP_COMMON)/post_cts.tcl
 TOP_ECO_INPUTS = $(TOP_HOOKS)/route_eco.tcl

@@ -162,6 +162,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 repair_timing_helper
+source [file join [file dirname [info script]] spare_reach.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

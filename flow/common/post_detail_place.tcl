@@ -3,6 +3,7 @@
 # on legal placement, rather than left to the clock tree stage.
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
+source [file join [file dirname [info script]] spare_reach.tcl]
 detailed_placement
 check_placement -verbose
 

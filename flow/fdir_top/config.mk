@@ -56,9 +56,13 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# With the register banks' regions, the global placer stopped on divergence (GPL-0307) at the stock upper step
-# coefficient of 1.05, and the smaller step that its message asks for settles it.
-export MAX_PLACE_STEP_COEF = 1.02
+# The global placer runs without its routability mode. That mode's congestion estimate stayed above its target
+# through all its rounds (1.060 to 1.028 on top-r12) while global routing used 9% of the tracks, and each round
+# reverted to a snapshot, which took placement to 78 minutes (top-r14). At the step coefficient of 1.02 that
+# top-r14 used, the hash bank's region was still at an overflow of 0.70 when the placer stopped, and its registers
+# stood packed against the bank's east edge, where the detailed router's violations stayed. At the stock 1.05
+# every bank's region converges and placement takes about 4 minutes (runs/top_r15_place.rst).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # Four core chains and one ring chain of the top's own flops, on scan ports 32 to 36. Ports 0 to 31 belong to the

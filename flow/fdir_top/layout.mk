@@ -8,7 +8,10 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/fdir_top/post_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+# Leaf clusters are bounded to 20 registers within 40 um. Left to the tree builder, they reached 130 um on top-r14,
+# and their far registers missed the clock slew limit at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets \
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_BALANCE = 0
