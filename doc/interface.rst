@@ -477,7 +477,7 @@ Registers
      - sticky: a write to COMMAND, KEY0 to KEY9, ENTRY or MISS_QUEUE arrived while busy and was discarded
    * - 7
      - insert failed
-     - revision B: sticky, set when an insert completes with a result other than done; reads 0 in revision A
+     - revision B: sticky, set when an insert's result is reported and is not done; reads 0 in revision A
 
 Any write to STATUS clears bits 5, 6 and 7, whatever its data. When a sticky bit is set in the cycle of such a write,
 the set wins. Reads of COMMAND, KEY0 to KEY9, ENTRY and MISS_QUEUE
@@ -512,12 +512,13 @@ a control register has marked them valid.
        the core runs a clear (256 cycles) before it accepts a command; lookups during it are misses. The miss queue
        returns to 0. A command that was running is abandoned. A command request still pending when the clear ends is
        then carried out. The ring keeps running: STATUS reads core ready 0 from the reset until COUNT has been
-       refreshed after the clear.
+       refreshed after the clear. In revision B, STATUS bit 7 keeps its value.
    * - ring reset alone
      - The node forwards nothing while it is asserted, and a partial frame is lost. Afterwards it is in the initial state.
        CONTROL, STATUS and COUNT reset. The command fields keep their values. A command that the core has started is
        finished by the core, but not reported. Busy reads 1 until the core has no command in progress and COUNT has
-       been refreshed. Lookups continue unaffected.
+       been refreshed. Lookups continue unaffected. In revision B, bit 7 is cleared with STATUS, and an insert that
+       the core finishes afterwards does not set it.
    * - both
      - as both rows above
 
@@ -545,3 +546,12 @@ Where requests meet
      - the value is captured once, when byte 1 arrives, so all four bytes belong to one moment
    * - a write to a command field while a command uses it
      - discarded, write rejected set
+   * - revision B: a lookup with flags bits 0 and 1 set that would hit, or that enters during a clear or with
+       ``lookup_enable`` 0
+     - a miss with the miss queue and filter ID 0, the same result for any number of these conditions; the tag and
+       flags are returned unchanged
+   * - revision B: an insert's result other than done and a STATUS write, in one ``ring_clk`` cycle
+     - bit 7 is set; only a later write clears it
+   * - revision B: an insert and a core reset
+     - bit 7 follows the reported result. The insert carried out again on the empty table is done and leaves bit 7
+       as it was. If the result of the earlier execution is reported instead, bit 7 is set when it is exists or full

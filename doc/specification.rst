@@ -866,3 +866,28 @@ Revision A prepares both:
 The new flag must give its set priority over a STATUS write in the same cycle, as the interface note requires. Bits 5
 and 6 give the clear priority in the RTL. That is safe only because they are set by frames, which never coincide with a
 STATUS write, while the insert result arrives from the handshake and can.
+
+Forced miss
+~~~~~~~~~~~
+
+S13 masks the hit when the cycle carried no tuple, when a clear was running or when ``lookup_enable`` was low.
+Revision B adds a fourth condition in S14, where flags bits 0 and 1 from the side-band gate the hit ahead of the result
+select. A lookup that meets one or more of the four conditions leaves with the same result: hit 0, the miss queue and
+filter ID 0. The flags change nothing before S14, and the tag and all eight flag bits leave unchanged. The latency and
+the order of results are therefore those of revision A. A tuple that arrives during a core reset is dropped whatever
+its flags.
+
+Insert-failed flag
+~~~~~~~~~~~~~~~~~~
+
+The flag is a ``ring_clk`` register beside the other STATUS bits. It is set at the edge where the ring side takes a
+host command's result from the handshake, the edge that loads the result field, when the command is an insert and
+the result is not done. Its set term reads the core's held result, which crosses like the result field and under the
+same acknowledge. The flag therefore follows the result that STATUS reports, not the core's own execution:
+
+- A ring reset clears it together with the rest of STATUS.
+- A core reset alone leaves it as it was, because the ring side keeps running.
+- An insert that the core finishes after a ring reset is not reported and does not set the flag.
+- A request still high after a core reset is carried out again after the clear, and the flag is set if the result
+  reported for it is not done. The repeated insert runs on the empty table and ends as done. The flag is therefore
+  set only when the result of the earlier execution (exists or full) is reported instead.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants, the slice flow to global placement, early sign-off of both levels.
+# Landing checks: bench and mutants of both levels and of revision B, the slice flow to global placement, early
+# sign-off of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,11 @@ step lock verdict build/ci/lock.log lock
 step top_bench verdict build/ci/top_bench.log run signoff/fdir_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 step slice_bench verdict build/ci/slice_bench.log run signoff/fdir_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_bench
 step four_state bash tests/four_state/run.sh
+
+# REVISION B
+# The revision-B RTL and testbench are patches applied to a copy under build/revb.
+step revb_sources make revb-sources
+step revb_bench verdict build/ci/revb_bench.log run signoff/fdir_top_revb.toml --only lock,design,bench,coverage,mutants --out build/ci/revb_bench
 
 # SLICE FLOW TO GLOBAL PLACEMENT
 # ci-slice stops on the flow's own checks after global placement, then holds the placed database to the floorplan

@@ -1,6 +1,8 @@
 package fdir_model_pkg;
   import fdir_pkg::*;
 
+  parameter bit REVISION_B = 1'b0;  // 1 models revision B, as eco/revision_b/tb.patch sets it
+
   // MISMATCH REPORTING
   int mismatches = 0;
 
@@ -101,6 +103,11 @@ package fdir_model_pkg;
 
   function automatic string result_text(input lookup_result_t result);
     return $sformatf("hit %0d queue %0d filter %0d", result.hit, result.queue, result.filter_id);
+  endfunction
+
+  // Revision B answers a fragment with port fields (flags bits 0 and 1) as a miss, whatever the table holds.
+  function automatic bit forced_miss(input bit [FLAG_BITS-1:0] flags);
+    return REVISION_B && flags[0] && flags[1];
   endfunction
 
   // TABLE MODEL
@@ -331,11 +338,13 @@ package fdir_model_pkg;
   } expectation_t;
 
   class fdir_register_model;
-    bit revision_b;
+    bit revision_b = REVISION_B;
     bit lookup_enable;
     bit frame_error;
     bit write_rejected;
     bit insert_failed;
+    bit insert_failed_known;
+    bit status_written;               // STATUS written while the pending command ran
     bit [2:0] result;
     bit result_known;
     bit [31:0] field [REG_COMMAND:REG_MISS_QUEUE];
@@ -360,6 +369,7 @@ package fdir_model_pkg;
       frame_error = 0;
       write_rejected = 0;
       insert_failed = 0;
+      insert_failed_known = 1;
       result = RESULT_NONE;
       result_known = 1;
       count_known = 0;
@@ -400,6 +410,8 @@ package fdir_model_pkg;
           frame_error = 0;
           write_rejected = 0;
           insert_failed = 0;
+          insert_failed_known = 1;
+          status_written = command_pending;
         end
         is_field(address): begin
           if (busy_now) begin
@@ -434,7 +446,14 @@ package fdir_model_pkg;
       pending_result = command_result;
       pending_result_other = command_result;
       pending_count = new_count;
+      status_written = 0;
       busy = EXPECT_EITHER;
+    endfunction
+
+    // The pending command may set insert failed before busy falls.
+    function bit may_fail_insert();
+      return command_pending && field[REG_COMMAND][2:0] == CMD_INSERT &&
+             (pending_result != RESULT_DONE || pending_result_other != RESULT_DONE);
     endfunction
 
     function void complete(input bit [2:0] result_read);
@@ -443,8 +462,14 @@ package fdir_model_pkg;
       count = pending_count;
       count_known = 1;
       command_pending = 0;
-      if (revision_b && field[REG_COMMAND][2:0] == CMD_INSERT && result_read != RESULT_DONE)
-        insert_failed = 1;
+
+      // A STATUS write during the command may have come before or after the set.
+      if (revision_b && field[REG_COMMAND][2:0] == CMD_INSERT && result_read != RESULT_DONE) begin
+        if (status_written)
+          insert_failed_known = 0;
+        else
+          insert_failed = 1;
+      end
       busy = EXPECT_LOW;
     endfunction
 
@@ -472,10 +497,16 @@ package fdir_model_pkg;
               mismatch($sformatf("command result %0d, expected %0d", result_read, pending_result));
             complete(result_read);
           end
+          if (revision_b && !insert_failed_known && !command_pending) begin
+            insert_failed = value[STATUS_INSERT_FAILED];
+            insert_failed_known = 1;
+          end
           expected = {24'b0, revision_b && insert_failed, write_rejected, frame_error, result, 2'b00};
           mask = 32'hFFFF_FFFC;
           if (!result_known || busy_read)
             mask[STATUS_RESULT_LSB +: 3] = 3'b000;
+          if (revision_b && !insert_failed && (!insert_failed_known || may_fail_insert()))
+            mask[STATUS_INSERT_FAILED] = 0;
         end
         is_field(address): begin
           expected = field[address];
