@@ -58,21 +58,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_scan_in scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
-set core_scan_outside $core_outside
-set ring_scan_outside $ring_outside
-if {$time_shift_paths} {
-  # The chains shift with scan_enable high, where the clock gates pass no edge in timing, so their registers drop
-  # out of the mean arrival that the scan ports count from. The flow repairs the scan ports' hold against that
-  # mean: against the functional one, scan_in[35] missed hold by 47.9 ps in shift mode (top-r14).
-  set_case_analysis 1 [get_ports scan_enable]
-  set core_scan_outside [at_mean_arrival core_clk]
-  set ring_scan_outside [at_mean_arrival ring_clk]
-  unset_case_analysis [get_ports scan_enable]
-}
-set_input_delay {*}$core_scan_outside 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_scan_outside 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_scan_outside 0 [get_ports scan_in\[36\]]
-set_output_delay {*}$ring_scan_outside 0 [get_ports scan_out\[36\]]
+set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside 0 [get_ports scan_in\[36\]]
+set_output_delay {*}$ring_outside 0 [get_ports scan_out\[36\]]
 
 if {$time_shift_paths} {
   # Shift paths have ten core clock periods in shift mode, so only their hold is repaired here.
