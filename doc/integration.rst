@@ -1,14 +1,19 @@
 Integration notes
 =================
 
-``fdir_top`` is the flow-steering exact-match filter, delivered as a hard block of 917.408 x 445.04 um (floorplan of run top-r12) with 96
-``fakeram_256x128`` SRAMs in eight hardened slices. It takes one flow key per ``core_clk`` cycle from the parser and
-returns a queue and filter ID 14 cycles later, and a host programs it over a register ring on ``ring_clk``. These
-notes give what the chip needs to place, clock, power and test the block. The port, register and reset behaviour is
-defined in *Interface of the flow-steering filter*, and the design in the flow-steering filter specification.
+``fdir_top`` is the flow-steering exact-match filter, delivered as a hard block of 917.408 x 445.04 um with 96
+``fakeram_256x128`` SRAMs in eight hardened ``fdir_slice`` blocks of 215.352 x 182.52 um (outlines of top-r14 and
+slice-r15). It takes one flow key per ``core_clk`` cycle from the parser and returns a queue and filter ID 14 cycles
+later, and a host programs it over a register ring on ``ring_clk``. The port, register and reset behaviour is defined
+in *Interface of the flow-steering filter*, and the design in the *Flow-steering filter specification*.
 
-Ports and clocks
-----------------
+The slice is signed off (slice-r15). The top is not. Its latest build, top-r14, is routed with its GDS and views, but
+its own sign-off run left setup, hold, slew, clock slew, routing, LVS and DRC open. Every open item is listed at the
+end of these notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's
+typical-only SRAM view, so every figure that includes an SRAM is an estimate.
+
+Ports and pins
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -17,68 +22,159 @@ Ports and clocks
      - ports
      - clock
      - edge of the block
+     - layers
    * - clocks
      - ``core_clk``, ``ring_clk``
      -
      - north, centre channel
+     - M5
    * - resets
      - ``core_rst_n``, ``ring_rst_n``
      - asynchronous
      - north, centre channel
+     - M5
    * - tuples from the parser
      - ``tuple_valid``, ``tuple_key``, ``tuple_tag``, ``tuple_flags``
      - ``core_clk``
      - west, on the spine
+     - M4 and M6, alternately
    * - results to the queue manager
      - ``result_valid``, ``result_hit``, ``result_queue``, ``result_filter_id``, ``result_tag``, ``result_flags``
      - ``core_clk``
      - east, on the spine
+     - M4 and M6, alternately
    * - register ring
      - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
      - ``ring_clk``
      - north, centre channel
+     - M5
    * - scan
      - ``scan_enable``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both, in ``shift``
      - south, centre channel
+     - M5 and M7, alternately
 
 Widths and functions are in the interface note, section Ports. ``ring_node_id`` is a static strap, timed as a ring
-input.
+input. The centre channel is the 12 um gap between slices 1 and 2. The slice has all of its signal pins on M5 along
+its south edge, which faces the spine in both rows, since the south row is mirrored. The position, layer and order
+of every pin of both levels are in the pin-order files (see Hand-off views and files).
 
-``core_clk`` runs at 1.25 GHz and ``ring_clk`` at 200 MHz, and the two are asynchronous to each other. The block
-synchronizes everything that crosses between them, and the chip needs no relation between the two clocks. In the scan
-shift mode both clocks run at 100 MHz.
-
-Resets
+Clocks
 ------
 
-- Both reset ports are active low and may be asserted at any time, without regard to their clocks.
-- Assertion and release are synchronized inside the block by two flops in each domain, and the registers behind them
-  reset synchronously. Each clock must therefore run while its reset is asserted, for at least three cycles of that
-  clock.
-- The two domains have no ordering. Either can be reset alone, before, after or during the other, and the block defines
-  the outcome of each case (interface note, section Resets).
-- While a domain is in reset its ports accept nothing. Tuples are dropped and ``result_valid`` is low, or the ring node
-  forwards no symbol. The ring is broken at this node for that time.
-- After a core reset the block clears its table for 256 ``core_clk`` cycles, and each lookup in that time is a miss. The
-  host should wait for core ready in STATUS before it sends commands.
+``core_clk`` runs at 1.25 GHz and ``ring_clk`` at 200 MHz, and the two are asynchronous to each other. The block
+synchronizes everything that crosses between them, and the chip needs no relation between the two clocks. In the
+``shift`` mode both clocks run at 100 MHz.
+
+Each clock pin drives a tree of the block's own, rooted at the spine centre for ``core_clk`` and at the ring node for
+``ring_clk``. The top's tree reaches the slices' clock pins early by the slices' own insertion delay, so that slice and
+spine registers see the same edge. The Liberty views are written with propagated clocks, so their arcs count from the
+clock pin and carry the insertion delay. The chip's timing needs no latency of its own for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - mean arrival at the registers
+     - spread of the port registers about the mean
+     - run
+   * - ``fdir_top`` ``core_clk``
+     - 733.6 ps at SS, 497.5 ps at FF
+     - S1 bank -4.0 to +35.6 ps and S14 bank -30.3 to -23.7 ps at SS, S1 bank -9.8 to +27.1 ps and S14 bank -19.9 to
+       -15.2 ps at FF
+     - top-r14, routed (``make check-port-banks``)
+   * - ``fdir_top`` ``ring_clk``
+     - not measured
+     - not measured
+     -
+   * - ``fdir_slice`` ``core_clk``
+     - 262.9 ps at SS, 204.8 ps at TT, 173.2 ps at FF
+     - 38.6 ps of port skew at SS, against the sign-off's 40 ps
+     - slice-r13 (mean arrival), slice-r15 (skew)
+
+The top's figures are means over all of its own ``core_clk`` registers, on extracted parasitics. The S1 bank captures
+the tuple inputs and the S14 bank launches the results. The specification allows each bank 30 ps from the mean, so
+the S1 bank misses at SS. The insertion delay in the ``shift`` mode has not been reported for either level.
 
 Port timing
 -----------
 
-The port budgets are listed in the specification, section Clocking. They count from the mean clock arrival at the
-block's port registers, not from the clock pin, and the block's clock insertion delay is not part of them. The S1 bank
-behind the tuple inputs and the S14 bank behind the result outputs each arrive within 30 ps of their mean. For the chip
-this means that the registers that launch tuples and capture results should be clocked at the same time as the block's
-port registers, which is the block's insertion delay after the clock pin.
+The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The
+block's constraints take as reference the register whose arrival is nearest that mean, so the place of the clock pin
+and the tree's insertion delay do not enter the budgets. For the chip this means that the registers that launch
+tuples and capture results must be clocked at the same moment as the block's port registers, which is the insertion
+delay above after the block's clock pin.
 
-.. note::
+.. list-table::
+   :header-rows: 1
 
-   On the routed top of run top-r14 the mean ``core_clk`` arrival over all of the top's registers, from which the
-   port budgets count, is 733.6 ps at SS and 497.5 ps at FF (extracted parasitics, ``make check-port-banks``; 704 and
-   460 ps on the clock-built database). The S1 bank lies from -4.0 to +35.6 ps and the S14 bank from -30.3 to
-   -23.7 ps of it at SS, beyond the 30 ps that the specification allows, so these figures are not yet the block's
-   final ones. The ``ring_clk`` insertion delay to the ring port registers is not reported yet.
+   * - ports
+     - mode
+     - budget outside the block
+     - clock
+   * - ``tuple_*``
+     - ``func``
+     - 350 ps input delay
+     - ``core_clk``
+   * - ``result_*``
+     - ``func``
+     - 400 ps output delay
+     - ``core_clk``
+   * - ``ring_in_*``, ``ring_node_id``
+     - ``func``
+     - 2.0 ns input delay
+     - ``ring_clk``
+   * - ``ring_out_*``
+     - ``func``
+     - 2.0 ns output delay
+     - ``ring_clk``
+   * - ``scan_*``, ``core_rst_n``, ``ring_rst_n``
+     - ``shift``
+     - 3.0 ns input and output delay
+     - ``core_clk``, and ``ring_clk`` for bit 36 and ``ring_rst_n``
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's timing, and every output drives 5 fF. The block's
+share of a budget is the period less that budget and the uncertainty (425 ps for the tuple inputs and 375 ps for the
+results). The reference register and the port register get no credit for the clock path they share, so the 5% OCV
+derates on both latencies come off that share, about 73 ps at SS on the top's tree (top-r09).
+
+In the ``func`` mode the reset ports are asynchronous. The block bounds the wire from each reset pin to the first
+stage of its synchronizer to 800 ps, counted from the pin's own edge, and the chip need not time them beyond the
+reset sequence below.
+
+Resets
+------
+
+Both reset ports are active low and can be asserted at any time, without regard to their clocks. Assertion and
+release pass through a two-flop synchronizer in each domain, and the control registers behind it reset
+synchronously. The two domains have no ordering, and either can be reset alone, before, after or during the other.
+The outcome of each case is given in the interface note, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core domain
+     - ring domain
+   * - assert
+     - ``core_rst_n`` low for at least three ``core_clk`` cycles, with the clock running
+     - ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running
+   * - while in reset
+     - tuples are dropped, ``result_valid`` is low, and results in flight are lost
+     - the node forwards no symbol, so the ring is broken at this node, and a partial frame is lost
+   * - release
+     - two ``core_clk`` cycles through the synchronizer
+     - two ``ring_clk`` cycles through the synchronizer
+   * - after release
+     - the core clears the table for 256 ``core_clk`` cycles, answering every lookup as a miss, and the miss queue is 0
+     - the node is in its initial state and answers no frame until it receives an initialize or reset command symbol
+   * - ready
+     - STATUS reads core ready 1 once the clear has ended and COUNT has been refreshed
+     - CONTROL reads 0x00000001, and STATUS reads busy 1 until the core is idle and COUNT has been refreshed
+
+The ring's master must send an initialize or reset symbol after every ring reset, and the host should wait for core
+ready before it sends a command. In the ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester
+drives the internal resets directly from the ports.
 
 Scan
 ----
@@ -99,30 +195,110 @@ Scan
      - 1 while shifting
      - both 100 MHz
 
-``scan_in`` and ``scan_out`` carry 37 chains, bit for bit. The four chains of each slice come first in slice order, then
-the top's four ``core_clk`` chains, and the ``ring_clk`` chain is last. The bit positions are in the interface note,
-section Ports. Each chain holds registers of one clock only. The scan flops are ``SDFH`` cells with only a QN output.
-The shifted data invert at each flop, and the parity of a chain follows from its length. With ``scan_mode`` high the
-reset ports act directly on the registers, bypassing the synchronizers, and the tester controls reset. Scan ports have a
-3.0 ns budget in ``shift``.
+``scan_in`` and ``scan_out`` carry 37 chains, bit for bit. Each chain holds registers of one clock only, so no lockup
+latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - clock
+     - flops in each chain
+     - run
+   * - 4s+3 to 4s, for slice s = 0 to 7
+     - 32, four in each slice
+     - ``core_clk``
+     - 404 or 405
+     - slice-r14
+   * - 35 to 32
+     - 4, the top's own
+     - ``core_clk``
+     - 1,322 or 1,323
+     - top-r14
+   * - 36
+     - 1, the top's own
+     - ``ring_clk``
+     - 483
+     - top-r14
+
+The scan flops are ``SDFH`` cells with only a QN output, so the shifted data invert at each flop and the parity of a
+chain follows from its length. A shift simulation of the routed netlists passed through all 37 chains (top-r14 with
+slice-r14, ``make check-scan-top``). The exact length of each chain of a level, and the place of every spare flop on
+it, are in that level's spare-cell map.
 
 Power
 -----
 
-The block's supply pins, VDD and VSS, are M7 straps over the whole die. The block's IR analysis assumes that the chip
-grid lands on them where its M8 straps cross, at a pitch of 40 um or less. The block uses no layer above M7.
+The block's supply pins, VDD and VSS, are M7 straps over the whole die, 0.544 um wide and 10.8 um apart for each net.
+The slice's supply pins are its M6 straps, on which the top's M7 straps land. The block uses no layer above M7. The
+IR analysis assumes that the chip grid lands on the M7 straps where its M8 straps cross them, at a pitch of 40 um or
+less. The straps of both levels are listed in the pin-order files.
 
-The specification's static IR drop limit of 3% per rail applies to the block, counted from those landing points. It is
-split as 2.0% in the top level and 1.0% in each slice. The chip's own grid above M7 is outside that limit.
+The specification's static IR drop limit of 3% per rail applies to the block, counted from those landing points.
+Because the drops of the two levels add, it is split between them.
 
-Each SRAM is counted at about 3.5 mW, the platform Liberty's figure (estimate, typical-only view). The 96 SRAMs alone
-take about 335 mW. The power of the whole block at the testbench workload is not measured yet.
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
---------------
+   * - level
+     - share of the 3%
+     - measured
+     - run
+   * - ``fdir_top``, M7 landing points to the slices' pins
+     - 2.0% (14 mV at 0.7 V)
+     - the sign-off's ``ir`` check passed, and its figure is not in the record
+     - top-r14
+   * - ``fdir_slice``, from its M6 pins
+     - 1.0% (7 mV at 0.7 V)
+     - 0.48%
+     - slice-r13, ``ir`` passed again in slice-r15
 
-``make slice-gds`` and ``make top-gds`` build the hand-off views of each level into ``build/LEVEL/views/``, from the
-final database after the ECO stage. None of them is kept in the repository.
+Each SRAM is counted at about 3.5 mW, the platform Liberty's figure (estimate), so the 96 SRAMs alone take about
+335 mW. One slice takes 54.6 mW at TT on the testbench workload (slice-r15), 42.9 mW of it in its SRAMs
+(slice-r13). The top's whole sign-off run reports 471.8 mW (top-r14, ``runs/signoff.csv``). The record does not
+split that figure between the top's own cells and the slices.
+
+Spare cells
+-----------
+
+Each level has its own spare clusters for metal-only changes. A cluster holds a NAND2, a NOR2, an INV, an AO22 (used
+as a mux), a high and a low tie and two ``SDFH`` flops, with every input on the cluster's low tie. The flops hang on
+an ungated leaf of their region's clock, ``ring_clk`` around the ring node and ``core_clk`` elsewhere, and sit on the
+scan chains with D tied low. The top also keeps a cluster of x2 gates (AND2, NAND2, NOR2, INV) beside the hit select
+register for revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - share of cell area (2%)
+     - farthest cell from a cluster (30 um)
+     - run
+   * - ``fdir_top``
+     - 86
+     - 2.22%
+     - 28.1 um
+     - top-r14
+   * - ``fdir_slice``
+     - 26
+     - 2.16%
+     - 27.1 um
+     - slice-r15
+
+The spare-cell map of a level lists every cluster and cell with its place, whether it is still spare, the net and
+leaf buffer that clock each flop, and each flop's chain and position. It is read back from the routed database, and
+its script fails when a spare flop is clocked through a clock gate, is on no chain, or takes SE from anywhere but
+``scan_enable``.
+
+Hand-off views and files
+------------------------
+
+``make views`` builds both levels to their views (``make slice-gds``, then ``make top-gds``) and then writes the
+pin-order files and spare-cell maps from the same final databases (``make handoff-files``, which fails if a routed
+database is missing). The views go into ``build/LEVEL/views/`` and are not kept in the repository. The pin-order
+files and spare-cell maps go into ``handoff/`` and are kept.
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +324,105 @@ final database after the ECO stage. None of them is kept in the repository.
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the block's constraints, one file for each mode
+   * - pin order
+     - ``handoff/LEVEL_pin_order.txt``
+     - every signal port's side, order along the side, direction, layer and centre, then every supply strap
+   * - spare-cell map
+     - ``handoff/LEVEL_spare_map.txt``
+     - the level's own scan chains with their lengths, the spare clusters, and every spare cell with its clock and
+       scan position
 
-SRAM timing in the Liberty views rests on the typical-only SRAM view, and the timing arcs through the SRAMs are
-estimates.
+Coordinates in both files are in um from the level's lower left corner, in its own orientation (R0). Along the north
+and south edges the pin order runs from west to east, and along the west and east edges from south to north. The
+top's files cover its own cells only, and each slice is described by the slice's files.
 
 Revision B
 ----------
 
-Both revisions are delivered. Revision B differs from revision A in metal and via layers only. No cell is added, moved
-or resized, so the outline, the pin positions and the base layers stay the same, and the chip can take revision B as a
-metal change. Its views are delivered in the same set. Two things change at the ports:
+Both revisions are delivered. Revision B differs from revision A in metal and via layers only. No cell is added,
+moved or resized, so the outline, the pins, the pin order and the base layers stay the same, and the chip can take
+revision B as a metal change. Its spare-cell map marks the spare cells that it uses. Two things change at the ports
+and registers:
 
-- A tuple with flags bit 0 (fragment) and bit 1 (has ports) both set is answered as a miss.
-- STATUS bit 7 becomes a sticky insert-failed flag, cleared by any write to STATUS. It reads 0 in revision A.
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - revision A
+     - revision B
+   * - a tuple with ``tuple_flags`` bit 0 (fragment) and bit 1 (has ports) both set
+     - looked up like any other tuple, so a fragment can hit a port filter as if its ports were zero
+     - answered as a miss: ``result_hit`` 0, ``result_queue`` the miss queue, ``result_filter_id`` 0, with tag, flags
+       and the 14-cycle latency unchanged
+   * - STATUS bit 7, insert failed
+     - reads 0
+     - sticky, set when the result that STATUS reports for an insert is not done (exists or full), cleared by any
+       write to STATUS and by a ring reset, kept through a core reset. A set in the cycle of a STATUS write wins.
+
+Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
+from it (top-r14), and needs 150 ps of setup slack on the S14 hit, queue and filter ID endpoints. The routed top-r14
+has 116.1 ps there (``make check-revision-b``). The flag uses a ``ring_clk`` spare flop and a few gates near the
+status register. No revision-B database is in the record yet, so its views, pin order and spare-cell map have not
+been written.
+
+Open items
+----------
+
+The top is not signed off. These misses stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - target
+     - run
+   * - top setup at SS
+     - -54.3 ps, ``carried_result[1]`` to ``merged_result[1]``, the capture clock 148 ps early
+     - 0 ps
+     - top-r14
+   * - top hold
+     - -18.8 ps at FF (``tuple_valid`` to ``s1_kind[0]``), -47.9 ps at SS in ``shift`` (``scan_in[35]`` to
+       ``spare_1_flop0``)
+     - 0 ps
+     - top-r14
+   * - top slew
+     - 18 pins over, worst 636 ps at ``merged_result[3]``
+     - 320 ps at SS
+     - top-r14
+   * - top clock slew
+     - 127.9 ps at TT, 30 of 5,772 clock pins over
+     - 60 ps
+     - top-r14
+   * - top detailed route
+     - 170 violations after 16 passes, at the hash bank's east edge
+     - 0
+     - top-r14
+   * - top LVS
+     - 23 shorts between nets, one of them to VDD
+     - none
+     - top-r14
+   * - top DRC
+     - 22 markers in 5 rules, all at x 130 to 133 um, y 223 to 232 um
+     - none beyond a stock block's
+     - top-r14
+   * - S1 and S14 banks about the mean ``core_clk`` arrival
+     - S1 up to +35.6 ps and S14 down to -30.3 ps at SS, within at FF
+     - 30 ps
+     - top-r14
+   * - flat timing across the hierarchy
+     - ``func`` setup -54.3 ps and hold -24.7 ps at SS, hold -37.1 ps at FF. ``shift`` hold -82.2 ps at SS and
+       -50.7 ps at FF
+     - 0 ps
+     - top-r14 with slice-r14
+   * - revision-B setup margin on the S14 endpoints
+     - 116.1 ps
+     - 150 ps
+     - top-r14
+   * - top ECO round
+     - off, its trial left setup at -31.7 ps at SS and 395 router markers, and no sign-off run has judged it
+     - a judged round
+     - top-r14e
+
+Not yet measured are the ``ring_clk`` insertion delay, the insertion delay in the ``shift`` mode, and the top's IR
+drop figure. The top's routed database, and so its hand-off files, will change when these items are closed.
