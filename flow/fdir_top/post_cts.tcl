@@ -125,6 +125,11 @@ if {[llength $strays]} {
   estimate_parasitics -placement
 }
 
+# FAR SINKS
+source [file join [file dirname [info script]] far_sinks.tcl]
+::rehang_far_sinks $block
+estimate_parasitics -placement
+
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival, so the registers on port paths must arrive within 30 ps of the
 # mean of their clock. The tree builder left the tuple registers at the west end up to 53 ps late at SS (top-r07).
