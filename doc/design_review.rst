@@ -109,7 +109,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        the insert's completion.
      - minor
      - Spare flops hang on ungated leaves only.
-     - spare insertion of the flow ties each spare flop to the ungated clock of its region. No check reads it back yet.
+     - spare insertion of the flow ties each spare flop to the ungated clock of its region, and the spare-cell map
+       (``make handoff-files``, ``scripts/spare_map.tcl``) fails on a spare flop clocked through a clock gate.
    * - R12
      - The plan's latency was counted one short.
      - The plan gave one cycle less than its register ranks, so a testbench built on it would fail every lookup.
