@@ -30,3 +30,4 @@ top-r12,fdir_top,5_1_grt,0.0,0.0,-82.2,0,,,29742,column carry (S12); 60 um spine
 top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,32,4615.9,29691,stray leaf refed; S1 bank up to 59 ps late; detailed route at 32 violations after pass 15 and unfinished; last ones at the hash bank east edge (93% density)
 top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; whole sign-off run (23 checks pass; slack, electrical, clocks, lvs, routing and drc open; 22 DRC markers at the hash bank east edge): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS
 slice-r15,fdir_slice,6_final,6.5,0.0,15.9,0,0,1573.75,9450,spare reach step after the repairs (33.1 to 27.1 um); SIGNOFF PASS (28 checks) in 10 min at 4 threads; placement to views in 48 min at 8 threads
+top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,placement without routability rounds at step 1.05 (3 min); bounded leaf clusters and far sinks moved; S1 bank +35.0 ps after the tree; figures at global route; detailed route stopped in pass 6 at 8671 violations (after pass 5), not signed off

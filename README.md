@@ -13,44 +13,51 @@ channels, the spine edge at the bottom.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` on the committed flow's rebuild
-(run slice-r14). The top is **not signed off**. Its current build, top-r14 (runs/top_r14_route.rst), is routed and
-has its GDS and views, but dirty: the detailed route, capped at 16 passes, left 170 violations, 152 of them in one
-10 um tile at the hash bank's east edge, where the CRC's partial registers and the S3 row registers stack against the
-bank's edge. Its whole sign-off run has ended (1 hour 34 minutes at `-j 12`) and wrote the top's rows of
-`runs/signoff.csv`; every miss is open in `signoff/pending`: setup -54.3 ps at SS on the final merge (the capture
-clock 148 ps early), hold -18.8 ps at FF on the tuple inputs and -47.9 ps in shift mode, 18 slew misses, clock slew
-at TT, the router's shorts in `lvs` and `routing`, and 22 markers of the DRC deck, all in that tile. The top's ECO
-round is off (`TOP_ECO_ROUNDS` = 0). Its router now reroutes only the nets that the round touches; its second trial on
-top-r14 (runs/top_r14e_eco.rst) met hold at SS and FF and took setup at SS from -54.3 to -31.7 ps on the flow's
-timing, but left 395 router markers; no sign-off run has judged it, and the round stays off until one has. The
-scan shift passes through
-all 37 chains of the routed netlists; flat timing across the hierarchy, the revision-B margin (116.1 ps against 150)
-and the S1 and S14 banks at SS (up to 35.6 ps from the mean against 30) miss. The RTL is frozen
-(runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run records in `runs/`.
+The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` (28 checks) on the committed
+flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um. The top is **not signed
+off**. Its last whole sign-off run was made on top-r14 (runs/top_r14_route.rst), whose build did not survive a change
+of machine: 23 checks passed and slack, electrical, clocks, lvs, routing and drc stayed open, mostly from one hot spot
+at the hash bank's east edge where the detailed router left 170 violations after 16 passes.
 
-| target (specification) | limit | measured | run |
+The top's flow has since changed. Global placement runs without the placer's routability rounds and at the stock step,
+which took it from 78 minutes to about 3 and let the hash bank's region converge (runs/top_r15_place.rst). The clock
+tree's leaf clusters are bounded, and far registers move to a nearer leaf, so that no register-tree leaf reaches
+beyond 63 um (130 um on top-r14). The rebuild on these changes, top-r15 (runs/top_r15_route.rst), had no global-route
+overflow, but the placer still stops on a divergence with several register banks unconverged, three 10 um tiles stand
+at 0.84 to 0.92 of cell area, and its detailed router converges more slowly than top-r14's (9,091 violations after
+pass 4 against 1,430). It was not finished in time for a sign-off run. The S1 bank is 35.0 ps later than the mean at
+SS after the tree (limit 30), from the west twig's extra buffer stage. The ECO round stays off (`TOP_ECO_ROUNDS` = 0).
+
+Revision B is written as patches to the frozen RTL and testbench (`eco/revision_b`, `make revb-sources`); its whole
+bench, coverage and mutants pass on the patched copy, and its metal-only ECO script and sign-off configuration
+(`signoff/fdir_top_revb.toml`) wait for a routed revision-A top. The RTL is frozen (runs/rtl_freeze.rst). Open items
+are listed in `signoff/pending` and in the run records in `runs/`.
+
+| target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload` |
-| lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload` |
+| lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload`, f5c4cf8 (CI) |
+| lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload`, f5c4cf8 (CI) |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 23,062 standard cells placed, 29,101 routed (flow's count) | slice-r14, top-r14 |
-| slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r14 |
-| slice setup at SS / hold at FF, sign-off | 0 ps | +7.1 / +12.7 ps | slice-r14 |
-| slice port skew at SS | 40 ps | 38.7 ps | slice-r14 |
-| slice IR drop / power on the workload | 1.0% | 0.48% / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 |
-| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge; +0.1 ps after global routing, flow's estimate) | top-r14, whole run |
-| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14, whole run |
-| top detailed-route violations | 0 | 170 after 16 passes (152 in one 10 um tile) | top-r14 |
-| top DRC deck, sign-off | 0 | 22 markers in 5 rules on 828 of 4,140 windows, all at x 130-133, y 223-232 um | top-r14, whole run |
+| placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 25,642 placed (top-r15), 29,101 routed (top-r14, flow's count) | slice-r15 11a92b2, top-r15 1666d21, top-r14 507c470 |
+| slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r15 11a92b2 |
+| slice setup at SS / hold at FF, sign-off | 0 ps | +6.5 / +15.9 ps | slice-r15 11a92b2 |
+| slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 |
+| slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
+| top global placement time | fit a session | 3 minutes (78 on top-r14) | top-r15 1666d21 |
+| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge) | top-r14 507c470, whole run |
+| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14 507c470, whole run |
+| top detailed-route violations | 0 | 170 after 16 passes (top-r14); 9,091 after 4 passes (top-r15, unfinished) | top-r14 507c470, top-r15 1666d21 |
+| top DRC deck, sign-off | 0 | 22 markers in 5 rules, all at x 130-133, y 223-232 um | top-r14 507c470, whole run |
 | flat timing, func SS setup / hold, FF hold | 0 ps | -54.3 / -24.7 / -37.1 ps | top-r14 with slice-r14 (`make check-flat-timing`) |
-| top global-route overflow | 0 | 0 (8.9% of tracks) | top-r14 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | routed: S1 -4.0 to +35.6 ps and S14 -30.3 to -23.7 ps at SS (missed); S1 -9.8 to +27.1 ps, S14 -19.9 to -15.2 ps at FF | top-r14 (`make check-port-banks`) |
-| revision-B setup margin on the S14 endpoints | 150 ps | 116.1 ps routed (missed; 150.9 ps on the clock-built database), spare 1.5 um from the hit select | top-r14 (`make check-revision-b`) |
-| top functional checks (design, bench, coverage, mutants, size) | pass | 5 passed | `signoff run --only`, top-r13 |
-| SLVT share of cells | at most 28% | slice 12.31%, top 12.59% routed | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 33.1 um (missed, see `signoff/pending`); top 2.22%, 28.1 um routed | slice-r14, top-r14 (`make check-figures-slice`, `check-figures-top`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,323, PASS | slice-r14, top-r14 (`make check-scan-slice`, `check-scan-top`) |
+| top global-route overflow | 0 | 0 (10.9% of tracks) | top-r15 1666d21 |
+| S1 and S14 banks from the mean clock arrival | 30 ps | after the tree: S1 -13.2 to +35.0 ps (missed), S14 -4.4 to +4.3 ps at SS; routed top-r14: S1 up to +35.6, S14 down to -30.3 ps | top-r15 1666d21 (`make check-port-banks`), top-r14 |
+| top clock slew at TT | 60 ps | 127.9 ps (leaf clusters up to 130 um; now bounded to 63 um, not yet measured routed) | top-r14 507c470, whole run |
+| revision-B setup margin on the S14 endpoints | 150 ps | 116.1 ps routed (missed) | top-r14 (`make check-revision-b`) |
+| revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, f5c4cf8 (CI) |
+| top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
+| SLVT share of cells | at most 28% | slice 12.17%, top 12.59% routed | slice-r15, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.22%, 28.1 um routed | slice-r15 11a92b2, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,323, PASS | slice-r15, top-r14 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
@@ -72,12 +79,15 @@ sign-off of both levels. It ends with a line `N passed, N failed`.
 slice's views), runs the whole `signoff run` on each level and then the project's own checks (`make checks`: scan
 shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
 design figures, the revision-B margin and the S1 and S14 banks' arrival against the specification's 30 ps, which the
-sign-off's clock check holds only to 40 ps). On 8 threads the slice takes about 2 hours to its views and its sign-off
-run 16 minutes. The top took 78 minutes in global placement, 15 minutes for the clock tree, 20 for global routing,
-and 4 hours 57 minutes for its 16 detailed-route passes at 14 threads (top-r14); the final stage and views 17 minutes.
-Its whole sign-off run took 1 hour 34 minutes at `-j 12`, `drc` 80 minutes of it (top-r14). Each stage is stamped with a hash of its inputs,
-so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the
-SDC of each mode) are written to `build/fdir_slice/views` and `build/fdir_top/views`.
+sign-off's clock check holds only to 40 ps). At 8 threads the slice takes about 50 minutes from synthesis to its views
+and its sign-off run 10 minutes at `-j 4` (slice-r15). The top takes about 6 minutes from synthesis to the legal
+placement, 8 for the clock tree and 16 for global routing at 12 threads (top-r15); its detailed route took 4 hours 57
+minutes for 16 passes at 14 threads on top-r14, and top-r15's did not finish in its session. Its whole sign-off run
+took 1 hour 34 minutes at `-j 12`, `drc` 80 minutes of it (top-r14). Each stage is stamped with a hash of its inputs,
+so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF,
+Liberty at SS, TT and FF, GDS, netlist, SPEF and the SDC of each mode) are written to `build/fdir_slice/views` and
+`build/fdir_top/views`, and `make handoff-files` writes each level's pin order and spare-cell map into `handoff/` from
+its routed database (`make views` runs all of it).
 
 ## Tools
 
@@ -98,3 +108,5 @@ Verilog and KLayout. `scripts/install.sh` installs the Debian packages that the 
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and `runs.csv` |
+| `eco/` | revision B's RTL and testbench patches |
+| `handoff/` | pin orders and spare-cell maps, generated by `make handoff-files` |
