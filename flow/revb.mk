@@ -23,3 +23,75 @@ $(REVB_STAMPS)/sources-$(REVB_HASH):
 	done
 	mkdir -p $(REVB_STAMPS)
 	touch $@
+
+# REVISION B LAYOUT
+# Revision B is made from revision A's routed database by flow/fdir_top/revision_b_eco.tcl, and finished as the top
+# is, with the slices' GDS merged in. Each stage makes its stamp in a make of its own, started once the stages
+# before it are done, so that the stamp's hash is taken over the content that its inputs have then: the revision B
+# sources and revision A's database do not exist when this file is read.
+REVB_TOP = $(CURDIR)/build/fdir_top_revb
+REVB_RESULTS = $(REVB_TOP)/results/asap7/fdir_top/base
+REVB_LOGS = $(REVB_TOP)/logs/asap7/fdir_top/base
+REVB_REPORTS = $(REVB_TOP)/reports/asap7/fdir_top/base
+REVB_VARS = $(REVB_TOP)/objects/asap7/fdir_top/base/vars.tcl
+REVB_STAGE_STAMPS = $(REVB_TOP)/stamps
+REVB_BASE_ODB = $(TOP_RESULTS)/6_final.odb
+REVB_BASE_SDC = $(TOP_RESULTS)/6_final.sdc
+REVB_DRT_PASSES ?= 6
+
+REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/fdir_top/config.mk WORK_HOME=$(REVB_TOP) FLOW_VARIANT=base \
+  PROJECT_ROOT=$(TOP_ROOT) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) NUM_CORES=$(TOP_CORES) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+revb_stamp = mkdir -p $(REVB_STAGE_STAMPS) && rm -f $(REVB_STAGE_STAMPS)/$(1)-* && touch $(REVB_STAGE_STAMPS)/$(1)-$(2)
+
+# The top's synthesis with its own settings, on the patched copy of its files. The slice is a hardened block, known
+# to synthesis by its Liberty view only, as in flow/fdir_top/config.mk.
+REVB_SYNTH_RTL = $(addprefix $(REVB_BUILD)/rtl/,$(notdir \
+  $(filter-out %/fdir_slice.sv %/fdir_sram.sv %/fdir_row_map.sv,$(TOP_RTL))))
+REVB_SYNTH_HASH = $(call top_hash,$(TOP_DONT_USE),$(REVB_SYNTH_RTL) $(TOP_ROOT)/designs/fdir_top_revb.json \
+  $(filter-out $(TOP_RTL),$(TOP_SYNTH_INPUTS)))
+REVB_ECO_HASH = $(call top_hash,$(REVB_DRT_PASSES),$(TOP_HOOKS)/revision_b_eco.tcl $(TOP_ROOT)/rtl/fdir_pkg.sv \
+  $(REVB_BASE_ODB) $(REVB_BASE_SDC))
+REVB_GDS_HASH = $(call top_hash,gds,$(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.sdc $(TOP_SLICE_GDS) \
+  $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/layout.mk)
+
+.PHONY: revb-synth revb-eco revb-gds
+revb-synth: revb-sources | $(if $(filter stub,$(TOP_SLICE)),,slice-views)
+	$(MAKE) --no-print-directory $(REVB_STAGE_STAMPS)/synth-$(REVB_SYNTH_HASH)
+
+revb-eco: top-final
+	$(MAKE) --no-print-directory $(REVB_STAGE_STAMPS)/eco-$(REVB_ECO_HASH)
+
+revb-gds: revb-eco
+	$(MAKE) --no-print-directory $(REVB_STAGE_STAMPS)/gds-$(REVB_GDS_HASH)
+
+$(REVB_STAGE_STAMPS)/synth-%:
+	rm -f $(REVB_RESULTS)/clock_period.txt
+	$(REVB_ORFS) VERILOG_FILES="$(REVB_SYNTH_RTL)" do-yosys-canonicalize do-yosys
+	cp $(REVB_RESULTS)/1_2_yosys.v $(REVB_TOP)/1_2_yosys.v
+	$(call revb_stamp,synth,$*)
+
+# ECO
+# The script writes the database, its constraints without revision A's S14 margin, and the gate counts
+# (revision_b_gates.txt) beside them.
+$(REVB_STAGE_STAMPS)/eco-%:
+	$(REVB_ORFS) vars
+	mkdir -p $(REVB_LOGS) $(REVB_REPORTS) $(REVB_RESULTS)
+	ECO_VARS=$(REVB_VARS) ECO_INPUT=$(REVB_BASE_ODB) ECO_OUTPUT=$(REVB_TOP)/6_final.odb \
+	  ECO_SDC_INPUT=$(REVB_BASE_SDC) ECO_SDC_OUTPUT=$(REVB_TOP)/6_final.sdc \
+	  ECO_REPORT=$(REVB_TOP)/revision_b_gates.txt ECO_DRT_PASSES=$(REVB_DRT_PASSES) \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/revision_b_eco.tcl \
+	  > $(REVB_LOGS)/revision_b_eco.log 2>&1 || (tail -n 30 $(REVB_LOGS)/revision_b_eco.log; exit 1)
+	cat $(REVB_TOP)/revision_b_gates.txt
+	$(call revb_stamp,eco,$*)
+
+# FINAL VIEWS
+# The changed database and its constraints go through the flow's final report and GDS merge as its filled database.
+$(REVB_STAGE_STAMPS)/gds-%:
+	mkdir -p $(REVB_RESULTS)
+	cp $(REVB_TOP)/6_final.odb $(REVB_RESULTS)/6_1_fill.odb
+	cp $(REVB_TOP)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	$(REVB_ORFS) do-6_report do-gds
+	cp $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.spef $(REVB_TOP)/
+	$(call revb_stamp,gds,$*)
