@@ -863,6 +863,14 @@ Revision A prepares both:
   pulse are in the ring domain beside it, and bit 7 is tied to zero. The flag needs one spare flop and a few gates for
   set, clear and the read path, from ``ring_clk`` spare clusters within 30 um.
 
+The ECO script (``flow/fdir_top/revision_b_eco.tcl``) finds its cells and nets by function. The scan flops have an
+inverted output only, so the forced miss is built as a NOR2 of the two flag registers' outputs from the nearest
+``core_clk`` cluster and the reserved cluster's NOR2 and INV on the hit, three cells in all. Built from the reserved
+cluster alone it would have to take the flags from the result-flag registers' inputs, which cost 267 ps of setup at
+the S14 registers on top-r15's placement, against 118 ps for the three-cell form. The flag takes one ``ring_clk``
+spare flop and twelve gates from three ``ring_clk`` clusters within 26 um of STATUS. The script stops when a change
+needs more than 30 cells.
+
 The new flag must give its set priority over a STATUS write in the same cycle, as the interface note requires. Bits 5
 and 6 give the clear priority in the RTL. That is safe only because they are set by frames, which never coincide with a
 STATUS write, while the insert result arrives from the handshake and can.
