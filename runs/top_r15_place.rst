@@ -56,3 +56,40 @@ globally routed database:
 
 Setup at SS after detailed placement is +0.1 ps and hold at FF -1.3 ps (flow's report, before the clock tree), with
 25,642 cells. Global routing then had no overflow after three extra iterations and used 10.9% of the tracks.
+
+Cell padding trial
+------------------
+
+The placer's divergence stop left three 10 um tiles of top-r15 at 0.84 to 0.92 of cell area (runs/top_r15_route.rst).
+Steps of 1.03 and 1.04 diverged in the same way, right after the timing-driven step that keeps its repair buffers near
+an overflow of 0.2, and left tiles of 0.90 to 0.92. A trial that kept none of those buffers (``GPL_KEEP_OVERFLOW`` = 0)
+stopped with GPL-0307 at iteration 270, since it had no snapshot to return to.
+
+A trial with two sites of padding on each side of every cell, in global and detailed placement
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` = 2), was taken to global routing
+from the same floorplan at 13 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r15
+     - padding trial
+   * - densest 10 um tiles after legalization
+     - 0.86, 0.84, 0.68
+     - 0.75 (S4 bank), 0.60, 0.58
+   * - setup at SS after the clock tree's repair (flow)
+     - -5.4 ps, TNS -0.02 ns
+     - -96.2 ps, TNS -0.37 ns
+   * - S1 bank's far-leaf twig from the mean at SS
+     - +35.0 ps
+     - -0.3 ps
+   * - global route overflow / track use
+     - 0 / 10.9%
+     - 0 / 10.8%
+   * - setup at SS after the repair at global route (flow)
+     - -44.3 ps, 4 endpoints, TNS -0.10 ns
+     - -52.5 ps, 178 endpoints (slice 7's inputs), TNS -2.09 ns
+
+The trial was stopped in the hold repair of global routing, for the end of the session, so its detailed route is not
+known. Padding spreads the dense banks, but it costs setup at global route, and it is not adopted yet.
