@@ -236,3 +236,14 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        placement (top-r12, +3.1 ps at SS) and at sign-off (top-r14, whole run: the worst setup
        path, -54.3 ps at SS, runs from ``carried_result[1]`` into ``merged_result[1]``, whose clock arrives 148 ps
        before the launch register's)
+   * - R27
+     - The top's leaf clusters are left to the tree builder, which made them up to 130 um wide.
+     - On top-r14 a leaf buffer clocked spare flops and column registers up to 120 um away, and their clock slew at TT
+       was 127.9 ps against the 60 ps limit. A register moved to another leaf changes its arrival, so port registers
+       and the S1 and S14 banks must be measured again after the change.
+     - serious
+     - Leaf clusters of at most 20 registers in 40 um, and a register still more than 50 um from its leaf buffer moves
+       to the nearest leaf buffer at most half as far with fewer than 32 pins (``flow/fdir_top/far_sinks.tcl``), ahead
+       of the port-register twig passes.
+     - clock tree stage of top-r15 (register-tree leaves reach at most 63 um; S1 bank +35.0 ps at SS, still beyond
+       30 ps, ``make check-port-banks``). Clock slew on a routed top not measured yet.
