@@ -3,9 +3,9 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R26 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R27 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
-of S1, the two-cycle broadcast, the grouped select behind S1 and the column carry), worked through the same way. All fixes are in the specification.
+of S1, the two-cycle broadcast, the grouped select behind S1, the column carry and the top's leaf clusters), worked through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
