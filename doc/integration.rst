@@ -339,8 +339,8 @@ top's files cover its own cells only, and each slice is described by the slice's
 Revision B
 ----------
 
-Both revisions are delivered. Revision B differs from revision A in metal and via layers only. No cell is added,
-moved or resized, so the outline, the pins, the pin order and the base layers stay the same, and the chip can take
+Both revisions are delivered. Revision B is made to differ from revision A in metal and via layers only. No cell is
+added, moved or resized, so the outline, the pins, the pin order and the base layers stay the same, and the chip can take
 revision B as a metal change. Its spare-cell map marks the spare cells that it uses. Two things change at the ports
 and registers:
 
@@ -360,7 +360,7 @@ and registers:
        write to STATUS and by a ring reset, kept through a core reset. A set in the cycle of a STATUS write wins.
 
 Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
-from it (top-r14), and needs 150 ps of setup slack on the S14 hit, queue and filter ID endpoints. The routed top-r14
+from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup slack on the S14 hit, queue and filter ID endpoints. The routed top-r14
 has 116.1 ps there (``make check-revision-b``). The flag uses a ``ring_clk`` spare flop and a few gates near the
 status register. No revision-B database is in the record yet, so its views, pin order and spare-cell map have not
 been written.
@@ -395,9 +395,10 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - 60 ps
      - top-r14
    * - top detailed route
-     - 170 violations after 16 passes, at the hash bank's east edge
+     - 170 violations after 16 passes, at the hash bank's east edge (top-r14); 8,671 after 5 passes on the new
+       placement, stopped (top-r15)
      - 0
-     - top-r14
+     - top-r14, top-r15
    * - top LVS
      - 23 shorts between nets, one of them to VDD
      - none
