@@ -58,11 +58,16 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.55
 # The global placer runs without its routability mode. That mode's congestion estimate stayed above its target
 # through all its rounds (1.060 to 1.028 on top-r12) while global routing used 9% of the tracks, and each round
-# reverted to a snapshot, which took placement to 78 minutes (top-r14). At the step coefficient of 1.02 that
-# top-r14 used, the hash bank's region was still at an overflow of 0.70 when the placer stopped, and its registers
-# stood packed against the bank's east edge, where the detailed router's violations stayed. At the stock 1.05
-# every bank's region converges and placement takes about 4 minutes (runs/top_r15_place.rst).
+# reverted to a snapshot, which took placement to 78 minutes (top-r14). At the stock step coefficient of 1.05 it
+# takes about 4 minutes (runs/top_r15_place.rst).
 export GPL_ROUTABILITY_DRIVEN = 0
+# Nor in its timing mode. Its repair inside the placer added 7,029 buffers at an overflow of 0.64 and 3,500 more at
+# 0.19, none of them in a bank's group, and the placer stopped on a divergence either way. Placed without it and
+# spread to the end without the regions (below), the trial after top-r15 met setup after detailed placement
+# (+1.4 ps at SS), where the same spread with the timing mode was still at -79 ps in repair.
+export GPL_TIMING_DRIVEN = 0
+# The placer's density penalty where it goes on without the banks' regions (flow/fdir_top/post_global_place.tcl).
+export FINISH_DENSITY_PENALTY = 10
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # Four core chains and one ring chain of the top's own flops, on scan ports 32 to 36. Ports 0 to 31 belong to the

@@ -4,8 +4,11 @@
 # west of its leaf buffer, had a clock slew at TT of up to 127.9 ps against the specification's 60. On top-r15 one leaf
 # buffer drove spare flops along the spine's south edge up to 144 um away. A register whose leaf buffer of the core
 # clock's register tree lies more than CLOCK_FAR_SINK um away (Manhattan, 50 by default) is moved to the nearest leaf
-# buffer of that tree, if that one is at most half as far and drives fewer than 32 pins. The change in its clock
-# arrival is left to the repair that follows.
+# buffer of that tree, if that one is at most half as far and drives fewer than 32 pins. A register behind clock net
+# repeaters (wire*) under a leaf counts as that leaf's: on the trial after top-r15 the core reset's synchroniser at
+# the centre hung 2 repeaters below a leaf at the west end, clocked 185 ps after its neighbours, and hold repair
+# stopped at -123 ps on the chain into it. Repeaters left without a load are removed. The change in a moved
+# register's clock arrival is left to the repair that follows.
 proc ::rehang_far_sinks {block} {
   set far [expr {[info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 50}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -16,12 +19,28 @@ proc ::rehang_far_sinks {block} {
     }
   }
   set moved 0
+  set repeaters {}
   foreach leaf $leaves {
-    set net [[$leaf findITerm Y] getNet]
     lassign [$leaf getLocation] lx ly
-    foreach iterm [$net getITerms] {
+    # The leaf's sinks, and those behind its repeaters
+    set sinks {}
+    set nets [list [[$leaf findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match wire* [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
+          lappend repeaters [$inst getName]
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach iterm $sinks {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
       lassign [$inst getLocation] x y
       set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
       if {$distance <= $far} continue
@@ -47,5 +66,27 @@ proc ::rehang_far_sinks {block} {
       incr moved
     }
   }
-  puts "Far sinks: $moved registers moved to a nearer leaf buffer"
+  # Repeaters without a load, from the far end back
+  set removed 0
+  foreach name [lreverse $repeaters] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "Far sinks: $moved registers moved to a nearer leaf buffer, $removed clock net repeaters without a load removed"
 }

@@ -73,7 +73,12 @@ proc pin_span {pins} {
 
 # A register joins the first bank that claims it.
 set ::banked {}
-set hash_end [expr {$west + 130}]
+# The hash bank ends 100 um from the west edge. Up to top-r15 it ended at 130 um, and column 0's request bank, which
+# starts where it ends, had 41 um of the 140 um that its slices' request pins span, against 148 um for the other
+# columns: its 338 registers, the broadcast's repeaters and 2 x 322 wires to the pins met there, and 7,338 of the
+# 8,671 markers left after the detailed router's sixth pass on top-r15 lay in that corner (x 150 to 200 um). At
+# 100 um the request bank gets 71 um.
+set hash_end [expr {$west + 100}]
 set centre_west [expr {$centre - 35}]
 set centre_east [expr {$centre + 20}]
 set ring_west [expr {$centre - 7}]

@@ -19,12 +19,15 @@ foreach net [$block getNets] {
 puts "Names: $renamed nets that bore an instance's name renamed."
 
 # STRAY LEAVES
-# The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters along
-# the wire. On top-r12 the leaf of 17 side-band registers at the west end (x = 11 um) hung on a branch buffer at
-# x = 548 um through four repeaters, and those registers were clocked 218 ps after the mean at SS, which left their
-# input paths 88 ps short of hold at FF. A leaf buffer whose input comes through a chain of single-load buffers from
-# a branch more than 200 um away is fed instead from the input net of the nearest leaf buffer under the same clock
-# port and clock gate whose input comes straight from a branch, and the chain is removed.
+# The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters
+# (wire*) along the wire. On top-r12 the leaf of 17 side-band registers at the west end (x = 11 um) hung on a branch
+# buffer at x = 548 um through four repeaters, and those registers were clocked 218 ps after the mean at SS, which
+# left their input paths 88 ps short of hold at FF. On the trial after top-r15 three leaves of S1 registers at
+# x = 16 to 47 um hung on a branch at x = 552 um through four repeaters of which the first also fed ten other
+# loads, and the 25 port registers under them were clocked 228 ps after the mean. A leaf buffer is stray when the
+# way up from it to the first branch buffer, through single-load buffers and clock net repeaters, spans more than
+# 200 um. It is fed instead from the input net of the nearest leaf buffer under the same clock port and clock gate
+# whose input comes straight from a branch, and the repeaters left without a load are removed.
 proc ::gate_above {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -45,15 +48,18 @@ proc ::gate_above {net} {
   return {"" ""}
 }
 
+# The buffers on the way up from a leaf buffer, nearest first, up to the first branch buffer
 proc ::leaf_chain {leaf} {
   set chain {}
   set net [[$leaf findITerm A] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 2} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set input [[$driver getInst] findITerm A]
+    set inst [$driver getInst]
+    if {[llength [$net getITerms]] != 2 && ![string match wire* [$inst getName]]} break
+    set input [$inst findITerm A]
     if {$input eq "NULL"} break
-    lappend chain [$driver getInst]
+    lappend chain $inst
     set net [$input getNet]
   }
   set driver [$net getFirstOutput]
@@ -82,9 +88,10 @@ dict for {name leaf} $leaf_buffers {
   if {![llength $chain]} {
     dict lappend straight $domain $leaf
   } elseif {$branch ne "NULL" && [::distance $branch $leaf] > 200000} {
-    lappend strays [list $leaf $chain $branch $domain]
+    lappend strays [list $leaf [lmap inst $chain { $inst getName }] $branch $domain]
   }
 }
+set removed 0
 foreach stray $strays {
   lassign $stray leaf chain branch domain
   set nearest ""
@@ -102,7 +109,18 @@ foreach stray $strays {
   set input [$leaf findITerm A]
   $input disconnect
   $input connect [[$nearest findITerm A] getNet]
-  foreach inst $chain {
+  puts [format "Stray leaf %s: %d buffers up to %s (%.0f um away), fed beside %s (%.0f um away)" \
+    [$leaf getName] [llength $chain] [$branch getName] [expr {[::distance $branch $leaf] / 1000.0}] \
+    [$nearest getName] [expr {[::distance $nearest $leaf] / 1000.0}]]
+}
+# Repeaters that no longer drive anything go, from the leaves upwards. A stray may share its chain with another,
+# so the chains are walked after every stray is fed again.
+foreach stray $strays {
+  foreach name [lindex $stray 1] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} break
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -111,17 +129,16 @@ foreach stray $strays {
       }
     }
     odb::dbInst_destroy $inst
+    incr removed
     foreach net $nets {
       if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
       }
     }
   }
-  puts [format "Stray leaf %s: %d repeaters from %s (%.0f um away) removed, fed beside %s (%.0f um away)" \
-    [$leaf getName] [llength $chain] [$branch getName] [expr {[::distance $branch $leaf] / 1000.0}] \
-    [$nearest getName] [expr {[::distance $nearest $leaf] / 1000.0}]]
 }
 if {[llength $strays]} {
+  puts "Stray leaves: [llength $strays] fed again, $removed buffers without a load removed."
   estimate_parasitics -placement
 }
 

@@ -5,9 +5,30 @@
 # gets its tree here instead. The inverter goes next to its register at the centre, and from it a west and an east
 # chain of BUFx12f, one buffer at each column's copy, drive the copies in turn.
 set block [ord::get_db_block]
+set s4_registers [[$block findGroup s4_bank] getInsts]
+
+# FINISHING SPREAD
+# The placer models each bank's region as full for every cell outside the bank's group, and the logic between the
+# banked registers, which is in no group, is pulled into the regions by its wires all the same. Outside the groups
+# the overflow then stays near 0.5, and the placer stops on a divergence (GPL-0323) and reverts to a snapshot
+# where the banks are not spread either (overflow 0.19 to 0.22 on top-r15 and every trial after it). Legalising
+# that snapshot packed 10 um tiles to 0.84 to 0.92 of cell area, where the detailed router did not converge
+# (top-r15). The regions go here, and the placer goes on from where it stopped, without them and without its
+# initial placement, at a density penalty that starts high, so that cells only spread out of the overlaps. On the
+# trial, 6 iterations took the overflow from 0.16 to 0.04, the wire length fell by 6%, and the densest tile
+# after legalisation fell from 0.89 to 0.58.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+  -init_density_penalty $::env(FINISH_DENSITY_PENALTY)
+
 set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set trees 0
-foreach inst [[$block findGroup s4_bank] getInsts] {
+foreach inst $s4_registers {
   lassign [$inst getLocation] x y
   set x [expr {$x + [[$inst getMaster] getWidth]}]
   set net [[$inst findITerm QN] getNet]
