@@ -18,6 +18,8 @@ export CLOCK_GATE_BALANCE = 0
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_EARLY_PS = 0
 export HOLD_SLACK_MARGIN = 15
+# The core reset's synchroniser launches at least this much earlier than its leaf (flow/fdir_top/early_launch.tcl).
+export RESET_EARLY_PS = 100
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1

@@ -366,4 +366,8 @@ dict for {twig pins} $twigs {
 estimate_parasitics -placement
 puts "Port registers: $moved of [dict size $twigs] twigs fed again."
 
+# CORE RESET
+source [file join [file dirname [info script]] early_launch.tcl]
+::early_launch $block [list {u_core_reset_sync.second_stage$_DFF_P_}] $::env(RESET_EARLY_PS)
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

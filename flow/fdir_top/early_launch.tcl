@@ -1,0 +1,49 @@
+# EARLY LAUNCH OF THE CORE RESET
+# The core reset's synchroniser sits at the spine's centre, by the reset pin, and its second stage drives the
+# synchronous resets of the whole spine in one cycle. Its way to the east columns' broadcast copies (slice_reset,
+# kind_out) runs about 350 um each way and was the only setup miss at global route on top-r16 (-116.4 ps at SS,
+# six endpoints in columns 2 and 3). The second stage is therefore clocked earlier than its leaf: its clock pin is
+# moved up its own path from the clock root, one net at a time, to the first net whose arrival at SS is at least
+# RESET_EARLY_PS earlier than its leaf's. This is a deliberate skew, and the hold repair that follows covers the
+# reset paths to registers near the synchroniser, which lose the same amount of hold slack. On top-r16's clock-tree
+# database, asked for 100 ps, the pin went three nets up (149.2 ps earlier at SS) and column 3's kind_out[0] went
+# from -51.4 to +85.9 ps at SS; the worst hold through the synchroniser's output became -4.8 ps at SS, on a chain
+# path, before repair.
+proc ::early_launch {block names early_ps} {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 321 "Early launch: no instance $name."
+    }
+    set clock [$inst findITerm CLK]
+    set original [$clock getNet]
+    set pin [get_pins "$name/CLK"]
+    set before [get_property $pin arrival_max_rise]
+    set net $original
+    set chosen ""
+    for {set level 0} {$level < 6} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} break
+      $clock disconnect
+      $clock connect $net
+      estimate_parasitics -placement
+      set after [get_property $pin arrival_max_rise]
+      if {$after <= $before - $early_ps} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $clock disconnect
+      $clock connect $original
+      estimate_parasitics -placement
+      utl::warn FLW 322 [format "Early launch: %s found no net %.0f ps earlier than its leaf, left on %s." $name \
+        $early_ps [$original getName]]
+      continue
+    }
+    utl::info FLW 323 [format "Early launch: %s moved from %s to %s, clock %.1f ps earlier at SS." $name \
+      [$original getName] [$chosen getName] [expr {$before - $after}]]
+  }
+}
