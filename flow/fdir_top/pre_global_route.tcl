@@ -1,8 +1,12 @@
 # ROUTING CAPACITY
-# The platform keeps a quarter of every layer's tracks for the detailed router. On a placement made without the
-# placer's routability mode that left 17,330 tiles over capacity after five iterations, around the east end of the
-# hash bank (top-r09). With that mode, a global route without any reserve left 2 (top-r07). Five percent is kept.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# The platform keeps a quarter of every layer's tracks for the detailed router, and so does the top again. Up to
+# top-r16 only five percent was kept, because the placements of top-r07 to top-r10 left thousands of tiles over
+# capacity with a quarter kept (17,330 after five iterations on top-r09, around the east end of the hash bank). The
+# global router could then fill tiles to 95% of their tracks, and top-r15 and top-r16 left the detailed router
+# 31,000 violations after its first pass. On the placement of the trial after top-r16 (regions spread to the end,
+# command bank), a quarter kept gave no overflow after two extra iterations, 13.0% of the tracks and 5.1% more wire
+# than five percent kept (1,210,470 against 1,152,004 um).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # ITERATIONS
 # On top-r10 the overflow fell only from 162 to 140 between the 5th and the 15th extra iteration, at about a minute
