@@ -3,9 +3,10 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R27 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R29 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
-of S1, the two-cycle broadcast, the grouped select behind S1, the column carry and the top's leaf clusters), worked through the same way. All fixes are in the specification.
+of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks and
+its reset launch), worked through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
@@ -247,3 +248,29 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        of the port-register twig passes.
      - clock tree stage of top-r15 (register-tree leaves reach at most 63 um; S1 bank +35.0 ps at SS, still beyond
        30 ps, ``make check-port-banks``). Clock slew on a routed top not measured yet.
+   * - R28
+     - The banks' regions hold only registers, and the hash bank holds the command fields and squeezes column 0's
+       request bank.
+     - The placer counts a region as full for every cell outside its group, while the logic between the banked
+       registers is pulled into the regions by its wires: the placer's loop for free cells never converged and
+       legalization packed tiles to 0.84 to 0.92 of cell area (top-r15). Column 0's request bank had 41 um of the
+       140 um that its pins span, and the command fields, fed from the ring node at the centre, stacked against the
+       hash bank's east edge. The detailed router's markers stayed in those corners (top-r14, top-r15).
+     - serious
+     - The regions are removed after the first placement and the placer goes on without them from where it stopped
+       (``FINISH_DENSITY_PENALTY``); the hash bank ends at 100 um, column 0's request bank gets 71 um and the command
+       fields get a bank north of it (``flow/fdir_top/floorplan.tcl``, ``post_global_place.tcl``). Every placed
+       registered path keeps its bank, so the timing figures are taken again at each stage.
+     - placement trials and top-r16 (runs/top_r16_place.rst: densest tile 0.73 against 0.86 to 0.92); the
+       routed figures are in the run records that follow it
+   * - R29
+     - The core reset's synchroniser must reach the whole spine's synchronous resets in one cycle from the centre.
+     - Its paths to the broadcast copies of columns 2 and 3, about 350 um east, missed setup by up to 116.4 ps at
+       SS at global route on top-r16, behind a leaf that the tree builder made late, and repair could not mend them.
+     - serious
+     - The synchroniser's second stage is clocked at least 100 ps earlier than its leaf (``RESET_EARLY_PS``,
+       ``flow/fdir_top/early_launch.tcl``). It is not a port register, so the 30 ps bank limit does not apply to it;
+       the reset paths to registers near it lose the same hold slack, which the flow's hold repair restores in both
+       modes.
+     - the clock-tree database of top-r16 (column 3's ``kind_out[0]`` from -51.4 to +85.9 ps at SS) and the routed
+       runs after it

@@ -573,6 +573,33 @@ The core tree roots at the spine centre. The slices' clock pins are met early by
 its timing views, so that slice registers and spine registers see the same edge. The SRAM clock pins hang on the
 register tree, with no separate macro tree. The ring tree is local to the ring node.
 
+The top's core tree as the flow builds it: the clock pin's root buffer at the north end of the centre channel, a chain
+of BUFx16f delay buffers that matches the slices' insertion delay (8 on top-r16 and top-r17, about 160 ps at SS), and
+below it the tree builder's balanced tree of BUFx12f over leaf clusters of at most 20 registers within 40 um. Four
+passes in the clock-tree stage then change it (``flow/fdir_top/post_cts.tcl``):
+
+- a stray leaf buffer, hung on a branch more than 200 um away through single-load buffers or clock-net repeaters, is
+  fed beside the nearest leaf of its clock and clock gate, and the repeaters left without a load go;
+- a register more than 50 um from its leaf buffer, or behind repeaters under it, moves to a nearer leaf;
+- the twigs over port registers are fed again, or split, where that brings the S1 and S14 banks nearer their mean;
+- the core reset's synchronizer launches early (below).
+
+On top-r16's clock-tree database the spine's 5,249 core-clock registers arrive between 708 and 820 ps at SS (median
+759 ps, estimated parasitics). Between two registers far apart most of that insertion is not shared, and the 5%
+derates apply to it: on the reset path of R29 the launch clock arrived at 752 ps (late) and the capture clock at
+646 ps (early), of which the common path gave back 47 ps.
+
+One skew is deliberate. The second stage of the core reset's synchronizer, at the spine centre, drives the synchronous
+resets of the whole spine within one cycle, and its paths to the east columns' broadcast copies missed setup by up to
+116.4 ps at global route (top-r16). Its clock pin is moved up its own path from the root to the first net whose
+arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps on top-r16, 106 ps on top-r17).
+It is not a port register, so the 30 ps bank limit does not bind it. The reset paths to registers near it lose the
+same hold slack, which the flow's hold repair restores in both modes.
+
+The plan's designed trunk (a root at the spine centre, a balanced trunk east and west with a tap at each bank) is not
+built; the tree builder's tree with the passes above stands, and the S1 bank's lateness and the gated branches'
+balance are listed as open where a run measured them.
+
 Floorplan
 ---------
 

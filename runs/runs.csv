@@ -31,3 +31,5 @@ top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,32,4615.9,29691,stray leaf refed; S1 ba
 top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; whole sign-off run (23 checks pass; slack, electrical, clocks, lvs, routing and drc open; 22 DRC markers at the hash bank east edge): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS
 slice-r15,fdir_slice,6_final,6.5,0.0,15.9,0,0,1573.75,9450,spare reach step after the repairs (33.1 to 27.1 um); SIGNOFF PASS (28 checks) in 10 min at 4 threads; placement to views in 48 min at 8 threads
 top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,placement without routability rounds at step 1.05 (3 min); bounded leaf clusters and far sinks moved; S1 bank +35.0 ps after the tree; figures at global route; detailed route stopped in pass 6 at 8671 violations (after pass 5), not signed off
+top-r16,fdir_top,5_1_grt,-116.4,-438.1,,0,,,,regions removed after the placer's stop and spread on (densest tile 0.73 against 0.86); placer without timing mode; column 0's request bank 71 um; strays and far sinks behind clock repeaters; global route kept 5% of tracks; setup misses only on the core reset to columns 2 and 3; detailed route 31192 and 14328 after passes 0 and 1, stopped
+top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,command bank; core reset synchroniser launched 106 ps early; global route keeps 25% of tracks; detailed route clean after 8 passes in 53 min at 9 threads; sign-off without drc: 23 passed, routing and lvs clean; slack (511 setup endpoints at SS from the engine state and S1 lanes to CRC partials), electrical (411 slew pins) and clocks (S14 port skew 65.3 ps, clock slew 139.9 ps at TT) open; no ECO round

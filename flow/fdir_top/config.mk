@@ -75,7 +75,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS = core_clk {32 33 34 35} ring_clk {36}
 export SCAN_AVOID_LAST = *_sync.first_stage*
 export SPARE_CLOCK = core_clk
-export SPARE_AREA_PCT = 2
+# Spares are sized against the cell area at global placement, and repair, the clock tree and hold buffers then add
+# to it: on top-r17 the 72 clusters were 2.50% of 3,366 um2 at placement and 1.58% of the routed 5,313 um2, short of
+# the specification's 2%. With the placer's timing mode, as up to top-r15, its buffers were already in the area.
+# 3.5% at placement leaves 2.2% after a growth like top-r17's (not yet built).
+export SPARE_AREA_PCT = 3.5
 export SPARE_REACH = 30
 
 # ROUTING

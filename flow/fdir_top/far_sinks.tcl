@@ -9,6 +9,33 @@
 # the centre hung 2 repeaters below a leaf at the west end, clocked 185 ps after its neighbours, and hold repair
 # stopped at -123 ps on the chain into it. Repeaters left without a load are removed. The change in a moved
 # register's clock arrival is left to the repair that follows.
+# A buffer that drives nothing goes, with the nets that it leaves without a pin. Returns "removed", "loaded" (it
+# still drives a pin) or "gone" (no such instance).
+proc ::remove_unloaded {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return gone
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+    return loaded
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend nets [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return removed
+}
+
 proc ::rehang_far_sinks {block} {
   set far [expr {[info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 50}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -69,23 +96,8 @@ proc ::rehang_far_sinks {block} {
   # Repeaters without a load, from the far end back
   set removed 0
   foreach name [lreverse $repeaters] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend nets [$iterm getNet]
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-    foreach net $nets {
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-      }
+    if {[::remove_unloaded $block $name] eq "removed"} {
+      incr removed
     }
   }
   puts "Far sinks: $moved registers moved to a nearer leaf buffer, $removed clock net repeaters without a load removed"

@@ -18,6 +18,8 @@ foreach net [$block getNets] {
 }
 puts "Names: $renamed nets that bore an instance's name renamed."
 
+source [file join [file dirname [info script]] far_sinks.tcl]
+
 # STRAY LEAVES
 # The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters
 # (wire*) along the wire. On top-r12 the leaf of 17 side-band registers at the west end (x = 11 um) hung on a branch
@@ -117,23 +119,10 @@ foreach stray $strays {
 # so the chains are walked after every stray is fed again.
 foreach stray $strays {
   foreach name [lindex $stray 1] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} break
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend nets [$iterm getNet]
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-    foreach net $nets {
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-      }
+    set state [::remove_unloaded $block $name]
+    if {$state eq "loaded"} break
+    if {$state eq "removed"} {
+      incr removed
     }
   }
 }
@@ -143,7 +132,6 @@ if {[llength $strays]} {
 }
 
 # FAR SINKS
-source [file join [file dirname [info script]] far_sinks.tcl]
 ::rehang_far_sinks $block
 estimate_parasitics -placement
 

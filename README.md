@@ -14,19 +14,22 @@ channels, the spine edge at the bottom.
 ## Status
 
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` (28 checks) on the committed
-flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um. The top is **not signed
-off**. Its last whole sign-off run was made on top-r14 (runs/top_r14_route.rst), whose build did not survive a change
-of machine: 23 checks passed and slack, electrical, clocks, lvs, routing and drc stayed open, mostly from one hot spot
-at the hash bank's east edge where the detailed router left 170 violations after 16 passes.
+flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um.
 
-The top's flow has since changed. Global placement runs without the placer's routability rounds and at the stock step,
-which took it from 78 minutes to about 3 and let the hash bank's region converge (runs/top_r15_place.rst). The clock
-tree's leaf clusters are bounded, and far registers move to a nearer leaf, so that no register-tree leaf reaches
-beyond 63 um (130 um on top-r14). The rebuild on these changes, top-r15 (runs/top_r15_route.rst), had no global-route
-overflow, but the placer still stops on a divergence with several register banks unconverged, three 10 um tiles stand
-at 0.84 to 0.92 of cell area, and its detailed router converges more slowly than top-r14's (9,091 violations after
-pass 4 against 1,430). It was not finished in time for a sign-off run. The S1 bank is 35.0 ps later than the mean at
-SS after the tree (limit 30), from the west twig's extra buffer stage. The ECO round stays off (`TOP_ECO_ROUNDS` = 0).
+The top is **not signed off**. Its latest build, top-r17 (runs/top_r17_route.rst, commit 0df53c8), routes clean: the detailed router reached 0
+violations after 8 passes in 53 minutes at 9 threads (top-r14 left 170 after 16 passes in almost 5 hours), and a
+sign-off run with every check but `drc` passed 23 checks, routing and LVS among them. Setup (-95.7 ps at SS, 511
+endpoints in the west end), hold at FF (-25.5 ps), slew (411 pins) and the clock tree (the S14 bank 65.3 ps early and
+the S1 bank 42.8 ps late against the mean, clock slew 139.9 ps at TT) stay open, the ECO round is off, and its DRC
+deck run was not finished within the session.
+
+What changed in the top's flow (runs/top_r16_place.rst): the placer stopped on a divergence in every run because it
+counts the banks' regions as full for the logic between the banked registers, which its wires pull into them; the
+regions now go after the first placement and the placer goes on without them, which took the densest 10 um tile from
+0.86 to 0.73. The placer runs without its timing mode. Column 0's request bank was widened from 41 to 71 um and the
+command fields got a bank of their own. The global route keeps a quarter of the tracks again. The clock-tree stage
+finds stray leaves and far registers behind clock-net repeaters, and launches the core reset's synchronizer early
+(specification, Clocking; design review R28 and R29).
 
 Revision B is written as patches to the frozen RTL and testbench (`eco/revision_b`, `make revb-sources`); its whole
 bench, coverage and mutants pass on the patched copy, and its metal-only ECO script and sign-off configuration
@@ -38,25 +41,26 @@ are listed in `signoff/pending` and in the run records in `runs/`.
 | lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload`, f5c4cf8 (CI) |
 | lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload`, f5c4cf8 (CI) |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
-| placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 25,642 placed (top-r15), 29,101 routed (top-r14, flow's count) | slice-r15 11a92b2, top-r15 1666d21, top-r14 507c470 |
+| placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 28,848 routed (top-r17, sign-off's count) | slice-r15 11a92b2, top-r17 0df53c8 |
 | slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r15 11a92b2 |
 | slice setup at SS / hold at FF, sign-off | 0 ps | +6.5 / +15.9 ps | slice-r15 11a92b2 |
 | slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 |
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
-| top global placement time | fit a session | 3 minutes (78 on top-r14) | top-r15 1666d21 |
-| top setup at SS, sign-off | 0 ps | -54.3 ps (final merge) | top-r14 507c470, whole run |
-| top hold at FF / in shift mode at SS, sign-off | 0 ps | -18.8 ps (tuple input to `s1_kind[0]`) / -47.9 ps | top-r14 507c470, whole run |
-| top detailed-route violations | 0 | 170 after 16 passes (top-r14); 9,091 after 4 passes (top-r15, unfinished) | top-r14 507c470, top-r15 1666d21 |
-| top DRC deck, sign-off | 0 | 22 markers in 5 rules, all at x 130-133, y 223-232 um | top-r14 507c470, whole run |
+| top global placement time | fit a session | 2 minutes, and synthesis to GDS in about 1 h 40 min (78 min of placement and 5 h of detailed route on top-r14) | top-r17 0df53c8 |
+| top setup at SS, sign-off | 0 ps | -95.7 ps, 511 endpoints (engine state to beat lanes, S1 lanes to CRC partials) | top-r17 0df53c8, sign-off without drc |
+| top hold at FF / in shift mode, sign-off | 0 ps | -25.5 ps (tuple input to `tuple_lanes_s1[24]`) / the same in shift mode (worst at FF) | top-r17 0df53c8, sign-off without drc |
+| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 411 slew pins (worst 658 ps against 320), 3 capacitance pins | top-r17 0df53c8, sign-off without drc |
+| top detailed-route violations; routing and LVS checks | 0 | 0 after 8 passes in 53 min; routing and lvs pass | top-r17 0df53c8 |
+| top DRC deck, sign-off | 0 | not judged on top-r17 within the session; top-r14: 22 markers at its hot spot | top-r14 507c470, whole run |
 | flat timing, func SS setup / hold, FF hold | 0 ps | -54.3 / -24.7 / -37.1 ps | top-r14 with slice-r14 (`make check-flat-timing`) |
-| top global-route overflow | 0 | 0 (10.9% of tracks) | top-r15 1666d21 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | after the tree: S1 -13.2 to +35.0 ps (missed), S14 -4.4 to +4.3 ps at SS; routed top-r14: S1 up to +35.6, S14 down to -30.3 ps | top-r15 1666d21 (`make check-port-banks`), top-r14 |
-| top clock slew at TT | 60 ps | 127.9 ps (leaf clusters up to 130 um; now bounded to 63 um, not yet measured routed) | top-r14 507c470, whole run |
-| revision-B setup margin on the S14 endpoints | 150 ps | 116.1 ps routed (missed) | top-r14 (`make check-revision-b`) |
+| top global-route overflow | 0 | 0, with a quarter of the tracks kept (13.0% used) | top-r17 0df53c8 |
+| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -27.1 to +42.8 ps, S14 -65.3 to -53.7 ps (both missed); sign-off's port skew 65.3 ps against its 40 | top-r17 0df53c8 (`make check-port-banks-slow`) |
+| top clock slew at TT | 60 ps | 139.9 ps, 67 of 5,744 pins over | top-r17 0df53c8, sign-off without drc |
+| revision-B setup margin on the S14 endpoints | 150 ps | 127.5 ps routed (missed) | top-r17 0df53c8 (`make check-revision-b`) |
 | revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, f5c4cf8 (CI) |
 | top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
-| SLVT share of cells | at most 28% | slice 12.17%, top 12.59% routed | slice-r15, top-r14 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.22%, 28.1 um routed | slice-r15 11a92b2, top-r14 (`make check-figures-slice`, `check-figures-top`) |
+| SLVT share of cells | at most 28% | slice 12.17%, top 21.47% routed | slice-r15, top-r17 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 1.58% (missed: sized before repair grew the area), 26.6 um routed | slice-r15 11a92b2, top-r17 0df53c8 (`make check-figures-slice`, `check-figures-top`) |
 | scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,323, PASS | slice-r15, top-r14 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
