@@ -7,8 +7,9 @@ slice-r15). It takes one flow key per ``core_clk`` cycle from the parser and ret
 later, and a host programs it over a register ring on ``ring_clk``. The port, register and reset behaviour is defined
 in *Interface of the flow-steering filter*, and the design in the *Flow-steering filter specification*.
 
-The slice is signed off (slice-r15). The top is not. Its latest build, top-r14, is routed with its GDS and views, but
-its own sign-off run left setup, hold, slew, clock slew, routing, LVS and DRC open. Every open item is listed at the
+The slice is signed off (slice-r15). The top is not. Its latest build, top-r17, is routed with its GDS and views, and
+routing, LVS and DRC are clean, but its sign-off run left setup, hold, slew and the clock tree open. Figures of
+top-r14 below were not measured again on top-r17 where no top-r17 figure is given. Every open item is listed at the
 end of these notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's
 typical-only SRAM view, so every figure that includes an SRAM is an estimate.
 
@@ -79,10 +80,9 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
      - spread of the port registers about the mean
      - run
    * - ``fdir_top`` ``core_clk``
-     - 733.6 ps at SS, 497.5 ps at FF
-     - S1 bank -4.0 to +35.6 ps and S14 bank -30.3 to -23.7 ps at SS, S1 bank -9.8 to +27.1 ps and S14 bank -19.9 to
-       -15.2 ps at FF
-     - top-r14, routed (``make check-port-banks``)
+     - 763.8 ps at SS
+     - S1 bank -27.1 to +42.8 ps and S14 bank -65.3 to -53.7 ps at SS (FF not measured)
+     - top-r17, routed (``make check-port-banks-slow``)
    * - ``fdir_top`` ``ring_clk``
      - not measured
      - not measured
@@ -360,8 +360,9 @@ and registers:
        write to STATUS and by a ring reset, kept through a core reset. A set in the cycle of a STATUS write wins.
 
 Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
-from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup slack on the S14 hit, queue and filter ID endpoints. The routed top-r14
-has 116.1 ps there (``make check-revision-b``). The flag uses a ``ring_clk`` spare flop and a few gates near the
+from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup
+slack on the S14 hit, queue and filter ID endpoints. The routed top-r17 has 127.5 ps there (``make
+check-revision-b``; 116.1 ps on top-r14). The flag uses a ``ring_clk`` spare flop and a few gates near the
 status register. No revision-B database is in the record yet, so its views, pin order and spare-cell map have not
 been written.
 
@@ -378,50 +379,38 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - target
      - run
    * - top setup at SS
-     - -54.3 ps, ``carried_result[1]`` to ``merged_result[1]``, the capture clock 148 ps early
+     - -95.7 ps, ``u_engine.state[11]`` to ``u_engine.beat_lanes[16]``; 511 endpoints, 242 from the engine state to
+       the beat lanes and 212 from the S1 lanes to the CRC partial registers
      - 0 ps
-     - top-r14
+     - top-r17
    * - top hold
-     - -18.8 ps at FF (``tuple_valid`` to ``s1_kind[0]``), -47.9 ps at SS in ``shift`` (``scan_in[35]`` to
-       ``spare_1_flop0``)
+     - -25.5 ps at FF (``tuple_key[120]`` to ``tuple_lanes_s1[24]``), 297 endpoints; ``shift`` the same
      - 0 ps
-     - top-r14
+     - top-r17
    * - top slew
-     - 18 pins over, worst 636 ps at ``merged_result[3]``
+     - 411 pins over at SS, worst 658 ps at ``merged_hit``; 3 pins over the capacitance limit
      - 320 ps at SS
-     - top-r14
+     - top-r17
    * - top clock slew
-     - 127.9 ps at TT, 30 of 5,772 clock pins over
+     - 139.9 ps at TT, 67 of 5,744 clock pins over
      - 60 ps
-     - top-r14
-   * - top detailed route
-     - 170 violations after 16 passes, at the hash bank's east edge (top-r14); 8,671 after 5 passes on the new
-       placement, stopped (top-r15)
-     - 0
-     - top-r14, top-r15
-   * - top LVS
-     - 23 shorts between nets, one of them to VDD
-     - none
-     - top-r14
-   * - top DRC
-     - 22 markers in 5 rules, all at x 130 to 133 um, y 223 to 232 um
-     - none beyond a stock block's
-     - top-r14
+     - top-r17
    * - S1 and S14 banks about the mean ``core_clk`` arrival
-     - S1 up to +35.6 ps and S14 down to -30.3 ps at SS, within at FF
+     - S1 up to +42.8 ps and S14 down to -65.3 ps at SS
      - 30 ps
-     - top-r14
+     - top-r17
    * - flat timing across the hierarchy
      - ``func`` setup -54.3 ps and hold -24.7 ps at SS, hold -37.1 ps at FF. ``shift`` hold -82.2 ps at SS and
        -50.7 ps at FF
      - 0 ps
      - top-r14 with slice-r14
    * - revision-B setup margin on the S14 endpoints
-     - 116.1 ps
+     - 127.5 ps
      - 150 ps
-     - top-r14
+     - top-r17
    * - top ECO round
-     - off, its trial left setup at -31.7 ps at SS and 395 router markers, and no sign-off run has judged it
+     - off; its trial on top-r14 left setup at -31.7 ps at SS and 395 router markers, its trial on top-r17 was
+       stopped at 10,796 router violations halfway through its first pass, and no sign-off run has judged it
      - a judged round
      - top-r14e
 
