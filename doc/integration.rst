@@ -400,10 +400,10 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - 30 ps
      - top-r17
    * - flat timing across the hierarchy
-     - ``func`` setup -54.3 ps and hold -24.7 ps at SS, hold -37.1 ps at FF. ``shift`` hold -82.2 ps at SS and
-       -50.7 ps at FF
+     - ``func`` setup -95.9 ps and hold -17.9 ps at SS, hold -53.2 ps at FF. ``shift`` hold -42.5 ps at SS and
+       -47.5 ps at FF
      - 0 ps
-     - top-r14 with slice-r14
+     - top-r17 with slice-r15
    * - revision-B setup margin on the S14 endpoints
      - 127.5 ps
      - 150 ps

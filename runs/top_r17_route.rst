@@ -148,5 +148,6 @@ What stays open
 - The clock tree: S14 early and S1 late against the mean, clock slew at TT up to 139.9 ps; the designed trunk is not
   built.
 - The revision-B margin, 127.5 ps against 150.
-- Flat timing was not run on top-r17 within the session.
+- Flat timing (``make check-flat-timing``, top-r17 with slice-r15): ``func`` setup -95.9 ps and hold -17.9 ps at
+  SS, hold -53.2 ps at FF; ``shift`` hold -42.5 ps at SS and -47.5 ps at FF.
 - No whole run with ``--record`` was made, so ``runs/signoff.csv`` still holds top-r14's row for the top.

@@ -52,7 +52,7 @@ are listed in `signoff/pending` and in the run records in `runs/`.
 | top slew and capacitance at SS, sign-off | Liberty and SDC limits | 411 slew pins (worst 658 ps against 320), 3 capacitance pins | top-r17 0df53c8, sign-off without drc |
 | top detailed-route violations; routing and LVS checks | 0 | 0 after 8 passes in 53 min; routing and lvs pass | top-r17 0df53c8 |
 | top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 41 min at 10 cores) | top-r17 0df53c8, `signoff run --only drc` |
-| flat timing, func SS setup / hold, FF hold | 0 ps | -54.3 / -24.7 / -37.1 ps | top-r14 with slice-r14 (`make check-flat-timing`) |
+| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -95.9 / -17.9 / -53.2 ps; -42.5 / -47.5 ps | top-r17 with slice-r15 (`make check-flat-timing`) |
 | top global-route overflow | 0 | 0, with a quarter of the tracks kept (13.0% used) | top-r17 0df53c8 |
 | S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -27.1 to +42.8 ps, S14 -65.3 to -53.7 ps (both missed); sign-off's port skew 65.3 ps against its 40 | top-r17 0df53c8 (`make check-port-banks-slow`) |
 | top clock slew at TT | 60 ps | 139.9 ps, 67 of 5,744 pins over | top-r17 0df53c8, sign-off without drc |
