@@ -32,8 +32,10 @@ finds stray leaves and far registers behind clock-net repeaters, and launches th
 (specification, Clocking; design review R28 and R29).
 
 Revision B is written as patches to the frozen RTL and testbench (`eco/revision_b`, `make revb-sources`); its whole
-bench, coverage and mutants pass on the patched copy, and its metal-only ECO script and sign-off configuration
-(`signoff/fdir_top_revb.toml`) wait for a routed revision-A top. The RTL is frozen (runs/rtl_freeze.rst). Open items
+bench, coverage and mutants pass on the patched copy. Its metal-only ECO script ran on routed top-r17 for the first
+time (runs/revb_r17_eco.rst): 3 spare cells for the forced miss and 13 for the flag, 36 nets routed again, but the
+detailed router stopped in its third pass on a pin that lost its access point (DRT-1231), so revision B has no routed
+database, views or sign-off run yet (`signoff/fdir_top_revb.toml`). The RTL is frozen (runs/rtl_freeze.rst). Open items
 are listed in `signoff/pending` and in the run records in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
