@@ -33,3 +33,4 @@ slice-r15,fdir_slice,6_final,6.5,0.0,15.9,0,0,1573.75,9450,spare reach step afte
 top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,placement without routability rounds at step 1.05 (3 min); bounded leaf clusters and far sinks moved; S1 bank +35.0 ps after the tree; figures at global route; detailed route stopped in pass 6 at 8671 violations (after pass 5), not signed off
 top-r16,fdir_top,5_1_grt,-116.4,-438.1,,0,,,,regions removed after the placer's stop and spread on (densest tile 0.73 against 0.86); placer without timing mode; column 0's request bank 71 um; strays and far sinks behind clock repeaters; global route kept 5% of tracks; setup misses only on the core reset to columns 2 and 3; detailed route 31192 and 14328 after passes 0 and 1, stopped
 top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,command bank; core reset synchroniser launched 106 ps early; global route keeps 25% of tracks; detailed route clean after 8 passes in 53 min at 9 threads; sign-off without drc: 23 passed, routing and lvs clean; slack (511 setup endpoints at SS from the engine state and S1 lanes to CRC partials), electrical (411 slew pins) and clocks (S14 port skew 65.3 ps, clock slew 139.9 ps at TT) open; no ECO round
+revb-r17,fdir_top_revb,eco,,,,,,,,revision-B ECO on routed top-r17: change 1 3 spare cells and change 2 13 spare cells (limit 30 each); 36 nets routed again; detailed router 541 and 235 violations after passes 0 and 1 then stopped on DRT-1231 in pass 2; no database written
