@@ -55,7 +55,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl place_slices
   pdn.tcl) $(TOP_COMMON)/scan_swap.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_place.tcl revision_b_spares.tcl) \
   $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl spare_reach.tcl scan_stitch.tcl place_checks.tcl \
-  post_detail_place.tcl reports.tcl set_rc.tcl)
+  post_detail_place.tcl reports.tcl set_rc.tcl) $(TOP_HOOKS)/set_rc.tcl
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/far_sinks.tcl \
   $(TOP_HOOKS)/early_launch.tcl $(TOP_COMMON)/pre_cts.tcl \
   $(TOP_COMMON)/post_cts.tcl

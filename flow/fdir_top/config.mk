@@ -33,7 +33,7 @@ export FDIR_TIME_SHIFT_PATHS = 1
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/fdir_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/fdir_slice_fast.lib
-export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/fdir_top/set_rc.tcl
 
 # FLOORPLAN
 # Four slices a row, 12 um apart and 10 um from the die edge, with the spine between the rows.
@@ -80,6 +80,12 @@ export SPARE_CLOCK = core_clk
 # the specification's 2%. With the placer's timing mode, as up to top-r15, its buffers were already in the area.
 # 3.5% at placement leaves 2.2% after a growth like top-r17's (not yet built).
 export SPARE_AREA_PCT = 3.5
+# The resizer repairs slew and capacitance to 80% of their limits. On routed top-r17, 411 pins at SS were over the
+# 320 ps slew limit, against 184 with the wires estimated from its global route: the routed nets had up to 1.45
+# times the wire capacitance that the global route's estimate gave them (s2_lanes[60], s4_rows[62],
+# command_key[72]), and the margin is for that difference.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SPARE_REACH = 30
 
 # ROUTING

@@ -4,11 +4,17 @@
 # west of its leaf buffer, had a clock slew at TT of up to 127.9 ps against the specification's 60. On top-r15 one leaf
 # buffer drove spare flops along the spine's south edge up to 144 um away. A register whose leaf buffer of the core
 # clock's register tree lies more than CLOCK_FAR_SINK um away (Manhattan, 50 by default) is moved to the nearest leaf
-# buffer of that tree, if that one is at most half as far and drives fewer than 32 pins. A register behind clock net
-# repeaters (wire*) under a leaf counts as that leaf's: on the trial after top-r15 the core reset's synchroniser at
-# the centre hung 2 repeaters below a leaf at the west end, clocked 185 ps after its neighbours, and hold repair
-# stopped at -123 ps on the chain into it. Repeaters left without a load are removed. The change in a moved
-# register's clock arrival is left to the repair that follows.
+# buffer of that tree that drives fewer than 32 pins, if that one is at most half as far or within 25 um. A register
+# behind clock net repeaters (wire* from the tree builder's net repair, max_length* from the resizer) under a leaf
+# counts as that leaf's: on the trial after top-r15 the core reset's synchroniser at the centre hung 2 repeaters below
+# a leaf at the west end, clocked 185 ps after its neighbours, and hold repair stopped at -123 ps on the chain into it.
+# Repeaters left without a load are removed.
+# Registers that no leaf near enough can take get a leaf buffer of their own: a copy of their leaf buffer, fed from
+# the same net, so at the same depth of the tree, and placed at the centre of the far registers within 40 um of each
+# other. On top-r17 the 117 moves of the first rule left 12 leaves with far registers, all of them at the clock slew
+# limit's misses at TT: spare flops 60 to 99 um from their leaf buffer, and side_tag[1][5] 141 um from a max_length
+# repeater that this pass did not yet follow (139.9 ps at TT, the worst clock pin). The change in a moved register's
+# clock arrival is left to the repair that follows.
 # A buffer that drives nothing goes, with the nets that it leaves without a pin. Returns "removed", "loaded" (it
 # still drives a pin) or "gone" (no such instance).
 proc ::remove_unloaded {block name} {
@@ -36,6 +42,20 @@ proc ::remove_unloaded {block name} {
   return removed
 }
 
+# A new clock buffer of the given master fed from a net: clkbuf_KIND_N driving clknet_KIND_N, with the first free N.
+proc ::new_clock_buffer {block master kind feed} {
+  set index 0
+  while {[$block findInst "clkbuf_${kind}_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_${kind}_$index"]
+  set net [odb::dbNet_create $block "clknet_${kind}_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
 proc ::rehang_far_sinks {block} {
   set far [expr {[info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 50}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -47,6 +67,7 @@ proc ::rehang_far_sinks {block} {
   }
   set moved 0
   set repeaters {}
+  set stays {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] lx ly
     # The leaf's sinks, and those behind its repeaters
@@ -58,7 +79,8 @@ proc ::rehang_far_sinks {block} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match wire* [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
+        if {([string match wire* [$inst getName]] || [string match max_length* [$inst getName]]) &&
+            [$inst findITerm Y] ne "NULL"} {
           lappend repeaters [$inst getName]
           lappend nets [[$inst findITerm Y] getNet]
         } elseif {[[$inst getMaster] isSequential]} {
@@ -82,8 +104,9 @@ proc ::rehang_far_sinks {block} {
           set best_distance $d
         }
       }
-      if {$best eq "NULL" || $best_distance > $distance / 2} {
+      if {$best eq "NULL" || ($best_distance > $distance / 2 && $best_distance > 25.0)} {
         puts [format "Far sink: %s stays %.0f um from %s" [$inst getName] $distance [$leaf getName]]
+        lappend stays [list $leaf $iterm]
         continue
       }
       $iterm disconnect
@@ -101,4 +124,52 @@ proc ::rehang_far_sinks {block} {
     }
   }
   puts "Far sinks: $moved registers moved to a nearer leaf buffer, $removed clock net repeaters without a load removed"
+
+  # Leaves of their own for the registers that stayed far: greedy groups of registers of one leaf within 40 um of
+  # the group's first register.
+  set created 0
+  set by_leaf {}
+  foreach entry $stays {
+    lassign $entry leaf iterm
+    dict lappend by_leaf $leaf $iterm
+  }
+  dict for {leaf iterms} $by_leaf {
+    set feed [[$leaf findITerm A] getNet]
+    while {[llength $iterms]} {
+      set seed [lindex $iterms 0]
+      lassign [[$seed getInst] getLocation] sx sy
+      set group {}
+      set rest {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $sx) + abs($y - $sy) <= 40 * $dbu} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set iterms $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [::new_clock_buffer $block [$leaf getMaster] split $feed] buffer net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts [format "Far sinks: %d registers of %s on a leaf buffer of their own, %s at (%.1f, %.1f) um" \
+        [llength $group] [$leaf getName] [$buffer getName] [expr {$sum_x / [llength $group] / double($dbu)}] \
+        [expr {$sum_y / [llength $group] / double($dbu)}]]
+      incr created
+    }
+    # A leaf buffer left with no register goes too.
+    ::remove_unloaded $block [$leaf getName]
+  }
+  puts "Far sinks: $created leaf buffers added for registers that no near leaf could take"
 }

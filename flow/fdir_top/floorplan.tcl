@@ -91,13 +91,15 @@ bank s1_bank $s1 $west $spine_bottom [expr {$west + 15}] $spine_top
 # The key lanes that the hash stages only carry (s2_lanes, s3_lanes) stay out of every bank: they run from S1 to the
 # broadcast in the centre, and inside the hash bank the placer packed 632 of them against its east edge, at 93% of
 # a 10 um strip, where the detailed router's last violations stayed (top-r13). Free, they can spread along the way.
-# The command fields (key, filter ID, queue) have a bank of their own in the north half east of the hash bank. Their
-# D inputs come from the ring node at the centre and their loads are the engine's beat registers in the hash bank, so
-# inside the hash bank the placer packed them against its east edge: on top-r16, 29 command key registers and 21
-# CRC partial registers stood in one 10 um tile at 0.73 of cell area, where top-r14's detailed router left its last
-# violations.
-bank command_bank [get_cells u_command_port.command_*] $hash_end $spine_middle [expr {$hash_end + 70}] $spine_top
-set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_*} -filter "name !~ s2_lanes* && name !~ s3_lanes*"]
+# The command fields (key, filter ID, queue) are in the hash bank with the engine's beat registers, their loads.
+# top-r17 gave them a bank of their own in the north half east of the hash bank, because on top-r16 the placer had
+# packed 29 command key registers and 21 CRC partial registers against the hash bank's east edge, in one 10 um tile
+# at 0.73 of cell area. That bank pulled the engine's beat logic east: on top-r17, 242 of the 511 setup misses at
+# sign-off ran from the engine's state at the west end to its beat lanes (-95.7 ps at SS), where the same floorplan
+# without that bank had met setup at global route (+0.1 ps, the trial after top-r16). Since the placer now spreads
+# to the end without the regions, a tile at 0.73 is below top-r17's densest (0.80), which routed clean.
+set hash [get_cells {s2_* s3_* u_crc32.* u_engine.beat_* u_command_port.command_*} \
+  -filter "name !~ s2_lanes* && name !~ s3_lanes*"]
 bank hash_bank $hash [expr {$west + 15}] $spine_bottom $hash_end $spine_top
 
 set requests {}

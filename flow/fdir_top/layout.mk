@@ -18,6 +18,10 @@ export CLOCK_GATE_BALANCE = 0
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_EARLY_PS = 0
 export HOLD_SLACK_MARGIN = 15
+# Setup repair keeps the repeaters that the resizer put on long wires. On top-r17 the repair at global route removed
+# 54 of them, among them wire1174 between the final merge and merged_hit, which left one 355 um wire behind a
+# BUFx16f and 658 ps of slew at SS on merged_hit (limit 320), the worst slew of the routed top.
+export SKIP_BUFFER_REMOVAL = 1
 # The core reset's synchroniser launches at least this much earlier than its leaf (flow/fdir_top/early_launch.tcl).
 export RESET_EARLY_PS = 100
 

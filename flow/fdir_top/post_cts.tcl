@@ -260,12 +260,8 @@ dict for {feed members} $groups {
     set cx [expr {$sum_x / [llength $far]}]
     set cy [expr {$sum_y / [llength $far]}]
     lassign [$buffer getLocation] tx ty
-    set name "clkbuf_far_$split"
-    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set net [odb::dbNet_create $block "clknet_far_$split"]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $net
+    lassign [::new_clock_buffer $block [$buffer getMaster] far [[$buffer findITerm A] getNet]] copy net
+    set name [$copy getName]
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $net
@@ -310,6 +306,23 @@ proc ::twig_error {pins target_late target_early} {
     [expr {$early - $target_early}]]
 }
 
+# Whether every buffer under a clock buffer drives no other clock buffer that drives a load
+proc ::drives_leaves_only {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set below [[$load getInst] findITerm Y]
+      if {$below ne "NULL" && [$below getNet] ne "NULL" && [llength [[$below getNet] getITerms]] > 1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set moved 0
 dict for {twig pins} $twigs {
   set clock [::clock_of [lindex $pins 0]]
@@ -347,6 +360,45 @@ dict for {twig pins} $twigs {
   estimate_parasitics -placement
   if {$chosen ne $original} {
     incr moved
+  }
+  # A twig whose port registers still arrive early gets up to three copies of itself in series in front of it,
+  # beside it, as many as bring them nearest the mean, and only where that gains at least 5 ps. Feeding from higher
+  # up can only make a twig earlier: on top-r17 the result registers at the east end (S14) arrived 53.7 to 65.3 ps
+  # before the mean at SS after routing, which also took that much from the revision-B margin on their paths.
+  # The copies go only in front of a twig whose loads are all leaf buffers, so that they delay no other twig.
+  if {$chosen_late < -10.0 && $chosen_early < -5.0 && [::drives_leaves_only $buffer]} {
+    lassign [$buffer getLocation] tx ty
+    set chain {}
+    set best [list $chosen_error 0]
+    for {set count 1} {$count <= 3} {incr count} {
+      lassign [::new_clock_buffer $block [$buffer getMaster] port_delay [$input getNet]] delay net
+      $input disconnect
+      $input connect $net
+      $delay setLocation $tx $ty
+      $delay setPlacementStatus PLACED
+      lappend chain $delay
+      estimate_parasitics -placement
+      lassign [::twig_error $pins $target_late $target_early] error late early
+      if {$error < [lindex $best 0] - 5.0} {
+        set best [list $error $count $late $early]
+      }
+    }
+    # Back to the best count: the last copies go, nearest the twig first.
+    while {[llength $chain] > [lindex $best 1]} {
+      set delay [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      set feed [[$delay findITerm A] getNet]
+      set net [[$delay findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      $input connect $feed
+    }
+    estimate_parasitics -placement
+    if {[lindex $best 1] > 0} {
+      lassign $best chosen_error count chosen_late chosen_early
+      puts [format "Port registers under %s: %d delay copies in front of it" $twig $count]
+    }
   }
   puts [format "Port registers under %s (%d): fed from %s, %+.1f ps at SS and %+.1f ps at FF from the mean of %s" \
     $twig [llength $pins] [$chosen getName] $chosen_late $chosen_early $clock]
