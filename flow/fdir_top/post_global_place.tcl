@@ -79,6 +79,53 @@ foreach inst $s4_registers {
 }
 utl::info FLW 313 "Broadcast trees built for $trees S4 registers."
 
+# CORE RESET ROOT
+# The synchroniser's output reaches the net core_reset, which fans out over the whole spine, through a few gates
+# that also feed reset logic at the west end, and the placer put them there. On top-r18 after the clock tree,
+# core_reset's driver stood at x = 167 um, 280 um west of the synchroniser at the centre, and the reset path to
+# column 3's broadcast went west and back east through 27 repeaters (-96.7 ps at SS, the worst setup path). The
+# gates on the shortest way from the synchroniser to core_reset's driver go beside the synchroniser, so that the
+# resizer builds core_reset's tree from the centre.
+set sync [$block findInst {u_core_reset_sync.second_stage$_DFF_P_}]
+set reset_net [$block findNet core_reset]
+if {$sync eq "NULL" || $reset_net eq "NULL" || [$reset_net getFirstOutput] eq "NULL"} {
+  utl::error FLW 314 "Core reset root: no synchroniser second stage or no driven net core_reset."
+}
+set reset_driver [[$reset_net getFirstOutput] getInst]
+set previous [dict create [$sync getName] ""]
+set frontier [list $sync]
+for {set depth 0} {$depth < 8 && ![dict exists $previous [$reset_driver getName]]} {incr depth} {
+  set next {}
+  foreach inst $frontier {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || [[$load getMaster] isBlock] ||
+            [dict exists $previous [$load getName]]} continue
+        dict set previous [$load getName] [$inst getName]
+        lappend next $load
+      }
+    }
+  }
+  set frontier $next
+}
+if {![dict exists $previous [$reset_driver getName]]} {
+  utl::error FLW 315 "Core reset root: core_reset's driver [$reset_driver getName] is not within 8 gates of the synchroniser."
+}
+lassign [$sync getLocation] x y
+set x [expr {$x + [[$sync getMaster] getWidth]}]
+set moved {}
+for {set name [$reset_driver getName]} {$name ne [$sync getName]} {set name [dict get $previous $name]} {
+  set moved [linsert $moved 0 $name]
+}
+foreach name $moved {
+  set inst [$block findInst $name]
+  $inst setLocation $x $y
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+utl::info FLW 316 "Core reset root: [join $moved {, }] placed beside the synchroniser."
+
 # SPARE CLOCK REGIONS
 # Clusters within reach of a ring register take ring_clk, so that the status register has ring-clock spare flops
 # within reach for revision B. The rest take core_clk.
