@@ -3,10 +3,11 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R29 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R32 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
-of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks and
-its reset launch), worked through the same way. All fixes are in the specification.
+of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
+its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, and the core reset's
+root), worked through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
@@ -274,3 +275,40 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        modes.
      - the clock-tree database of top-r16 (column 3's ``kind_out[0]`` from -51.4 to +85.9 ps at SS) and the routed
        runs after it
+   * - R30
+     - The command fields have a bank of their own, north of column 0's request bank (R28).
+     - Their loads are the engine's beat registers in the hash bank, and the bank pulled the engine's beat logic east:
+       on top-r17, 242 of the 511 setup misses at sign-off ran from the engine's state at the west end to its beat
+       lanes (-95.7 ps at SS). The same floorplan without that bank had met setup at global route (+0.1 ps).
+     - serious
+     - The command fields are in the hash bank again (``flow/fdir_top/floorplan.tcl``). The tile that the bank was
+       made for (0.73 of cell area on top-r16) lies below top-r17's densest tile (0.80), which routed clean, since
+       the placer now spreads to the end without the regions.
+     - top-r19 (runs/top_r19_route.rst): no engine-state path among the misses after the tree or at global route
+   * - R31
+     - Registers far from their leaf buffer keep it when no near leaf can take them, and a twig of port registers that
+       arrives early stays early.
+     - On top-r17 twelve leaves drove registers 60 to 141 um away (spare flops, ``side_tag[1][5]`` behind a
+       ``max_length`` repeater that the pass did not follow), all of them among the 67 clock pins over the 60 ps slew
+       limit at TT. The twig passes could only feed a twig from higher up, which makes it earlier, and the result
+       registers (S14) arrived 53.7 to 65.3 ps before the mean at SS, which also took that much from the revision-B
+       margin on their paths. The estimates that the passes used had a third of the clock wires' routed resistance.
+     - serious
+     - Far registers get a leaf buffer of their own, a copy of their leaf fed from the same net; the pass follows
+       ``max_length`` repeaters too; an early twig whose loads are all leaf buffers gets up to three copies of itself
+       in series (``flow/fdir_top/far_sinks.tcl``, ``post_cts.tcl``). The top's estimates use the clock and M6 wire
+       values and the signal wire capacitance measured on routed top-r17 (``flow/fdir_top/set_rc.tcl``). The
+       copies shift the registers under them, whose paths are then repaired with the rest.
+     - the clock-tree stage of top-r18 and top-r19, and routed top-r19 (runs/top_r19_route.rst)
+   * - R32
+     - The core reset reaches the spine from wherever the placer puts the gates between its synchroniser and the net
+       ``core_reset``.
+     - Those gates also feed reset logic at the west end and were placed there: on top-r18 ``core_reset``'s driver
+       stood 280 um west of the synchroniser at the centre, and the reset path to column 3's broadcast ran west and
+       back east through 27 repeaters, -96.7 ps at SS after the tree and -186.5 ps at global route after repair.
+     - serious
+     - The gates on the shortest way from the synchroniser's output to ``core_reset``'s driver are placed beside the
+       synchroniser after global placement (``flow/fdir_top/post_global_place.tcl``), so the resizer builds the
+       net's tree from the centre. The reset's other fan-out is left to placement.
+     - top-r19: setup met after the tree (+0.0 ps at SS); at global route the worst path, -49.0 ps into
+       ``side_valid[13]``, is still a reset path, through a gate that the pass does not move (runs/top_r19_route.rst)

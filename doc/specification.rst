@@ -580,8 +580,12 @@ passes in the clock-tree stage then change it (``flow/fdir_top/post_cts.tcl``):
 
 - a stray leaf buffer, hung on a branch more than 200 um away through single-load buffers or clock-net repeaters, is
   fed beside the nearest leaf of its clock and clock gate, and the repeaters left without a load go;
-- a register more than 50 um from its leaf buffer, or behind repeaters under it, moves to a nearer leaf;
-- the twigs over port registers are fed again, or split, where that brings the S1 and S14 banks nearer their mean;
+- a register more than 50 um from its leaf buffer, or behind repeaters (``wire`` or ``max_length``) under it, moves
+  to a nearer leaf, or, where no leaf within 25 um or half the distance can take it, gets a leaf buffer of its own fed
+  beside its leaf (a sibling at the same depth);
+- the twigs over port registers are fed again, or split, where that brings the S1 and S14 banks nearer their mean,
+  and a twig that still arrives more than 10 ps early, and drives only leaf buffers, gets up to three copies of
+  itself in series in front of it;
 - the core reset's synchronizer launches early (below).
 
 On top-r16's clock-tree database the spine's 5,249 core-clock registers arrive between 708 and 820 ps at SS (median
@@ -595,6 +599,14 @@ resets of the whole spine within one cycle, and its paths to the east columns' b
 arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps on top-r16, 106 ps on top-r17).
 It is not a port register, so the 30 ps bank limit does not bind it. The reset paths to registers near it lose the
 same hold slack, which the flow's hold repair restores in both modes.
+
+The passes judge arrivals on estimated wires. The top's estimates take the clock wires' resistance and capacitance
+from the routed top-r17 (49.2 ohm and 0.177 fF per micron with vias, since most leaf wiring lies on M2 and M3), not
+from M5 as the slice's do; with M5's values the S14 bank was estimated 10.5 ps early and routed 65.3 ps early.
+
+The core reset's net ``core_reset`` is driven from beside the synchronizer: the gates between the synchronizer's
+output and the net's driver are placed next to it after global placement, so that the net's buffer tree starts at the
+centre (design review R32).
 
 The plan's designed trunk (a root at the spine centre, a balanced trunk east and west with a tap at each bank) is not
 built; the tree builder's tree with the passes above stands, and the S1 bank's lateness and the gated branches'

@@ -37,7 +37,8 @@ REVB_VARS = $(REVB_TOP)/objects/asap7/fdir_top/base/vars.tcl
 REVB_STAGE_STAMPS = $(REVB_TOP)/stamps
 REVB_BASE_ODB = $(TOP_RESULTS)/6_final.odb
 REVB_BASE_SDC = $(TOP_RESULTS)/6_final.sdc
-REVB_DRT_PASSES ?= 6
+# No pass limit: the router routes every signal net again and stops when it converges (flow/fdir_top/revision_b_eco.tcl).
+REVB_DRT_PASSES ?=
 
 REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/fdir_top/config.mk WORK_HOME=$(REVB_TOP) FLOW_VARIANT=base \
