@@ -7,9 +7,9 @@ slice-r15). It takes one flow key per ``core_clk`` cycle from the parser and ret
 later, and a host programs it over a register ring on ``ring_clk``. The port, register and reset behaviour is defined
 in *Interface of the flow-steering filter*, and the design in the *Flow-steering filter specification*.
 
-The slice is signed off (slice-r15). The top is not. Its latest build, top-r17, is routed with its GDS and views, and
-routing, LVS and DRC are clean, but its sign-off run left setup, hold, slew and the clock tree open. Figures of
-top-r14 below were not measured again on top-r17 where no top-r17 figure is given. Every open item is listed at the
+The slice is signed off (slice-r15). The top is not. Its latest build, top-r19, is routed with its GDS and views, and
+routing and LVS are clean, but its sign-off run left setup, hold, slew and the clock tree open. Figures of top-r14
+and top-r17 below were not measured again on top-r19 where no top-r19 figure is given. Every open item is listed at the
 end of these notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's
 typical-only SRAM view, so every figure that includes an SRAM is an estimate.
 
@@ -80,9 +80,9 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
      - spread of the port registers about the mean
      - run
    * - ``fdir_top`` ``core_clk``
-     - 763.8 ps at SS
-     - S1 bank -27.1 to +42.8 ps and S14 bank -65.3 to -53.7 ps at SS (FF not measured)
-     - top-r17, routed (``make check-port-banks-slow``)
+     - 631.4 ps at SS (sign-off, port registers)
+     - S1 bank -7.8 to +63.6 ps and S14 bank -61.2 to -48.1 ps at SS (FF not measured)
+     - top-r19, routed (``make check-port-banks-slow``)
    * - ``fdir_top`` ``ring_clk``
      - not measured
      - not measured
@@ -361,8 +361,8 @@ and registers:
 
 Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
 from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup
-slack on the S14 hit, queue and filter ID endpoints. The routed top-r17 has 127.5 ps there (``make
-check-revision-b``; 116.1 ps on top-r14). The flag uses a ``ring_clk`` spare flop and a few gates near the
+slack on the S14 hit, queue and filter ID endpoints. The routed top-r19 has 132.7 ps there (``make
+check-revision-b``; 127.5 ps on top-r17, 116.1 ps on top-r14). The flag uses a ``ring_clk`` spare flop and a few gates near the
 status register. No revision-B database is in the record yet, so its views, pin order and spare-cell map have not
 been written.
 
@@ -379,35 +379,36 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - target
      - run
    * - top setup at SS
-     - -95.7 ps, ``u_engine.state[11]`` to ``u_engine.beat_lanes[16]``; 511 endpoints, 242 from the engine state to
-       the beat lanes and 212 from the S1 lanes to the CRC partial registers
+     - -35.9 ps, ``u_engine.state[11]`` to ``u_engine.beat_lanes[269]``; 78 endpoints, all from the engine's state
+       to its beat lanes and beat row
      - 0 ps
-     - top-r17
+     - top-r19
    * - top hold
-     - -25.5 ps at FF (``tuple_key[120]`` to ``tuple_lanes_s1[24]``), 297 endpoints; ``shift`` the same
+     - -13.4 ps at FF (``u_engine.beat_lanes[259]`` to ``beat_lanes_s1[3]`` of lane group 8), 198 endpoints;
+       ``shift`` the same
      - 0 ps
-     - top-r17
+     - top-r19
    * - top slew
-     - 411 pins over at SS, worst 658 ps at ``merged_hit``; 3 pins over the capacitance limit
+     - 4 pins over at SS, worst 394 ps at ``wire11391/A``; no capacitance miss
      - 320 ps at SS
-     - top-r17
+     - top-r19
    * - top clock slew
-     - 139.9 ps at TT, 67 of 5,744 clock pins over
+     - 117.6 ps at TT at ``u_engine.target_outcome[1]``, 33 of 5,840 clock pins over
      - 60 ps
-     - top-r17
+     - top-r19
    * - S1 and S14 banks about the mean ``core_clk`` arrival
-     - S1 up to +42.8 ps and S14 down to -65.3 ps at SS
+     - S1 up to +63.6 ps and S14 down to -61.2 ps at SS; the sign-off's port skew 63.6 ps against its 40
      - 30 ps
-     - top-r17
+     - top-r19
    * - flat timing across the hierarchy
-     - ``func`` setup -95.9 ps and hold -17.9 ps at SS, hold -53.2 ps at FF. ``shift`` hold -42.5 ps at SS and
-       -47.5 ps at FF
+     - ``func`` setup -36.1 ps and hold +10.8 ps at SS, hold -13.5 ps at FF. ``shift`` hold +12.6 ps at SS and
+       -7.0 ps at FF
      - 0 ps
-     - top-r17 with slice-r15
+     - top-r19 with slice-r15
    * - revision-B setup margin on the S14 endpoints
-     - 127.5 ps
+     - 132.7 ps
      - 150 ps
-     - top-r17
+     - top-r19
    * - top ECO round
      - off; its trial on top-r14 left setup at -31.7 ps at SS and 395 router markers, its trial on top-r17 was
        stopped at 10,796 router violations halfway through its first pass, and no sign-off run has judged it

@@ -34,3 +34,5 @@ top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,placement without ro
 top-r16,fdir_top,5_1_grt,-116.4,-438.1,,0,,,,regions removed after the placer's stop and spread on (densest tile 0.73 against 0.86); placer without timing mode; column 0's request bank 71 um; strays and far sinks behind clock repeaters; global route kept 5% of tracks; setup misses only on the core reset to columns 2 and 3; detailed route 31192 and 14328 after passes 0 and 1, stopped
 top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,command bank; core reset synchroniser launched 106 ps early; global route keeps 25% of tracks; detailed route clean after 8 passes in 53 min at 9 threads; sign-off without drc: 23 passed, routing and lvs clean; slack (511 setup endpoints at SS from the engine state and S1 lanes to CRC partials), electrical (411 slew pins) and clocks (S14 port skew 65.3 ps, clock slew 139.9 ps at TT) open; no ECO round
 revb-r17,fdir_top_revb,eco,,,,,,,,revision-B ECO on routed top-r17: change 1 3 spare cells and change 2 13 spare cells (limit 30 each); 36 nets routed again; detailed router 541 and 235 violations after passes 0 and 1 then stopped on DRT-1231 in pass 2; no database written
+top-r18,fdir_top,5_1_grt,-186.5,-4652.5,-13.4,0,,,,command fields back in the hash bank; estimates calibrated on routed top-r17 (signal capacitance x1.22 at placement, M6 and clock wires as routed); repeaters kept in setup repair; slew and capacitance repaired to 80%; far clock sinks on leaves of their own; early port twigs delayed; every miss on the core reset (core_reset driven from 280 um west of its synchroniser); stopped in the first detailed-route pass
+top-r19,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,top-r18 with the gates from the core reset synchroniser to core_reset's driver placed beside it; global route -49.0 ps on one endpoint; detailed route clean after 9 passes in 63 min at 9 threads; whole sign-off run: 26 passed incl. routing lvs and drc; open slack (78 setup endpoints engine state to beat lanes; hold -13.4 ps at FF), electrical (4 slew pins) and clocks (port skew 63.6 ps with S1 late and S14 early; clock slew 117.6 ps at TT); spares 2.39%; no ECO round
