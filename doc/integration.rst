@@ -298,7 +298,10 @@ Hand-off views and files
 ``make views`` builds both levels to their views (``make slice-gds``, then ``make top-gds``) and then writes the
 pin-order files and spare-cell maps from the same final databases (``make handoff-files``, which fails if a routed
 database is missing). The views go into ``build/LEVEL/views/`` and are not kept in the repository. The pin-order
-files and spare-cell maps go into ``handoff/`` and are kept.
+files and spare-cell maps go into ``handoff/`` and are kept. The committed ones are slice-r15's and top-r19's: the
+top has 505 signal ports (west 345, north 32, east 52, south 76) and 170 supply straps, and 121 spare clusters of
+965 cells, none used, with its own flops on 5 chains (1,333 to 1,334 flops on the four core-clock chains, 507 on the
+ring-clock chain).
 
 .. list-table::
    :header-rows: 1
