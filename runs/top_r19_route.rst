@@ -144,3 +144,22 @@ What the next run takes from this
   the early launch a buffer beside the synchroniser.
 - The engine state's late leaf: the state registers' fan-out into the beat lanes of the gated beat clock.
 - The ECO round on the routed database for the last setup, hold and slew misses, judged by a whole sign-off run.
+
+ECO round trial
+---------------
+
+One round of ``flow/fdir_top/route_eco.tcl`` (``ECO_ROUNDS`` = 1, 8 threads) ran on a copy of top-r19's filled
+database, with its reports and results outside the build. Its own timing before the round matched the ECO stage's
+(setup -35.9 ps at SS, hold -10.0 ps at FF, 4 slew and no capacitance violations). The round put 139 delay cells on
+the 139 endpoints short of hold at FF (none left short), and routed 721 of 31,653 signal nets again (top-r17's trial:
+1,850). Its detailed router stopped in its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crc32.partial\[234\]$_DFF_P_/SE does not have access point
+   Error: route_eco.tcl, 256 DRT-1231
+
+``u_crc32.partial[234]`` is not among the changed cells. This is the error that stopped revision B's ECO on top-r17
+(runs/revb_r19_eco.rst), where routing the named net again let the router go on but left 430 violations that it could
+not clear. So the round, too, needs to route every signal net again from the guides, as revision B's ECO now does,
+and then a whole sign-off run to judge it. The round stays off.

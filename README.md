@@ -34,11 +34,14 @@ buffers of their own and early port twigs get delay copies; the gates between th
 the banks' regions go after the first placement and the placer goes on without them.
 
 Revision B is written as patches to the frozen RTL and testbench (`eco/revision_b`, `make revb-sources`); its whole
-bench, coverage and mutants pass on the patched copy. Its metal-only ECO script ran on routed top-r17 for the first
-time (runs/revb_r17_eco.rst): 3 spare cells for the forced miss and 13 for the flag, 36 nets routed again, but the
-detailed router stopped in its third pass on a pin that lost its access point (DRT-1231), so revision B has no routed
-database, views or sign-off run yet (`signoff/fdir_top_revb.toml`). The RTL is frozen (runs/rtl_freeze.rst). Open items
-are listed in `signoff/pending` and in the run records in `runs/`.
+bench, coverage and mutants pass on the patched copy. Its metal-only ECO now has a routed database (revb-r19,
+runs/revb_r19_eco.rst, commit 349c1b5): on routed top-r19 it changed 3 spare cells for the forced miss and 13 for the
+insert-failed flag (limit 30 each), added, moved and resized no cell, and routed every signal net again from the
+guides, clean after 8 passes. Its sign-off run (`signoff/fdir_top_revb.toml`) passed the frozen check (base layers,
+placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL, and the
+cell-change goals; it carries revision A's open setup, hold and clock misses and 15 slew pins. Revision B is not
+signed off either. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
+records in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -62,6 +65,9 @@ are listed in `signoff/pending` and in the run records in `runs/`.
 | top clock slew at TT | 60 ps | 117.6 ps, 33 of 5,840 pins over | top-r19 0c2cfa8, whole sign-off run |
 | revision-B setup margin on the S14 endpoints | 150 ps | 132.7 ps routed (missed) | top-r19 0c2cfa8 (`make check-revision-b`) |
 | revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, f5c4cf8 (CI) |
+| revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 13; none (sign-off goals) | revb-r19 349c1b5 |
+| revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r19 349c1b5, whole sign-off run |
+| revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | -40.0 / -15.5 ps, 15 slew pins (revision A's tree and misses carry over) | revb-r19 349c1b5, whole sign-off run |
 | top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
 | SLVT share of cells | at most 28% | slice 12.17%, top 16.66% routed | slice-r15, top-r19 (`make check-figures-slice`, `check-figures-top`) |
 | spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.39%, 22.9 um routed | slice-r15 11a92b2, top-r19 0c2cfa8 (`make check-figures-slice`, `check-figures-top`) |
