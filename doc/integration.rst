@@ -366,8 +366,10 @@ Revision A keeps room for both. The forced miss uses the reserved cluster beside
 from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup
 slack on the S14 hit, queue and filter ID endpoints. The routed top-r19 has 132.7 ps there (``make
 check-revision-b``; 127.5 ps on top-r17, 116.1 ps on top-r14). The flag uses a ``ring_clk`` spare flop and a few gates near the
-status register. No revision-B database is in the record yet, so its views, pin order and spare-cell map have not
-been written.
+status register. Revision B's database from routed top-r19 (revb-r19, runs/revb_r19_eco.rst) uses 3 spare
+cells for the forced miss and 13 for the flag, ``spare_93_flop0`` among them as the flag register, with every signal
+net routed again; the sign-off's frozen check found the base layers, placement, pins, pin order and outline those of
+revision A. Its views, pin order and spare-cell map have not been written yet.
 
 Open items
 ----------

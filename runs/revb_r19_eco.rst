@@ -56,7 +56,8 @@ No DRT-1231 occurred. ``make revb-gds`` then ran the flow's final report and GDS
 Sign-off of revision B
 ----------------------
 
-``signoff run signoff/fdir_top_revb.toml --record`` at ``-j 10``, one whole run. Its ``[frozen]`` table starts from
+``signoff run signoff/fdir_top_revb.toml --record`` at ``-j 10``, one whole run of about 52 minutes; its figures are
+in ``runs/signoff.csv`` (setup -40.0 ps, hold -15.5 ps, wire 1,122,550 um). Its ``[frozen]`` table starts from
 top-r19's final database. Verdicts:
 
 .. code-block:: text
@@ -70,12 +71,16 @@ top-r19's final database. Verdicts:
    FAIL  slack        setup -40.0 ps at SS (77 endpoints), hold -15.5 ps at FF (198 endpoints)
    FAIL  electrical   15 slew pins at SS, worst wire11391/A 392 ps, spare_93_nand2/A 356 ps
    FAIL  clocks       port skew 65.3 ps at SS, clock slew 116.4 ps at TT (revision A's tree)
+   PASS  drc          3 of 3 items passed      (deck on 828 of 4,140 windows, 40 min)
+   PASS  goals        7 of 7 items passed      (no cell added, removed, resized or moved)
+   SIGNOFF FAIL fdir_top_revb (not signed off): 26 passed; failed: crossings, slack, clocks, electrical
 
 ``crossings`` failed because the configuration named the insert-failed flag by its RTL register,
 ``u_ring.u_registers.status_insert_failed``, which the ECO'd netlist does not have: the flag is the ring-clock spare
 flop ``spare_93_flop0``, which the script chose, and it takes ``held_result`` on the same enable from the synchronised
 acknowledge as the status register. The entry now names the spare flops (``spare_*_flop*``) with that reason; run
-alone on the same database (``--only crossings``), the check passed, 7 of 7 items.
+alone on the same database (``--only crossings``), the check passed, 7 of 7 items. With that entry the whole run's
+verdict would be OPEN on the rows that revision B carries over from revision A; the whole run has not been repeated.
 
 The slack, electrical and clock rows of revision B are in ``signoff/pending``: they are revision A's misses, carried
 over with the same cells, and the routes that the ECO laid again moved the worst setup path to a core reset path into

@@ -29,7 +29,7 @@ back in the hash bank; the top's wire estimates are calibrated on routed top-r17
 (signal wires 1.22 times the common capacitance at placement, M6 and the clock wires at their routed values); setup
 repair keeps the long-wire repeaters and the resizer repairs slew to 80% of the limit; far clock registers get leaf
 buffers of their own and early port twigs get delay copies; the gates between the core reset's synchronizer and
-``core_reset``'s driver are placed beside the synchronizer, which took the worst setup path at global route from
+`core_reset`'s driver are placed beside the synchronizer, which took the worst setup path at global route from
 -186.5 ps (top-r18) to -49.0 ps. Before that (runs/top_r16_place.rst), the placer's divergence was fixed at its cause:
 the banks' regions go after the first placement and the placer goes on without them.
 
@@ -37,9 +37,11 @@ Revision B is written as patches to the frozen RTL and testbench (`eco/revision_
 bench, coverage and mutants pass on the patched copy. Its metal-only ECO now has a routed database (revb-r19,
 runs/revb_r19_eco.rst, commit 349c1b5): on routed top-r19 it changed 3 spare cells for the forced miss and 13 for the
 insert-failed flag (limit 30 each), added, moved and resized no cell, and routed every signal net again from the
-guides, clean after 8 passes. Its sign-off run (`signoff/fdir_top_revb.toml`) passed the frozen check (base layers,
-placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL, and the
-cell-change goals; it carries revision A's open setup, hold and clock misses and 15 slew pins. Revision B is not
+guides, clean after 8 passes. Its whole sign-off run (`signoff/fdir_top_revb.toml`) passed the frozen check (base layers,
+placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL, `drc` and the
+cell-change goals, and ended in `SIGNOFF FAIL` on `crossings`, whose entry named the flag by its RTL register; with
+the entry naming the spare flag flop, `crossings` passed in a run of its own. It carries revision A's open setup, hold
+and clock misses and 15 slew pins. Revision B is not
 signed off either. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
 records in `runs/`.
 
