@@ -52,7 +52,7 @@ REVB_SYNTH_RTL = $(addprefix $(REVB_BUILD)/rtl/,$(notdir \
   $(filter-out %/fdir_slice.sv %/fdir_sram.sv %/fdir_row_map.sv,$(TOP_RTL))))
 REVB_SYNTH_HASH = $(call top_hash,$(TOP_DONT_USE),$(REVB_SYNTH_RTL) $(TOP_ROOT)/designs/fdir_top_revb.json \
   $(filter-out $(TOP_RTL),$(TOP_SYNTH_INPUTS)))
-REVB_ECO_HASH = $(call top_hash,$(REVB_DRT_PASSES),$(TOP_HOOKS)/revision_b_eco.tcl $(TOP_ROOT)/rtl/fdir_pkg.sv \
+REVB_ECO_HASH = $(call top_hash,$(REVB_DRT_PASSES),$(TOP_HOOKS)/revision_b_eco.tcl $(TOP_HOOKS)/reroute.tcl $(TOP_ROOT)/rtl/fdir_pkg.sv \
   $(REVB_BASE_ODB) $(REVB_BASE_SDC))
 REVB_GDS_HASH = $(call top_hash,gds,$(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.sdc $(TOP_SLICE_GDS) \
   $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/layout.mk)

@@ -3,21 +3,20 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CORES ?= 8
-# The ECO round (flow/fdir_top/route_eco.tcl) is off: the routed database is timed and goes on unchanged. On
-# top-r14 the round's detailed router first read guides for every net and routed them all again over the existing
-# wires (400,644 violations a tenth into its first pass); with guides kept only for the nets that the round touches,
-# and the routed database extracted in a session of its own, it began at 425 and ended its 6 passes at 397
-# (top-r14e, runs/top_r14e_eco.rst). That round's repair had taken HB1xp67 delay cells as long-wire repeaters, which
-# left setup at -406.4 ps once routed; the script now frees the delay cells for hold alone. The round stays off
-# until a whole sign-off run has judged its output.
-TOP_ECO_ROUNDS ?= 0
+# The ECO round (flow/fdir_top/route_eco.tcl) repairs the routed database: the clock tree first
+# (flow/fdir_top/clock_eco.tcl), then slews, setup and hold, and it routes every signal net again from the guides.
+# Earlier rounds routed only the nets that they had touched and did not converge: top-r14's round ended its 6 passes
+# at 397 violations (runs/top_r14e_eco.rst), and on top-r19 the router stopped in its first pass on DRT-1231 at a
+# pin that the round had not touched (runs/top_r19_route.rst).
+TOP_ECO_ROUNDS ?= 1
 # DETAILED ROUTE PASSES
 # On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash
 # bank's east edge, where each pass ran on one or two threads for 5 to 9 minutes. It stops after this many passes
-# and what is left goes to the sign-off's DRC. The ECO round's router, which routes again only the nets that the
-# repair touched but revisits every marker left, stops after TOP_ECO_DRT_PASSES.
+# and what is left goes to the sign-off's DRC. The ECO round's router, which routes every signal net again, has no
+# pass limit (TOP_ECO_DRT_PASSES empty): revision B's ECO, which routes the same way, converged after 8 passes on
+# top-r19.
 TOP_DRT_PASSES ?= 16
-TOP_ECO_DRT_PASSES ?= 6
+TOP_ECO_DRT_PASSES ?=
 
 # SLICE VIEWS
 # The top is built on the slice's own views, which the slice flow writes from its final database, one corner a
@@ -59,7 +58,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_p
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/far_sinks.tcl \
   $(TOP_HOOKS)/early_launch.tcl $(TOP_COMMON)/pre_cts.tcl \
   $(TOP_COMMON)/post_cts.tcl
-TOP_ECO_INPUTS = $(TOP_HOOKS)/route_eco.tcl $(TOP_HOOKS)/far_sinks.tcl
+TOP_ECO_INPUTS = $(addprefix $(TOP_HOOKS)/,route_eco.tcl far_sinks.tcl clock_eco.tcl reroute.tcl)
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -133,8 +132,8 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 
 # ECO
 # The routed database is timed on extracted parasitics one corner at a time. Where it misses, it is repaired and
-# only the nets whose pins changed or moved are routed again (flow/fdir_top/route_eco.tcl). The result replaces
-# 5_route.odb. Without a miss, or with TOP_ECO_ROUNDS = 0, the routed database goes on unchanged.
+# every signal net is routed again (flow/fdir_top/route_eco.tcl). The result replaces 5_route.odb. Without a miss,
+# or with TOP_ECO_ROUNDS = 0, the routed database goes on unchanged.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
 	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \

@@ -3,6 +3,7 @@ set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] reroute.tcl]
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -808,64 +809,15 @@ foreach number {1 2} {
 close $report
 
 # ROUTING
-# Every signal net is routed again from the global route's guides, as in the flow's own detailed route; the cells
-# stay where they are. Routing only the changed nets around the kept wires did not converge: on top-r17 the router
-# left 430 violations after seven passes (411 of them spacing between clock-gate nets and the supply rails near the
-# changed cells, where no net had a guide to be routed again along), and before that it had stopped twice on
-# DRT-1231 (a pin without an access point) on column_result[71]/SI, a net that the changes did not touch. Should
-# DRT-1231 still occur, the route starts again, up to ECO_ACCESS_RETRIES times (4 by default): the pin's net is then
-# one that the global router left without a guide, and it gets one from a new global route of that net.
+# Every signal net is routed again from the global route's guides (flow/fdir_top/reroute.tcl).
 if {$routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/revision_b_congestion.rpt
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
   set changed 0
   foreach number {1 2} {
     incr changed [dict size $::touched($number)]
   }
-  puts "Revision B: $changed nets changed, $rerouted signal nets routed again"
-  # The flow's detailed-route settings (its detail_route.tcl), without antenna repair, which would add cells.
-  set passes {}
-  foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-      DISABLE_VIA_GEN -disable_via_gen REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
-    append_env_var passes $variable $option [expr {$variable ne "DISABLE_VIA_GEN"}]
-  }
-  if {[info exists ::env(ECO_DRT_PASSES)] && $::env(ECO_DRT_PASSES) ne ""} {
-    lappend passes -droute_end_iter $::env(ECO_DRT_PASSES)
-  }
-  set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 4}]
-  for {set attempt 0} {1} {incr attempt} {
-    # The router's messages are copied to a string too, to read the pin that DRT-1231 names.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/revision_b_drc.rpt {*}$passes -verbose 1} error]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= $retries || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $messages -> owner pin]} {
-      error $error
-    }
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-      error "revision B: DRT-1231 names $owner/$pin, which has no net: $error"
-    }
-    set net [[$inst findITerm $pin] getNet]
-    global_route -start_incremental
-    $net clearGuides
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect $net
-    global_route -end_incremental
-    puts "Revision B: DRT-1231 on $owner/$pin, net [$net getName] routed globally again"
-  }
-  puts "Revision B: [detailed_route_num_drvs] routing violations left"
+  puts "Revision B: $changed nets changed"
+  ::route_every_net_again $block $::env(REPORTS_DIR)/revision_b_drc.rpt "Revision B"
   check_placement -verbose
 }
 

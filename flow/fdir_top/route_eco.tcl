@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED TOP
-# The routed top is timed on extracted parasitics at each corner. Where a corner misses, the resizer repairs it and
-# only the nets whose pins changed or moved are routed again; every other net keeps its wires. The slice's ECO
-# (flow/common/route_eco.tcl) routes every signal net again, which at the top costs a whole detailed route (more
-# than an hour at 8 threads on top-r12). The preamble and the procedures ::extract_and_time and ::misses repeat those
-# of flow/common/route_eco.tcl, whose content enters the hash of the slice's ECO stage: sharing them there would
+# The routed top is timed on extracted parasitics at each corner. Where a corner misses, a round repairs the clock
+# tree (flow/fdir_top/clock_eco.tcl: long twig nets, far clock sinks, early gated branches and the port registers'
+# arrivals), then slews, setup and hold, and routes every signal net again from the global route's guides
+# (flow/fdir_top/reroute.tcl). Routing only the changed nets around the kept wires did not converge on the top (see
+# the ROUNDS section). The preamble and the procedures ::extract_and_time and ::misses repeat those of
+# flow/common/route_eco.tcl, whose content enters the hash of the slice's ECO stage: sharing them there would
 # rebuild the signed-off slice from its ECO onward, so that is left for the slice's next rebuild.
 set ::eco_script [file normalize [info script]]
 source $::env(ECO_VARS)
@@ -12,6 +13,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname $::eco_script] far_sinks.tcl]
+source [file join [file dirname $::eco_script] clock_eco.tcl]
+source [file join [file dirname $::eco_script] reroute.tcl]
 read_db [expr {[info exists ::env(ECO_EXTRACT_DB)] ? $::env(ECO_EXTRACT_DB) : $::env(ECO_INPUT)}]
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
@@ -175,6 +178,40 @@ proc ::hold_by_delay_cells {} {
   }
 }
 
+# HOLD CELLS AFTER THE CLOCK REPAIR
+# Earlier hold repair sized its delay cells for the clock arrivals that it saw. Once the clock repair has moved a
+# register's clock, some of them cost setup for no hold: on routed top-r19 the S1 registers under the west twig
+# arrived up to 44 ps after the port registers' mean, their tuple inputs carried two HB4 delay cells of 117 and
+# 131 ps at SS, and with those registers brought to the mean the trial of the clock repair read -13.3 ps of setup on
+# such a path. Each delay cell on a path with less than ECO_TRIM_SETUP ps (20) of setup slack at SS takes the
+# smallest of the HB delay cells, in the same threshold voltage, that keeps its hold slack at FF above the hold
+# margin; a smaller cell fits in the larger one's place.
+proc ::trim_hold_cells {hold_margin} {
+  set limit [expr {[info exists ::env(ECO_TRIM_SETUP)] ? $::env(ECO_TRIM_SETUP) : 20}]
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $name -> size flavour]} continue
+    set output [get_pins "[$inst getName]/Y"]
+    if {[get_property $output slack_max] >= $limit} continue
+    set original [$inst getMaster]
+    set chosen $original
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      set master [[ord::get_db] findMaster "HB${smaller}xp67_ASAP7_75t_$flavour"]
+      if {$master eq "NULL"} break
+      $inst swapMaster $master
+      if {[get_property $output slack_min] < $hold_margin} break
+      set chosen $master
+    }
+    $inst swapMaster $chosen
+    if {$chosen ne $original} {
+      incr trimmed
+    }
+  }
+  puts "ECO: $trimmed hold delay cells made smaller for setup"
+}
+
 # ROUNDS
 # The global router runs on the whole database first, since the resizer's callbacks crash it otherwise (signal 11
 # in GlobalRouter::addDirtyNet) and the detailed router needs guides for the nets that it routes again. Cells that
@@ -196,7 +233,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set cells [$inst getName] [[$inst getMaster] getName]
   }
   ::rehang_far_sinks $block
+  if {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK)} {
+    ::repair_clock_tree $block
+  }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  ::trim_hold_cells $hold_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   # After the global route of top-r13 the hold repair ran 1,240 iterations in 23 minutes, the last 800 of them
   # without gain on the tuple inputs' paths, which the delay-cell pass below takes instead.
@@ -225,28 +266,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # The detailed router lays a new route along the guides of every net that has guides, over any wires that the net
-  # already has: with the guides of all 29,384 nets kept, top-r14's round began routing every net again (400,644
-  # violations at a tenth of the router's first pass). Only the nets routed again keep their guides; the others
-  # keep their wires and lose their guides.
+  # Every signal net is routed again from the guides (flow/fdir_top/reroute.tcl). With guides kept only for the
+  # nets that the round had touched, and the other nets' wires kept, top-r14's round ended its 6 passes at 397
+  # violations, and on top-r19 the router stopped in its first pass on DRT-1231 at a pin that the round had not
+  # touched.
   set after [::net_pins $block]
-  set rerouted 0
+  set changed 0
   dict for {name pins} $after {
-    set net [$block findNet $name]
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      $net clearGuides
-      continue
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      incr changed
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
   }
-  puts "ECO round $round: $rerouted of [dict size $after] signal nets routed again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter [expr {[info exists ::env(ECO_DRT_PASSES)] ? $::env(ECO_DRT_PASSES) :
-      $::env(DETAILED_ROUTE_END_ITERATION)}] -verbose 1
+  puts "ECO round $round: $changed of [dict size $after] signal nets changed"
+  ::route_every_net_again $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt "ECO round $round"
   filler_placement $::env(FILL_CELLS)
   global_connect
 
