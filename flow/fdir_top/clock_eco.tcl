@@ -282,8 +282,13 @@ proc ::buffer_for {block master kind feed loads place} {
 
 # STEP 1: TWIGS
 # A net of the tree that drives only clock buffers, with more than ECO_TWIG_SLEW ps (120) of slew at SS at one of
-# them, drives instead buffers of its own master, one at the centre of each group of its loads (at most 6 within
-# 40 um); a group within 20 um of the driver stays on the net.
+# them, is split into groups of its loads (at most 6 within 40 um), nearest the driver first. The driver keeps the
+# nearest group. A group whose centre lies within 50 um of the driver gets a copy of the driver fed from the
+# driver's own input, beside it in the tree, so that its registers keep their depth: on routed top-r19 the west S1
+# bank's twig clknet_far_2 drove 23 leaf buffers within 44 by 24 um, and in a trial that hung them below group
+# buffers instead, their port registers arrived 60 to 66 ps after the mean of the core clock's registers at SS, as
+# late as before. A group farther away gets a buffer below the driver, since the long wire to it costs as much as
+# a buffer: clknet_4_0__leaf spanned 190 um. Each new buffer stands at its group's centre.
 proc ::repair_twigs {block nets} {
   set limit [expr {[info exists ::env(ECO_TWIG_SLEW)] ? $::env(ECO_TWIG_SLEW) : 120}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -304,29 +309,58 @@ proc ::repair_twigs {block nets} {
     lassign [::worst_load_slew $net] slew
     if {$slew <= $limit} continue
     set origin [::center [$driver getInst]]
-    set added 0
-    foreach group [::load_groups $net $loads 40 6] {
-      set place [::centroid $group]
-      if {[::manhattan $place $origin] <= 20 * $dbu} continue
-      lassign [::buffer_for $block [[$driver getInst] getMaster] twig $net $group $place] buffer new_net
-      ::model_net $new_net
-      incr added
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set groups [lsort -real -index 0 [lmap group [::load_groups $net $loads 40 6] {
+      list [::manhattan [::centroid $group] $origin] $group
+    }]]
+    set siblings 0
+    set children 0
+    foreach entry [lrange $groups 1 end] {
+      lassign $entry distance group
+      if {$distance <= 50 * $dbu} {
+        lassign [::buffer_for $block [[$driver getInst] getMaster] twig $feed $group [::centroid $group]] buffer new
+        incr siblings
+      } else {
+        lassign [::buffer_for $block [[$driver getInst] getMaster] twig $net $group [::centroid $group]] buffer new
+        incr children
+      }
+      ::model_net $new
     }
     ::model_net $net
+    if {$siblings} {
+      ::model_net $feed
+    }
     ::apply_models
     lassign [::worst_load_slew $net] after
-    puts [format "Clock twig %s: %d loads, %.1f ps of slew at SS; %d group buffers, then %.1f ps" [$net getName] \
-      [llength $loads] $slew $added $after]
+    puts [format "Clock twig %s: %d loads, %.1f ps of slew at SS; %d copies beside the driver, %d buffers below it,\
+      then %.1f ps" [$net getName] [llength $loads] $slew $siblings $children $after]
     incr done
   }
   return $done
 }
 
 # STEP 2: FAR SINKS
-# A net of the tree whose registers or slice clock pins see more than ECO_SINK_SLEW ps (55) of slew at SS keeps
-# the sinks within 20 um of its driver; the others get leaf buffers (BUFx12f, as the tree's leaves), one for each
-# group of at most 16 within 30 um. The limit at TT is 60 ps; on routed top-r19 the clock pins' slews at SS were
-# within 5% of those at TT, since the wires make most of them.
+# A net of the tree whose registers see more than ECO_SINK_SLEW ps (55) of slew at SS keeps the sinks within 20 um
+# of its driver; the others get leaf buffers (BUFx12f, as the tree's leaves), one for each group of at most 16
+# within 30 um. The limit at TT is 60 ps; on routed top-r19 the clock pins' slews at SS were within 5% of those at
+# TT, since the wires make most of them. A leaf buffer keeps its registers' arrival: it is fed from the net, or from
+# one of the two nets above it through buffers (never across a clock gate), whichever brings the registers' late
+# arrival at SS nearest to what it was. In the trial of top-r20, which fed every such buffer from the net itself,
+# the core reset's synchroniser, which launches early on purpose (RESET_EARLY_PS), came 70 ps later, and its path to
+# side_valid[13] missed setup by 57.1 ps once routed.
+proc ::nets_above {net count} {
+  set above {}
+  while {[llength $above] < $count} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    lappend above $net
+  }
+  return $above
+}
+
 proc ::repair_far_sinks {block nets} {
   set limit [expr {[info exists ::env(ECO_SINK_SLEW)] ? $::env(ECO_SINK_SLEW) : 55}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -349,30 +383,79 @@ proc ::repair_far_sinks {block nets} {
       expr {[::manhattan $origin [::center [$iterm getInst]]] > 20 * $dbu ? $iterm : [continue]}
     }]
     set added 0
+    set shifts {}
     foreach group [::load_groups $net $far 30 16] {
+      set pins [lmap iterm $group {::sta_pin $iterm}]
+      set before [::mean_late $pins]
       lassign [::buffer_for $block $leaf sink $net $group [::centroid $group]] buffer new_net
       ::model_net $new_net
+      ::model_net $net
+      ::apply_models
+      set input [$buffer findITerm A]
+      set best [list [expr {abs([::mean_late $pins] - $before)}] $net]
+      foreach feed [::nets_above $net 2] {
+        set previous [$input getNet]
+        $input disconnect
+        $input connect $feed
+        ::model_net $previous
+        ::model_net $feed
+        ::apply_models
+        set shift [expr {abs([::mean_late $pins] - $before)}]
+        if {$shift < [lindex $best 0]} {
+          set best [list $shift $feed]
+        }
+      }
+      if {[$input getNet] ne [lindex $best 1]} {
+        set previous [$input getNet]
+        $input disconnect
+        $input connect [lindex $best 1]
+        ::model_net $previous
+        ::model_net [lindex $best 1]
+        ::apply_models
+      }
+      lappend shifts [format "%s from %s %+.1f ps" [$buffer getName] [[lindex $best 1] getName] \
+        [expr {[::mean_late $pins] - $before}]]
       incr added
     }
-    ::model_net $net
-    ::apply_models
     set after 0.0
     foreach iterm $sinks {
       set after [expr {max($after, [get_property [::sta_pin $iterm] slew_max])}]
     }
-    puts [format "Clock sinks on %s: %d sinks, %.1f ps of slew at SS; %d leaf buffers for %d far sinks, then %.1f ps" \
-      [$net getName] [llength $sinks] $worst $added [llength $far] $after]
+    puts [format "Clock sinks on %s: %d sinks, %.1f ps of slew at SS; %d leaf buffers for %d far sinks, then %.1f ps\
+      (%s)" [$net getName] [llength $sinks] $worst $added [llength $far] $after [join $shifts {; }]]
     incr done
   }
   return $done
 }
 
 # STEP 4: PORT REGISTERS
-# The registers on port paths must arrive within 30 ps of their mean at every corner (the specification's port
-# bank budget). Only delay is added: a leaf buffer whose port registers arrive early at SS gets buffers in series in
-# front of it, beside it, until its port registers' mean is within 8 ps of the target or the next buffer would
-# overshoot. The target is the mean that the late leaves leave: the latest leaf's mean less ECO_PORT_SPREAD (25 ps),
-# so that the others need as little delay as they can. Delays are read at SS; the buffers' delays scale alike at FF.
+# The registers on port paths must arrive within 30 ps of the mean of their clock's registers at every corner (the
+# specification's port bank budget), as the sign-off measures it: each register's latency midway between its early
+# and late arrival, and the mean over every register of the clock (the helper that the SDC sources for its port
+# budgets, mean_clock_arrival). Only delay is added: a leaf buffer whose port registers arrive more than 5 ps early
+# at SS gets buffers in series in front of it, beside it, until their mean is within 8 ps of the clock's mean or the
+# next buffer would overshoot. The drivers of leaves that arrive late are fed from earlier up the tree. A trial that aimed at the latest leaf less 25 ps
+# instead (top-r20) put the port registers about 60 ps after the clock's mean. The buffers' delays scale with the
+# tree's from SS to FF.
+proc ::latency_slow {pin} {
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]}]
+}
+
+# The largest distance of the pins' latencies at SS from the target
+proc ::pins_deviation {pins target} {
+  sta::worst_slack_cmd max
+  return [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([::latency_slow $pin] - $target)}}]]
+}
+
+proc ::mean_latency_slow {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [::latency_slow $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc ::port_leaf_groups {block pins} {
   set groups {}
   foreach pin $pins {
@@ -393,35 +476,77 @@ proc ::mean_late {pins} {
 }
 
 proc ::port_spread {pins} {
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  return [list [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  set target [mean_clock_arrival core_clk slow]
+  set deviations [lmap pin $pins {expr {[::latency_slow $pin] - $target}}]
+  return [list [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
 }
 
 proc ::balance_port_registers {block pins} {
-  set spread [expr {[info exists ::env(ECO_PORT_SPREAD)] ? $::env(ECO_PORT_SPREAD) : 25}]
+  set target [mean_clock_arrival core_clk slow]
   set groups [::port_leaf_groups $block $pins]
-  set means {}
-  dict for {leaf leaf_pins} $groups {
-    lappend means [list $leaf [::mean_late $leaf_pins]]
+  puts [format "Port registers: %d on %d leaf buffers; the core clock's registers' mean latency %.1f ps at SS" \
+    [llength $pins] [dict size $groups] $target]
+  # Late leaves can only be fed from earlier up the tree. Their drivers (twigs) go, one at a time, to the one of the
+  # two nets above their input (through buffers, not across a clock gate) that brings the twig's port registers
+  # nearest the clock's mean, where that gains 5 ps; moving the twig rather than each leaf adds one load to that net.
+  # In a trial on routed top-r19 the copies that step 1 made of the west S1 twig clknet_far_2 left their 190 port
+  # registers 51 to 57 ps after the mean.
+  set twigs {}
+  dict for {name leaf_pins} $groups {
+    if {[::mean_latency_slow $leaf_pins] <= $target + 20.0} continue
+    set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend twigs [[$driver getInst] getName] {*}$leaf_pins
   }
-  set latest [lindex [lsort -real -decreasing -index 1 $means] 0]
-  set target [expr {[lindex $latest 1] - $spread}]
-  puts [format "Port registers: %d leaf buffers, latest %s at %.1f ps at SS, target %.1f ps" [dict size $groups] \
-    [lindex $latest 0] [lindex $latest 1] $target]
+  dict for {twig twig_pins} $twigs {
+    set input [[$block findInst $twig] findITerm A]
+    if {$input eq "NULL"} continue
+    set original [$input getNet]
+    set error [::pins_deviation $twig_pins $target]
+    set best [list $error $original]
+    foreach feed [::nets_above $original 2] {
+      set previous [$input getNet]
+      $input disconnect
+      $input connect $feed
+      ::model_net $previous
+      ::model_net $feed
+      ::apply_models
+      set trial [::pins_deviation $twig_pins $target]
+      if {$trial < [lindex $best 0] - 5.0} {
+        set best [list $trial $feed]
+      }
+    }
+    if {[$input getNet] ne [lindex $best 1]} {
+      set previous [$input getNet]
+      $input disconnect
+      $input connect [lindex $best 1]
+      ::model_net $previous
+      ::model_net [lindex $best 1]
+      ::apply_models
+    }
+    puts [format "Port registers under %s (%d): worst %.1f ps from the mean, fed from %s, now %.1f ps" $twig \
+      [llength $twig_pins] $error [[lindex $best 1] getName] [::pins_deviation $twig_pins $target]]
+  }
   set inserted 0
-  foreach entry [lsort -real -index 1 $means] {
-    lassign $entry name mean
-    set leaf_pins [dict get $groups $name]
-    if {$mean >= $target - 8.0} continue
-    set count [::delay_to_target $block [[$block findInst $name] findITerm A] $leaf_pins $target 6]
+  set late {}
+  dict for {name leaf_pins} $groups {
+    set mean [::mean_latency_slow $leaf_pins]
+    if {$mean > $target + 20.0} {
+      lappend late [format "%s (%d, %+.1f ps)" $name [llength $leaf_pins] [expr {$mean - $target}]]
+    }
+    if {$mean >= $target - 5.0} continue
+    set input [[$block findInst $name] findITerm A]
+    set count [::delay_to_target $block $input $leaf_pins $target 6 ::mean_latency_slow]
     incr inserted $count
-    puts [format "Port registers under %s (%d): %.1f ps at SS, %d delay buffers, now %.1f ps" $name \
-      [llength $leaf_pins] $mean $count [::mean_late $leaf_pins]]
+    puts [format "Port registers under %s (%d): %+.1f ps at SS, %d delay buffers, now %+.1f ps" $name \
+      [llength $leaf_pins] [expr {$mean - $target}] $count [expr {[::mean_latency_slow $leaf_pins] - $target}]]
+  }
+  if {[llength $late]} {
+    puts "Port registers late by more than 20 ps: [join $late {, }]"
   }
   lassign [::port_spread $pins] low high
-  puts [format "Port registers: %d delay buffers; %d registers from %.1f to %+.1f ps of their mean at SS" $inserted \
-    [llength $pins] $low $high]
+  puts [format "Port registers: %d delay buffers; from %+.1f to %+.1f ps of the core clock's mean at SS" $inserted \
+    $low $high]
 }
 
 # STEP 3: GATED BRANCHES
@@ -452,16 +577,16 @@ proc ::registers_below {net} {
   return $pins
 }
 
-# Buffers in series in front of an input pin until the pins' mean arrival at SS reaches the target (within 8 ps,
-# at most `limit` buffers); returns the number added.
-proc ::delay_to_target {block input pins target limit} {
+# Buffers in series in front of an input pin until the pins' mean arrival at SS (by the given measure, the late
+# arrival by default) reaches the target, within 8 ps, with at most `limit` buffers; returns the number added.
+proc ::delay_to_target {block input pins target limit {measure ::mean_late}} {
   set masters [lmap name {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
     [ord::get_db] findMaster $name
   }]
   set place [::center [$input getInst]]
   set count 0
-  while {$count < $limit && [::mean_late $pins] < $target - 8.0} {
-    set need [expr {$target - [::mean_late $pins]}]
+  while {$count < $limit && [$measure $pins] < $target - 8.0} {
+    set need [expr {$target - [$measure $pins]}]
     # The largest delay that does not overshoot the target by more than 8 ps, from the four buffer sizes
     set feed [$input getNet]
     lassign [::buffer_for $block [lindex $masters end] port_delay $feed [list $input] $place] buffer net
@@ -471,7 +596,7 @@ proc ::delay_to_target {block input pins target limit} {
     set best ""
     foreach master $masters {
       $buffer swapMaster $master
-      set gain [expr {[::mean_late $pins] - $target + $need}]
+      set gain [expr {[$measure $pins] - $target + $need}]
       if {$gain <= $need + 8.0 && ($best eq "" || $gain > [lindex $best 1])} {
         set best [list $master $gain]
       }
@@ -519,13 +644,13 @@ proc ::balance_gated_branches {block nets} {
 
 # STEP 5: LATE CAPTURE
 # A leaf buffer whose registers capture setup misses at SS gets buffers in series in front of it, as for the port
-# registers, for as much delay as its worst miss needs and 5 ps more, as far as the paths that start at its
-# registers keep 5 ps of setup slack at SS and the functional paths that end at them (at D) keep 5 ps of hold slack
-# (the delay counts 0.6 times at FF). Scan-in paths, whose hold the repair after this step mends with delay cells
-# that no functional path goes through, do not bound it. This is useful skew, bounded on both sides of the registers by measured slack. Leaf buffers of
-# port registers are left as step 4 set them. In a trial of steps 1 to 4 on routed top-r19, 443 endpoints missed
-# setup at SS, 256 of them on 17 leaves of the engine's beat clock: the worst, u_engine.beat_lanes[269], was clocked
-# 146 ps before the insert register that launched its path (-58.1 ps).
+# registers, for as much delay as its worst miss needs and 5 ps more, as far as the paths that start at its registers
+# keep 5 ps of setup slack at SS and the functional paths that end at them (at D) keep 5 ps of hold slack (the delay
+# counts 0.6 times at FF). Scan-in paths, whose hold the repair after this step mends with delay cells that no
+# functional path goes through, do not bound it. This is useful skew, bounded on both sides of the registers by
+# measured slack. Leaf buffers of port registers are left as step 4 set them. In a trial of steps 1 to 4 on routed
+# top-r19, 443 endpoints missed setup at SS, 256 of them on 17 leaves of the engine's beat clock: the worst,
+# u_engine.beat_lanes[269], was clocked 146 ps before the insert register that launched its path (-58.1 ps).
 proc ::delay_capture_leaves {block port_pins} {
   set port_leaves [dict keys [::port_leaf_groups $block $port_pins]]
   set leaves {}
@@ -582,18 +707,26 @@ proc ::delay_capture_leaves {block port_pins} {
 }
 
 # The core clock's registers on port paths: the registers that the inputs reach and those that reach the outputs,
-# with the reset, scan and mode inputs left out, as in the clock tree stage (post_cts.tcl).
+# with the reset, scan and mode ports left out. The scan ports count in shift mode only, where the sign-off's port
+# bank limit does not bind; on routed top-r19 they brought seven chain heads and tails into the set, spare_0_flop0
+# among them at 95 ps before the mean.
 proc ::port_register_clock_pins {} {
-  set ignored [get_ports {scan_enable scan_mode core_rst_n ring_rst_n}]
+  set ignored [get_ports {scan_enable scan_mode scan_in* core_rst_n ring_rst_n}]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[lsearch -exact $ignored $port] < 0} {
       lappend inputs $port
     }
   }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
   set pins {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
     set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
     if {$pin eq ""} continue
     set clocks [get_property $pin clocks]
@@ -609,8 +742,8 @@ proc ::repair_clock_tree {block} {
   set nets [::clock_tree_nets $block core_clk]
   set pins [::port_register_clock_pins]
   lassign [::port_spread $pins] low high
-  puts [format "Clock ECO: %d nets in the core clock's tree; %d port registers from %.1f to %+.1f ps of their mean at SS" \
-    [llength $nets] [llength $pins] $low $high]
+  puts [format "Clock ECO: %d nets in the core clock's tree; %d port registers from %+.1f to %+.1f ps of the\
+    clock's mean at SS" [llength $nets] [llength $pins] $low $high]
   set twigs [::repair_twigs $block $nets]
   set nets [::clock_tree_nets $block core_clk]
   set sinks [::repair_far_sinks $block $nets]
