@@ -7,8 +7,9 @@ TOP_CORES ?= 8
 # (flow/fdir_top/clock_eco.tcl), then slews, setup and hold, and it routes every signal net again from the guides.
 # Earlier rounds routed only the nets that they had touched and did not converge: top-r14's round ended its 6 passes
 # at 397 violations (runs/top_r14e_eco.rst), and on top-r19 the router stopped in its first pass on DRT-1231 at a
-# pin that the round had not touched (runs/top_r19_route.rst).
-TOP_ECO_ROUNDS ?= 1
+# pin that the round had not touched (runs/top_r19_route.rst). The round is off until a whole sign-off run has
+# judged its output: top-r20, its first trial, routed clean but missed setup by 57.1 ps (runs/top_r20_eco.rst).
+TOP_ECO_ROUNDS ?= 0
 # DETAILED ROUTE PASSES
 # On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash
 # bank's east edge, where each pass ran on one or two threads for 5 to 9 minutes. It stops after this many passes

@@ -430,13 +430,13 @@ proc ::repair_far_sinks {block nets} {
 
 # STEP 4: PORT REGISTERS
 # The registers on port paths must arrive within 30 ps of the mean of their clock's registers at every corner (the
-# specification's port bank budget), as the sign-off measures it: each register's latency midway between its early
-# and late arrival, and the mean over every register of the clock (the helper that the SDC sources for its port
-# budgets, mean_clock_arrival). Only delay is added: a leaf buffer whose port registers arrive more than 5 ps early
-# at SS gets buffers in series in front of it, beside it, until their mean is within 8 ps of the clock's mean or the
-# next buffer would overshoot. The drivers of leaves that arrive late are fed from earlier up the tree. A trial that aimed at the latest leaf less 25 ps
-# instead (top-r20) put the port registers about 60 ps after the clock's mean. The buffers' delays scale with the
-# tree's from SS to FF.
+# specification's port bank budget), as the sign-off measures it: each register's latency midway between its early and
+# late arrival, and the mean over every register of the clock (the helper that the SDC sources for its port budgets,
+# mean_clock_arrival). Only delay is added: a leaf buffer whose port registers arrive more than 5 ps early at SS gets
+# buffers in series in front of it, beside it, until their mean is within 8 ps of the clock's mean or the next buffer
+# would overshoot. The drivers of leaves that arrive late are fed from earlier up the tree. A trial that aimed at the
+# latest leaf less 25 ps instead (top-r20) put the port registers about 60 ps after the clock's mean. The buffers'
+# delays scale with the tree's from SS to FF.
 proc ::latency_slow {pin} {
   return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]}]
 }
@@ -486,11 +486,12 @@ proc ::balance_port_registers {block pins} {
   set groups [::port_leaf_groups $block $pins]
   puts [format "Port registers: %d on %d leaf buffers; the core clock's registers' mean latency %.1f ps at SS" \
     [llength $pins] [dict size $groups] $target]
-  # Late leaves can only be fed from earlier up the tree. Their drivers (twigs) go, one at a time, to the one of the
-  # two nets above their input (through buffers, not across a clock gate) that brings the twig's port registers
-  # nearest the clock's mean, where that gains 5 ps; moving the twig rather than each leaf adds one load to that net.
-  # In a trial on routed top-r19 the copies that step 1 made of the west S1 twig clknet_far_2 left their 190 port
-  # registers 51 to 57 ps after the mean.
+  # Late leaves can only be fed from earlier up the tree. Their drivers (twigs) are tried, one at a time, on the two
+  # nets above their input (through buffers, not across a clock gate), and a move stays only where it lowers the
+  # largest distance of any port register from the clock's mean by 5 ps, so that moves which load the same net are
+  # judged together; two sweeps. In a trial on routed top-r19 the copies that step 1 made of the west S1 twig
+  # clknet_far_2 left their 190 port registers 51 to 57 ps after the mean, and a trial that judged each twig by its
+  # own registers alone ended with the port registers from -13.7 to +85.8 ps of it.
   set twigs {}
   dict for {name leaf_pins} $groups {
     if {[::mean_latency_slow $leaf_pins] <= $target + 20.0} continue
@@ -498,34 +499,37 @@ proc ::balance_port_registers {block pins} {
     if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     dict lappend twigs [[$driver getInst] getName] {*}$leaf_pins
   }
-  dict for {twig twig_pins} $twigs {
-    set input [[$block findInst $twig] findITerm A]
-    if {$input eq "NULL"} continue
-    set original [$input getNet]
-    set error [::pins_deviation $twig_pins $target]
-    set best [list $error $original]
-    foreach feed [::nets_above $original 2] {
-      set previous [$input getNet]
-      $input disconnect
-      $input connect $feed
-      ::model_net $previous
-      ::model_net $feed
-      ::apply_models
-      set trial [::pins_deviation $twig_pins $target]
-      if {$trial < [lindex $best 0] - 5.0} {
-        set best [list $trial $feed]
+  for {set sweep 1} {$sweep <= 2} {incr sweep} {
+    dict for {twig twig_pins} $twigs {
+      set input [[$block findInst $twig] findITerm A]
+      if {$input eq "NULL"} continue
+      set original [$input getNet]
+      set best [list [::pins_deviation $pins $target] $original]
+      set start [lindex $best 0]
+      foreach feed [concat [::nets_above $original 2] [list $original]] {
+        if {$feed eq [$input getNet]} continue
+        set previous [$input getNet]
+        $input disconnect
+        $input connect $feed
+        ::model_net $previous
+        ::model_net $feed
+        ::apply_models
+        set trial [::pins_deviation $pins $target]
+        if {$trial < [lindex $best 0] - 5.0} {
+          set best [list $trial $feed]
+        }
       }
+      if {[$input getNet] ne [lindex $best 1]} {
+        set previous [$input getNet]
+        $input disconnect
+        $input connect [lindex $best 1]
+        ::model_net $previous
+        ::model_net [lindex $best 1]
+        ::apply_models
+      }
+      puts [format "Port registers, sweep %d: %s (%d) fed from %s; port registers within %.1f ps of the mean (%.1f\
+        before)" $sweep $twig [llength $twig_pins] [[lindex $best 1] getName] [::pins_deviation $pins $target] $start]
     }
-    if {[$input getNet] ne [lindex $best 1]} {
-      set previous [$input getNet]
-      $input disconnect
-      $input connect [lindex $best 1]
-      ::model_net $previous
-      ::model_net [lindex $best 1]
-      ::apply_models
-    }
-    puts [format "Port registers under %s (%d): worst %.1f ps from the mean, fed from %s, now %.1f ps" $twig \
-      [llength $twig_pins] $error [[lindex $best 1] getName] [::pins_deviation $twig_pins $target]]
   }
   set inserted 0
   set late {}
