@@ -3,11 +3,11 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R32 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R33 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
 of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
-its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, and the core reset's
-root), worked through the same way. All fixes are in the specification.
+its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, the core reset's
+root, and the clock repair on the routed top), worked through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
@@ -312,3 +312,19 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        net's tree from the centre. The reset's other fan-out is left to placement.
      - top-r19: setup met after the tree (+0.0 ps at SS); at global route the worst path, -49.0 ps into
        ``side_valid[13]``, is still a reset path, through a gate that the pass does not move (runs/top_r19_route.rst)
+   * - R33
+     - The top's clock tree is repaired only before routing, on estimated wires, and the port budgets were balanced
+       against the mean of the port registers.
+     - On routed top-r19, twig nets of up to 228 um and 25 leaf buffers reached their far loads 106 ps after their
+       driver with 317 ps of slew, registers hung on branch nets of up to 243 um, and the S1 and S14 banks lay
+       +63.6 and -61.2 ps from the clock's mean at SS. The sign-off, and the helper that the SDC sources for the port
+       budgets, count from the mean over every register of the clock, each midway between its early and late arrival.
+     - serious
+     - The ECO round repairs the clock tree on the routed database before the data paths
+       (``flow/fdir_top/clock_eco.tcl``): long twig nets split, far sinks on leaf buffers that keep their arrival,
+       early gated branches and port-register leaves delayed to the clock's mean, late twigs fed from higher up, and
+       bounded useful skew for leaves that capture setup misses; changed nets get a wire model written as SPEF. Hold
+       cells that cost setup after the clock moves are made smaller, and every signal net is routed again
+       (``flow/fdir_top/reroute.tcl``). The round stays off by default until a whole sign-off run judges it.
+     - trials top-r20 and top-r22 (runs/top_r20_eco.rst); the west S1 bank stays about 40 ps late in the round's
+       model, a fault of the tree as built

@@ -415,10 +415,11 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - 150 ps
      - top-r19
    * - top ECO round
-     - off; its trial on top-r14 left setup at -31.7 ps at SS and 395 router markers, its trial on top-r17 was
-       stopped at 10,796 router violations halfway through its first pass, and no sign-off run has judged it
+     - off by default; it now repairs the clock tree and routes every signal net again; its trials on routed
+       top-r19 routed clean but read setup -57.1 and -59.1 ps at SS on their own extraction, and no sign-off run has
+       judged them
      - a judged round
-     - top-r14e
+     - top-r20, top-r22 (runs/top_r20_eco.rst)
 
 Not yet measured are the ``ring_clk`` insertion delay, the insertion delay in the ``shift`` mode, and the top's IR
 drop figure. The top's routed database, and so its hand-off files, will change when these items are closed.

@@ -540,9 +540,10 @@ a change of these buses and their use.
 Setup is closed at SS, 0.63 V, 100 C with on-chip variation, and hold at SS and FF. The SRAM has a typical-only Liberty
 view, derated by 10%. All SRAM timing figures here are therefore estimates.
 
-Port budgets count from the mean clock arrival at the port registers, not from the clock pin. The place of the clock pin
-and the tree's insertion delay therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S14 bank
-(result outputs) must each arrive within 30 ps of their mean. The insertion delay is given in the integration notes once
+Port budgets count from the mean clock arrival over every register of the clock, each register's latency taken midway
+between its early and late arrival, not from the clock pin. The place of the clock pin and the tree's insertion delay
+therefore do not enter them. In exchange the S1 bank (tuple inputs) and the S14 bank (result outputs) must each arrive
+within 30 ps of that mean. The insertion delay is given in the integration notes once
 the top is routed.
 
 .. list-table::
@@ -607,6 +608,16 @@ from M5 as the slice's do; with M5's values the S14 bank was estimated 10.5 ps e
 The core reset's net ``core_reset`` is driven from beside the synchronizer: the gates between the synchronizer's
 output and the net's driver are placed next to it after global placement, so that the net's buffer tree starts at the
 centre (design review R32).
+
+An ECO round on the routed top can repair the tree on extracted wires before it repairs the data paths
+(``flow/fdir_top/clock_eco.tcl``, design review R33): twig nets whose loads see more than 120 ps of slew at SS are
+split into groups of at most six within 40 um (copies beside the driver within 50 um of it, buffers below it beyond);
+registers that see more than 55 ps get leaf buffers fed from the net that keeps their arrival; a clock gate whose
+registers arrive more than 20 ps before the clock's mean, and a leaf of port registers more than 5 ps before it, get
+delay buffers in front; late port twigs are fed from higher up where that lowers the banks' largest deviation; a leaf
+whose registers capture setup misses gets delay bounded by the setup slack of the paths that its registers launch and
+the hold slack at D of the paths that they capture (useful skew). The round is off by default until a whole sign-off
+run judges it (trials top-r20 and top-r22).
 
 The plan's designed trunk (a root at the spine centre, a balanced trunk east and west with a tap at each bank) is not
 built; the tree builder's tree with the passes above stands, and the S1 bank's lateness and the gated branches'

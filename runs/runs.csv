@@ -28,12 +28,14 @@ top-r11,fdir_top,5_1_grt,-114.1,-17297.2,-100.5,648,,,,tuple lanes straight into
 slice-r14,fdir_slice,6_final,7.1,0.0,12.7,0,0,1573.7,9450,rebuild on a new machine; identical to slice-r13; SIGNOFF PASS
 top-r12,fdir_top,5_1_grt,0.0,0.0,-82.2,0,,,29742,column carry (S12); 60 um spine; stray side-band leaf 218 ps late; detailed route not finished in the session
 top-r13,fdir_top,5_1_grt,0.1,0.0,-46.4,0,32,4615.9,29691,stray leaf refed; S1 bank up to 59 ps late; detailed route at 32 violations after pass 15 and unfinished; last ones at the hash bank east edge (93% density)
-top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; whole sign-off run (23 checks pass; slack, electrical, clocks, lvs, routing and drc open; 22 DRC markers at the hash bank east edge): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS
+top-r14,fdir_top,6_final,-54.3,-1251.0,-18.8,0,170,,29101,"lanes out of the hash bank; far leaves on twigs of their own; detailed route capped at 16 passes (170 violations at the hash bank east edge); no ECO round; whole sign-off run (23 checks pass; slack, electrical, clocks, lvs, routing and drc open; 22 DRC markers at the hash bank east edge): setup at SS and hold at FF as given; shift hold -47.9 ps; S1 bank up to +35.6 ps at SS"
 slice-r15,fdir_slice,6_final,6.5,0.0,15.9,0,0,1573.75,9450,spare reach step after the repairs (33.1 to 27.1 um); SIGNOFF PASS (28 checks) in 10 min at 4 threads; placement to views in 48 min at 8 threads
-top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,placement without routability rounds at step 1.05 (3 min); bounded leaf clusters and far sinks moved; S1 bank +35.0 ps after the tree; figures at global route; detailed route stopped in pass 6 at 8671 violations (after pass 5), not signed off
-top-r16,fdir_top,5_1_grt,-116.4,-438.1,,0,,,,regions removed after the placer's stop and spread on (densest tile 0.73 against 0.86); placer without timing mode; column 0's request bank 71 um; strays and far sinks behind clock repeaters; global route kept 5% of tracks; setup misses only on the core reset to columns 2 and 3; detailed route 31192 and 14328 after passes 0 and 1, stopped
-top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,command bank; core reset synchroniser launched 106 ps early; global route keeps 25% of tracks; detailed route clean after 8 passes in 53 min at 9 threads; sign-off without drc: 23 passed, routing and lvs clean; slack (511 setup endpoints at SS from the engine state and S1 lanes to CRC partials), electrical (411 slew pins) and clocks (S14 port skew 65.3 ps, clock slew 139.9 ps at TT) open; no ECO round
+top-r15,fdir_top,5_2_route,-44.3,-103.6,-31.6,0,8671,,31074,"placement without routability rounds at step 1.05 (3 min); bounded leaf clusters and far sinks moved; S1 bank +35.0 ps after the tree; figures at global route; detailed route stopped in pass 6 at 8671 violations (after pass 5), not signed off"
+top-r16,fdir_top,5_1_grt,-116.4,-438.1,,0,,,,"regions removed after the placer's stop and spread on (densest tile 0.73 against 0.86); placer without timing mode; column 0's request bank 71 um; strays and far sinks behind clock repeaters; global route kept 5% of tracks; setup misses only on the core reset to columns 2 and 3; detailed route 31192 and 14328 after passes 0 and 1, stopped"
+top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,"command bank; core reset synchroniser launched 106 ps early; global route keeps 25% of tracks; detailed route clean after 8 passes in 53 min at 9 threads; sign-off without drc: 23 passed, routing and lvs clean; slack (511 setup endpoints at SS from the engine state and S1 lanes to CRC partials), electrical (411 slew pins) and clocks (S14 port skew 65.3 ps, clock slew 139.9 ps at TT) open; no ECO round"
 revb-r17,fdir_top_revb,eco,,,,,,,,revision-B ECO on routed top-r17: change 1 3 spare cells and change 2 13 spare cells (limit 30 each); 36 nets routed again; detailed router 541 and 235 violations after passes 0 and 1 then stopped on DRT-1231 in pass 2; no database written
-top-r18,fdir_top,5_1_grt,-186.5,-4652.5,-13.4,0,,,,command fields back in the hash bank; estimates calibrated on routed top-r17 (signal capacitance x1.22 at placement, M6 and clock wires as routed); repeaters kept in setup repair; slew and capacitance repaired to 80%; far clock sinks on leaves of their own; early port twigs delayed; every miss on the core reset (core_reset driven from 280 um west of its synchroniser); stopped in the first detailed-route pass
-top-r19,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,top-r18 with the gates from the core reset synchroniser to core_reset's driver placed beside it; global route -49.0 ps on one endpoint; detailed route clean after 9 passes in 63 min at 9 threads; whole sign-off run: 26 passed incl. routing lvs and drc; open slack (78 setup endpoints engine state to beat lanes; hold -13.4 ps at FF), electrical (4 slew pins) and clocks (port skew 63.6 ps with S1 late and S14 early; clock slew 117.6 ps at TT); spares 2.39%; no ECO round
+top-r18,fdir_top,5_1_grt,-186.5,-4652.5,-13.4,0,,,,"command fields back in the hash bank; estimates calibrated on routed top-r17 (signal capacitance x1.22 at placement, M6 and clock wires as routed); repeaters kept in setup repair; slew and capacitance repaired to 80%; far clock sinks on leaves of their own; early port twigs delayed; every miss on the core reset (core_reset driven from 280 um west of its synchroniser); stopped in the first detailed-route pass"
+top-r19,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"top-r18 with the gates from the core reset synchroniser to core_reset's driver placed beside it; global route -49.0 ps on one endpoint; detailed route clean after 9 passes in 63 min at 9 threads; whole sign-off run: 26 passed incl. routing lvs and drc; open slack (78 setup endpoints engine state to beat lanes; hold -13.4 ps at FF), electrical (4 slew pins) and clocks (port skew 63.6 ps with S1 late and S14 early; clock slew 117.6 ps at TT); spares 2.39%; no ECO round"
 revb-r19,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,revision-B metal-only ECO on routed top-r19: change 1 3 spare cells and change 2 13 (limit 30 each); no cell added moved or resized; every signal net routed again from the guides; clean after 8 passes in 81 min at 6 threads; whole sign-off run: frozen equiv rtl drc routing lvs goals pass; crossings failed on the entry that named the flag's RTL register and passes alone with the spare flops named; slack clocks electrical carried from revision A (15 slew pins)
+top-r20,fdir_top,eco,-57.1,,-16.2,,0,,,ECO round trial on routed top-r19 (clock steps 1 to 4 and repair; every signal net routed again): clean after 7 passes in 37 min at 14 threads; round's own extraction; port registers +7.5 to +55.8 ps of the clock's mean at SS; clock slew 71.7 ps at TT (3 slice pins); not judged by the sign-off; not taken (runs/top_r20_eco.rst)
+top-r22,fdir_top,eco,-59.1,,-21.1,,0,,,ECO round trial at commit 2fef89d (TOP_ECO_ROUNDS=1): clean after 8 passes in 34 min at 14 threads; round's own extraction; port registers -31.4 to +55.4 ps of the clock's mean at SS (19 beyond 30 ps); clock slew 71.7 ps at TT (3 slice pins); worst setup the core reset synchroniser's lost early launch; not judged by the sign-off; not taken (runs/top_r20_eco.rst)

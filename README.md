@@ -21,7 +21,12 @@ The top is **not signed off**. Its latest build, top-r19 (runs/top_r19_route.rst
 (0 violations after 9 passes in 63 minutes at 9 threads) and its whole sign-off run passed 26 checks, routing, LVS
 and DRC among them. Three stay open: setup (-35.9 ps at SS on 78 endpoints, all from the engine's state to its beat lanes) and
 hold (-13.4 ps at FF), slew (4 pins), and the clock tree (port skew 63.6 ps at SS against 40, clock slew 117.6 ps at TT
-against 60). The ECO round is off. Against top-r17 the setup miss fell from -95.7 to -35.9 ps and from 511 to 78
+against 60). The ECO round is off by default. It now repairs the clock tree on the routed database before the data
+paths and routes every signal net again (design review R33). Two trials on routed top-r19, top-r20 and top-r22
+(runs/top_r20_eco.rst), routed clean in 34 to 37 minutes at 14 threads. On their own extraction, top-r22 had 19
+port registers beyond 30 ps of the clock's mean against 278, and a clock slew of 71.7 ps at TT on 3 slice clock pins
+against 117.6 ps on 37 pins. Setup got worse (-59.1 ps at SS), because the core reset synchronizer lost its early
+launch, so neither trial is taken and no sign-off run has judged them. Against top-r17 the setup miss fell from -95.7 to -35.9 ps and from 511 to 78
 endpoints, and the slew misses from 411 to 4 pins; the spare share is met (2.39%).
 
 What changed in the top's flow since top-r17 (runs/top_r19_route.rst; design review R30 to R32): the command fields are
