@@ -2,7 +2,11 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
-TOP_CORES ?= 8
+# THREADS
+# The placer, the tree builder, the repairs and above all the detailed router give other results at another thread
+# count, so the count is pinned: every stage of the top runs at TOP_CORES, and a run that sets it otherwise is a run
+# of its own.
+TOP_CORES ?= 12
 # The ECO round (flow/fdir_top/route_eco.tcl) repairs the routed database: the clock tree first
 # (flow/fdir_top/clock_eco.tcl), then slews, setup and hold, and it routes every signal net again from the guides.
 # Earlier rounds routed only the nets that they had touched and did not converge: top-r14's round ended its 6 passes
@@ -11,12 +15,12 @@ TOP_CORES ?= 8
 # judged its output: top-r20, its first trial, routed clean but missed setup by 57.1 ps (runs/top_r20_eco.rst).
 TOP_ECO_ROUNDS ?= 0
 # DETAILED ROUTE PASSES
-# On top-r14 the detailed router was at 872 violations after its 10th pass, all but a few in one place at the hash
-# bank's east edge, where each pass ran on one or two threads for 5 to 9 minutes. It stops after this many passes
-# and what is left goes to the sign-off's DRC. The ECO round's router, which routes every signal net again, has no
-# pass limit (TOP_ECO_DRT_PASSES empty): revision B's ECO, which routes the same way, converged after 8 passes on
-# top-r19.
-TOP_DRT_PASSES ?= 16
+# No pass limit. top-r14's router was at 872 violations after its 10th pass, all in one place at the hash bank's
+# east edge, and was capped at 16 passes; since the command bank took that crowding out, the router converged on
+# its own: top-r17 after 8 passes and top-r19 after 9 (runs/top_r19_route.rst). The ECO round's router, which routes
+# every signal net again, has no limit either: revision B's ECO, which routes the same way, converged after 8 passes
+# on top-r19.
+TOP_DRT_PASSES ?=
 TOP_ECO_DRT_PASSES ?=
 
 # SLICE VIEWS
@@ -64,7 +68,7 @@ TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
-TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
+TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH) threads $(TOP_CORES),$(TOP_PLACE_INPUTS))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_GRT_HASH) $(TOP_DRT_PASSES),)
