@@ -295,13 +295,17 @@ its script fails when a spare flop is clocked through a clock gate, is on no cha
 Hand-off views and files
 ------------------------
 
-``make views`` builds both levels to their views (``make slice-gds``, then ``make top-gds``) and then writes the
-pin-order files and spare-cell maps from the same final databases (``make handoff-files``, which fails if a routed
-database is missing). The views go into ``build/LEVEL/views/`` and are not kept in the repository. The pin-order
-files and spare-cell maps go into ``handoff/`` and are kept. The committed ones are slice-r15's and top-r19's: the
-top has 505 signal ports (west 345, north 32, east 52, south 76) and 170 supply straps, and 121 spare clusters of
-965 cells, none used, with its own flops on 5 chains (1,333 to 1,334 flops on the four core-clock chains, 507 on the
-ring-clock chain).
+``make views`` builds both levels to their views (``make slice-gds``, then ``make top-gds``), then revision B's
+(``make revb-views``, from revision A's routed database), and then writes the pin-order files and spare-cell maps
+from the same final databases (``make handoff-files``, which fails if a routed database is missing). ``make signoff``
+runs all of it. The views go into ``build/fdir_slice/views/``, ``build/fdir_top/views/`` and
+``build/fdir_top_revb/views/`` and are not kept in the repository. The slice is the same in both revisions, so
+revision B's slice views are revision A's. The pin-order files and spare-cell maps go into ``handoff/`` and are kept,
+one pair for each level and revision (``LEVEL`` is ``fdir_slice``, ``fdir_top`` or ``fdir_top_revb``). The committed
+ones are slice-r15's, top-r19's and revb-r19's: the top has 505 signal ports (west 345, north 32, east 52, south 76)
+and 170 supply straps, and 121 spare clusters of 965 cells, none used, with its own flops on 5 chains (1,333 to 1,334
+flops on the four core-clock chains, 507 on the ring-clock chain). Revision B's map marks the 16 spare cells that
+its two changes use; its pin order is revision A's.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +326,10 @@ ring-clock chain).
      - ``LEVEL.v``
      - final Verilog netlist with scan stitched
    * - SPEF
-     - ``LEVEL.spef``
-     - parasitics extracted from the final database
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics extracted from the final database; the kit's extraction rules have one corner, so the three files
+       hold the same values, as the sign-off's own extraction does (its wire capacitance is the same at SS, TT and
+       FF)
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the block's constraints, one file for each mode

@@ -4,6 +4,8 @@ CHECK_SLICE_RESULTS := $(CURDIR)/build/fdir_slice/results/asap7/fdir_slice/base
 CHECK_SLICE_REPORTS := $(CURDIR)/build/fdir_slice/reports/asap7/fdir_slice/base
 CHECK_TOP_RESULTS := $(CURDIR)/build/fdir_top/results/asap7/fdir_top/base
 CHECK_TOP_REPORTS := $(CURDIR)/build/fdir_top/reports/asap7/fdir_top/base
+# Where the top's placement starts, for utilization (revision B names revision A's).
+CHECK_TOP_START = $(CHECK_TOP_RESULTS)/3_3_place_gp.odb
 
 # LIBRARIES
 # Every threshold voltage of a corner, as the flow reads them. The top's own database is timed with the slice view
@@ -73,7 +75,7 @@ check-figures-slice:
 	  openroad -exit -no_init -no_splash -threads $(CHECK_CORES) scripts/design_figures.tcl
 
 check-figures-top:
-	FIGURES_ODB=$(CHECK_TOP_DATABASE) FIGURES_START_ODB=$(CHECK_TOP_RESULTS)/3_3_place_gp.odb \
+	FIGURES_ODB=$(CHECK_TOP_DATABASE) FIGURES_START_ODB=$(CHECK_TOP_START) \
 	  openroad -exit -no_init -no_splash -threads $(CHECK_CORES) scripts/design_figures.tcl
 
 # REVISION B MARGIN

@@ -1,13 +1,14 @@
 HANDOFF_DIR ?= $(CURDIR)/handoff
 HANDOFF_ODB_fdir_slice ?= $(CURDIR)/build/fdir_slice/results/asap7/fdir_slice/base/6_final.odb
 HANDOFF_ODB_fdir_top ?= $(CURDIR)/build/fdir_top/results/asap7/fdir_top/base/6_final.odb
-HANDOFF_LEVELS = fdir_slice fdir_top
+HANDOFF_ODB_fdir_top_revb ?= $(CURDIR)/build/fdir_top_revb/6_final.odb
+HANDOFF_LEVELS = fdir_slice fdir_top fdir_top_revb
 
 .PHONY: views handoff-files $(addprefix handoff-files-,$(HANDOFF_LEVELS))
 
 # VIEWS
-# Both levels' views first, then the pin orders and spare-cell maps from the same final databases.
-views: slice-gds top-gds
+# Both levels' views and revision B's first, then the pin orders and spare-cell maps from the same final databases.
+views: slice-gds top-gds revb-views
 	$(MAKE) --no-print-directory handoff-files
 
 # PIN ORDERS AND SPARE-CELL MAPS

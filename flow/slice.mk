@@ -60,7 +60,8 @@ slice-gds: slice-final slice-views
 slice-handoff:
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/fdir_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/fdir_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/fdir_slice.spef
+	rm -f $(SLICE_VIEWS)/fdir_slice.spef
+	$(call copy_corner_spef,$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEWS)/fdir_slice)
 	cp constraints/fdir_slice.sdc $(SLICE_VIEWS)/fdir_slice_func.sdc
 	cp constraints/fdir_slice_shift.sdc $(SLICE_VIEWS)/fdir_slice_shift.sdc
 

@@ -97,10 +97,17 @@ top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
 top-gds: top-final top-views
 	$(MAKE) --no-print-directory top-handoff
 
+# SPEF AT EACH CORNER
+# The kit's extraction rules have one corner, so the flow's extraction serves all three, as in the sign-off, whose
+# extraction gives the same wire capacitance at SS, TT and FF. Each corner still gets its file under its own name,
+# so that a reader's scripts name the corner they load.
+copy_corner_spef = for corner in slow typical fast; do cp $(1) $(2)_$$corner.spef || exit 1; done
+
 top-handoff:
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fdir_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/fdir_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/fdir_top.spef
+	rm -f $(TOP_VIEWS)/fdir_top.spef
+	$(call copy_corner_spef,$(TOP_RESULTS)/6_final.spef,$(TOP_VIEWS)/fdir_top)
 	cp $(TOP_ROOT)/constraints/fdir_top_func.sdc $(TOP_ROOT)/constraints/fdir_top_shift.sdc $(TOP_VIEWS)/
 
 top_stamp = mkdir -p $(TOP_STAMPS) && rm -f $(TOP_STAMPS)/$(1)-* && touch $(TOP_STAMPS)/$(1)-$(2)
@@ -153,16 +160,15 @@ $(TOP_STAMPS)/final-$(TOP_FINAL_HASH): $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
 	$(call top_stamp,final,$(TOP_FINAL_HASH))
 
 # HAND-OFF VIEWS
-# The top's own abstract and timing views, one corner a session, as for the slice.
+# The top's own abstract and timing views, one corner a session, as for the slice. write_top_views takes the flow's
+# variables, the final database and SPEF without their extension, the views folder and the thread count.
 TOP_VIEWS = $(TOP_BUILD)/views
+write_top_views = mkdir -p $(3) && for corner in slow typical fast; do \
+  VIEW_VARS=$(1) VIEW_CORNER=$$corner VIEW_ODB=$(2).odb VIEW_SPEF=$(2).spef VIEW_DIR=$(3) VIEW_PROPAGATED=1 \
+  openroad -exit -no_init -threads $(4) $(TOP_COMMON)/write_views.tcl || exit 1; done
 $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 	$(TOP_ORFS) vars
-	mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	  VIEW_VARS=$(TOP_VARS) VIEW_CORNER=$$corner VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_VIEWS) VIEW_PROPAGATED=1 \
-	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_COMMON)/write_views.tcl || exit 1; \
-	done
+	$(call write_top_views,$(TOP_VARS),$(TOP_RESULTS)/6_final,$(TOP_VIEWS),$(TOP_CORES))
 	$(call top_stamp,views,$(TOP_VIEWS_HASH))
 
 # CHECKS
@@ -178,10 +184,12 @@ top-picture:
 
 # SIGN-OFF
 # The whole top from its sources to GDS, on the slice's own views, then every check of the sign-off.
+# Six jobs leave nine threads to revision B's ECO, which make signoff runs beside it.
 TOP_SIGNOFF_CONFIG ?= signoff/fdir_top.toml
+TOP_SIGNOFF_JOBS ?= 6
 top-signoff: top-gds
 	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_BUILD)/signoff_full \
-	  -D slice_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_SLICE_VIEWS)) -j $(TOP_CORES)
+	  -D slice_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_SLICE_VIEWS)) -j $(TOP_SIGNOFF_JOBS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
