@@ -80,7 +80,13 @@ top-r19's final database. Verdicts:
 flop ``spare_93_flop0``, which the script chose, and it takes ``held_result`` on the same enable from the synchronised
 acknowledge as the status register. The entry now names the spare flops (``spare_*_flop*``) with that reason; run
 alone on the same database (``--only crossings``), the check passed, 7 of 7 items. With that entry the whole run's
-verdict would be OPEN on the rows that revision B carries over from revision A; the whole run has not been repeated.
+verdict would be OPEN on the rows that revision B carries over from revision A.
+
+The whole run was then repeated on the same database with the corrected entry (``signoff run
+signoff/fdir_top_revb.toml --record``, ``-j 8``, about 75 minutes, ``drc`` 44 of them). It ended in ``SIGNOFF OPEN``:
+27 checks passed, ``crossings`` (7 of 7 items), ``frozen``, ``equiv``, ``rtl``, ``drc``, ``routing``, ``lvs`` and
+``goals`` among them, and ``slack``, ``clocks`` and ``electrical`` are open on the pending rows, with the same figures
+as above. Its figures lay within 2% of ``runs/signoff.csv``, so the file did not change.
 
 The slack, electrical and clock rows of revision B are in ``signoff/pending``: they are revision A's misses, carried
 over with the same cells, and the routes that the ECO laid again moved the worst setup path to a core reset path into

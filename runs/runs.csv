@@ -36,6 +36,6 @@ top-r17,fdir_top,6_final,-95.7,-15210.0,-25.5,0,0,5312.9,28848,"command bank; co
 revb-r17,fdir_top_revb,eco,,,,,,,,revision-B ECO on routed top-r17: change 1 3 spare cells and change 2 13 spare cells (limit 30 each); 36 nets routed again; detailed router 541 and 235 violations after passes 0 and 1 then stopped on DRT-1231 in pass 2; no database written
 top-r18,fdir_top,5_1_grt,-186.5,-4652.5,-13.4,0,,,,"command fields back in the hash bank; estimates calibrated on routed top-r17 (signal capacitance x1.22 at placement, M6 and clock wires as routed); repeaters kept in setup repair; slew and capacitance repaired to 80%; far clock sinks on leaves of their own; early port twigs delayed; every miss on the core reset (core_reset driven from 280 um west of its synchroniser); stopped in the first detailed-route pass"
 top-r19,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"top-r18 with the gates from the core reset synchroniser to core_reset's driver placed beside it; global route -49.0 ps on one endpoint; detailed route clean after 9 passes in 63 min at 9 threads; whole sign-off run: 26 passed incl. routing lvs and drc; open slack (78 setup endpoints engine state to beat lanes; hold -13.4 ps at FF), electrical (4 slew pins) and clocks (port skew 63.6 ps with S1 late and S14 early; clock slew 117.6 ps at TT); spares 2.39%; no ECO round"
-revb-r19,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,revision-B metal-only ECO on routed top-r19: change 1 3 spare cells and change 2 13 (limit 30 each); no cell added moved or resized; every signal net routed again from the guides; clean after 8 passes in 81 min at 6 threads; whole sign-off run: frozen equiv rtl drc routing lvs goals pass; crossings failed on the entry that named the flag's RTL register and passes alone with the spare flops named; slack clocks electrical carried from revision A (15 slew pins)
+revb-r19,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,revision-B metal-only ECO on routed top-r19: change 1 3 spare cells and change 2 13 (limit 30 each); no cell added moved or resized; every signal net routed again from the guides; clean after 8 passes in 81 min at 6 threads; whole sign-off run: frozen equiv rtl drc routing lvs goals pass; crossings failed on the entry that named the flag's RTL register; repeated whole run with the spare flag flop named: SIGNOFF OPEN, 27 passed incl. crossings; slack clocks electrical carried from revision A (15 slew pins)
 top-r20,fdir_top,eco,-57.1,,-16.2,,0,,,ECO round trial on routed top-r19 (clock steps 1 to 4 and repair; every signal net routed again): clean after 7 passes in 37 min at 14 threads; round's own extraction; port registers +7.5 to +55.8 ps of the clock's mean at SS; clock slew 71.7 ps at TT (3 slice pins); not judged by the sign-off; not taken (runs/top_r20_eco.rst)
 top-r22,fdir_top,eco,-59.1,,-21.1,,0,,,ECO round trial at commit 2fef89d (TOP_ECO_ROUNDS=1): clean after 8 passes in 34 min at 14 threads; round's own extraction; port registers -31.4 to +55.4 ps of the clock's mean at SS (19 beyond 30 ps); clock slew 71.7 ps at TT (3 slice pins); worst setup the core reset synchroniser's lost early launch; not judged by the sign-off; not taken (runs/top_r20_eco.rst)

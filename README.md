@@ -42,12 +42,11 @@ Revision B is written as patches to the frozen RTL and testbench (`eco/revision_
 bench, coverage and mutants pass on the patched copy. Its metal-only ECO now has a routed database (revb-r19,
 runs/revb_r19_eco.rst, commit 349c1b5): on routed top-r19 it changed 3 spare cells for the forced miss and 13 for the
 insert-failed flag (limit 30 each), added, moved and resized no cell, and routed every signal net again from the
-guides, clean after 8 passes. Its whole sign-off run (`signoff/fdir_top_revb.toml`) passed the frozen check (base layers,
-placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL, `drc` and the
-cell-change goals, and ended in `SIGNOFF FAIL` on `crossings`, whose entry named the flag by its RTL register; with
-the entry naming the spare flag flop, `crossings` passed in a run of its own. It carries revision A's open setup, hold
-and clock misses and 15 slew pins. Revision B is not
-signed off either. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
+guides, clean after 8 passes. Its whole sign-off run (`signoff/fdir_top_revb.toml`, repeated with the
+crossing entry that names the spare flag flop) ended in `SIGNOFF OPEN` with 27 checks passed: the frozen check (base
+layers, placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL,
+`crossings`, `drc` and the cell-change goals among them. It carries revision A's open setup, hold and clock misses and
+15 slew pins. Revision B is not signed off either. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
 records in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
