@@ -80,13 +80,13 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
      - spread of the port registers about the mean
      - run
    * - ``fdir_top`` ``core_clk``
-     - 631.4 ps at SS (sign-off, port registers)
+     - 631.4 ps at SS, 496.6 ps at TT, 423.8 ps at FF (sign-off, every register of the clock)
      - S1 bank -7.8 to +63.6 ps and S14 bank -61.2 to -48.1 ps at SS (FF not measured)
      - top-r19, routed (``make check-port-banks-slow``)
    * - ``fdir_top`` ``ring_clk``
-     - not measured
-     - not measured
-     -
+     - 253.0 ps at SS, 195.0 ps at TT, 164.7 ps at FF
+     - 17.3 ps of port skew at SS, 12.3 at TT, 9.8 at FF, against the sign-off's 250 ps for ``ring_clk``
+     - top-r19, whole sign-off run
    * - ``fdir_slice`` ``core_clk``
      - 262.9 ps at SS, 204.8 ps at TT, 173.2 ps at FF
      - 38.6 ps of port skew at SS, against the sign-off's 40 ps
@@ -94,7 +94,8 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
 
 The top's figures are means over all of its own ``core_clk`` registers, on extracted parasitics. The S1 bank captures
 the tuple inputs and the S14 bank launches the results. The specification allows each bank 30 ps from the mean, so
-the S1 bank misses at SS. The insertion delay in the ``shift`` mode has not been reported for either level.
+the S1 bank misses at SS. In the ``shift`` mode the sign-off reports the same mean arrivals at both levels, since the
+trees are the same and only the case analysis on ``scan_enable`` changes.
 
 Port timing
 -----------
@@ -247,8 +248,8 @@ Because the drops of the two levels add, it is split between them.
      - run
    * - ``fdir_top``, M7 landing points to the slices' pins
      - 2.0% (14 mV at 0.7 V)
-     - the sign-off's ``ir`` check passed, and its figure is not in the record
-     - top-r14
+     - 1.25% (8.76 mV), the whole block with the slices as the sign-off's ``ir`` check reads it
+     - top-r19, whole sign-off run
    * - ``fdir_slice``, from its M6 pins
      - 1.0% (7 mV at 0.7 V)
      - 0.48%
@@ -256,7 +257,7 @@ Because the drops of the two levels add, it is split between them.
 
 Each SRAM is counted at about 3.5 mW, the platform Liberty's figure (estimate), so the 96 SRAMs alone take about
 335 mW. One slice takes 54.6 mW at TT on the testbench workload (slice-r15), 42.9 mW of it in its SRAMs
-(slice-r13). The top's whole sign-off run reports 471.8 mW (top-r14, ``runs/signoff.csv``). The record does not
+(slice-r13). The top's whole sign-off run reports 480.2 mW (top-r19, ``runs/signoff.csv``). The record does not
 split that figure between the top's own cells and the slices.
 
 Spare cells
@@ -375,7 +376,13 @@ check-revision-b``; 127.5 ps on top-r17, 116.1 ps on top-r14). The flag uses a `
 status register. Revision B's database from routed top-r19 (revb-r19, runs/revb_r19_eco.rst) uses 3 spare
 cells for the forced miss and 13 for the flag, ``spare_93_flop0`` among them as the flag register, with every signal
 net routed again; the sign-off's frozen check found the base layers, placement, pins, pin order and outline those of
-revision A. Its views, pin order and spare-cell map have not been written yet.
+revision A. Its views are written by ``make revb-views`` and its pin order and spare-cell map by ``make
+handoff-files``; the committed ``handoff/fdir_top_revb_*`` files are revb-r19's. ``make checks-revb`` runs the
+project's own checks on revision B's routed netlist; on revb-r19 every scan chain shifted (37 chains, longest
+1,334), the design figures passed (SLVT 16.66%, spares 2.39% of cell area, reach 22.9 um), flat timing read
+``func`` setup -40.0 ps and hold +13.7 ps at SS, hold -14.7 ps at FF, ``shift`` hold +13.7 ps at SS and -9.4 ps at
+FF, and the S1 and S14 banks lay at -8.2 to +65.3 ps and -61.6 to -48.5 ps of the mean at SS: revision A's misses,
+carried over.
 
 Open items
 ----------
@@ -426,6 +433,11 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
        judged them
      - a judged round
      - top-r20, top-r22 (runs/top_r20_eco.rst)
+   * - revision B setup at SS, hold at FF, slew, clocks
+     - setup -40.0 ps (77 endpoints), hold -15.5 ps, 15 slew pins (``spare_93_nand2/A`` 356 ps among them, an input
+       of the insert-failed flag's spare logic), port skew 65.3 ps and clock slew 116.4 ps: revision A's tree and
+       misses, carried over by a change that reuses revision A's cells
+     - as revision A
+     - revb-r19 (runs/revb_r19_eco.rst)
 
-Not yet measured are the ``ring_clk`` insertion delay, the insertion delay in the ``shift`` mode, and the top's IR
-drop figure. The top's routed database, and so its hand-off files, will change when these items are closed.
+The top's routed database, and so its hand-off files, will change when these items are closed.

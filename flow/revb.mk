@@ -39,7 +39,7 @@ REVB_BASE_ODB = $(TOP_RESULTS)/6_final.odb
 REVB_BASE_SDC = $(TOP_RESULTS)/6_final.sdc
 # No pass limit: the router routes every signal net again and stops when it converges (flow/fdir_top/revision_b_eco.tcl).
 REVB_DRT_PASSES ?=
-# The ECO's router gives other results at another thread count, so the count is pinned and part of the stage's hash.
+# The ECO's thread count is pinned and part of the stage's hash, so that the stage repeats exactly (flow/top.mk).
 # Nine threads leave six to revision A's sign-off run, which make signoff runs beside it.
 REVB_CORES ?= 9
 

@@ -3,9 +3,10 @@ TOP_BUILD = $(TOP_ROOT)/build/fdir_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fdir_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 # THREADS
-# The placer, the tree builder, the repairs and above all the detailed router give other results at another thread
-# count, so the count is pinned: every stage of the top runs at TOP_CORES, and a run that sets it otherwise is a run
-# of its own.
+# The count is pinned, and part of the placement hash, so that a run repeats exactly: every stage of the top runs
+# at TOP_CORES, and a run that sets it otherwise is a run of its own. The flow has shown no dependence on it so
+# far: top-r23, built at 12 threads from a clean checkout, gave top-r19's databases (6 to 9 threads) stage by stage,
+# the detailed route's included (runs/top_r23_rebuild.rst).
 TOP_CORES ?= 12
 # The ECO round (flow/fdir_top/route_eco.tcl) repairs the routed database: the clock tree first
 # (flow/fdir_top/clock_eco.tcl), then slews, setup and hold, and it routes every signal net again from the guides.
