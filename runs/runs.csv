@@ -39,3 +39,5 @@ top-r19,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"top-r18 with the g
 revb-r19,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,revision-B metal-only ECO on routed top-r19: change 1 3 spare cells and change 2 13 (limit 30 each); no cell added moved or resized; every signal net routed again from the guides; clean after 8 passes in 81 min at 6 threads; whole sign-off run: frozen equiv rtl drc routing lvs goals pass; crossings failed on the entry that named the flag's RTL register; repeated whole run with the spare flag flop named: SIGNOFF OPEN, 27 passed incl. crossings; slack clocks electrical carried from revision A (15 slew pins)
 top-r20,fdir_top,eco,-57.1,,-16.2,,0,,,ECO round trial on routed top-r19 (clock steps 1 to 4 and repair; every signal net routed again): clean after 7 passes in 37 min at 14 threads; round's own extraction; port registers +7.5 to +55.8 ps of the clock's mean at SS; clock slew 71.7 ps at TT (3 slice pins); not judged by the sign-off; not taken (runs/top_r20_eco.rst)
 top-r22,fdir_top,eco,-59.1,,-21.1,,0,,,ECO round trial at commit 2fef89d (TOP_ECO_ROUNDS=1): clean after 8 passes in 34 min at 14 threads; round's own extraction; port registers -31.4 to +55.4 ps of the clock's mean at SS (19 beyond 30 ps); clock slew 71.7 ps at TT (3 slice pins); worst setup the core reset synchroniser's lost early launch; not judged by the sign-off; not taken (runs/top_r20_eco.rst)
+top-r23,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"clean checkout of 21f2d30 at the pinned 12 threads without a detailed-route pass limit: same databases as top-r19 stage by stage (SHA-1 from placement to fill), 75 min synthesis to GDS; make signoff rehearsal with stamps current: top SIGNOFF OPEN 27 passed (75 min at -j 6) beside revision B's build (74 min); figures as top-r19 (runs/top_r23_rebuild.rst)"
+revb-r23,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,"revision-B ECO in the make signoff rehearsal on top-r23 at the pinned 9 threads: netlist and database byte for byte revb-r19's; whole sign-off run SIGNOFF OPEN, 28 passed (37 min at -j 12); make checks-revb: scan shift and design figures pass, flat timing and banks miss as revision A (runs/top_r23_rebuild.rst)"

@@ -18,7 +18,9 @@ The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF 
 flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um.
 
 The top is **not signed off**. Its latest build, top-r19 (runs/top_r19_route.rst, commit 0c2cfa8), routes clean
-(0 violations after 9 passes in 63 minutes at 9 threads) and its whole sign-off run passed 26 checks, routing, LVS
+(0 violations after 9 passes in 63 minutes at 9 threads). top-r23 rebuilt it from a clean checkout at the pinned 12
+threads in 75 minutes and gave the same databases, stage by stage (runs/top_r23_rebuild.rst), so top-r19's figures
+are what the flow gives. top-r19's whole sign-off run passed 26 checks, routing, LVS
 and DRC among them. Three stay open: setup (-35.9 ps at SS on 78 endpoints, all from the engine's state to its beat lanes) and
 hold (-13.4 ps at FF), slew (4 pins), and the clock tree (port skew 63.6 ps at SS against 40, clock slew 117.6 ps at TT
 against 60). The ECO round is off by default. It now repairs the clock tree on the routed database before the data
@@ -46,7 +48,13 @@ guides, clean after 8 passes. Its whole sign-off run (`signoff/fdir_top_revb.tom
 crossing entry that names the spare flag flop) ended in `SIGNOFF OPEN` with 27 checks passed: the frozen check (base
 layers, placement, pins, pin order and outline kept from revision A), `equiv` and `rtl` against revision B's RTL,
 `crossings`, `drc` and the cell-change goals among them. It carries revision A's open setup, hold and clock misses and
-15 slew pins. Revision B is not signed off either. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
+15 slew pins. Revision B is not signed off either. In the `make signoff` rehearsal (runs/top_r23_rebuild.rst)
+revision B's build from top-r23 gave revb-r19's netlist and database byte for byte, and its sign-off run passed 28
+checks with the same three rows open; its views and hand-off files are now written by `make revb-views` and `make
+handoff-files`, and its own checks by `make checks-revb`.
+
+Release 1.0 has not been made yet: it is one `make signoff` from an empty build folder of the release commit, which
+the rehearsal puts at about 4 h 10 min. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
 records in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
@@ -59,7 +67,7 @@ records in `runs/`.
 | slice setup at SS / hold at FF, sign-off | 0 ps | +6.5 / +15.9 ps | slice-r15 11a92b2 |
 | slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 |
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
-| top global placement time | fit a session | 1 min 21 s; synthesis to GDS in about 1 h 45 min at 6 to 9 threads (78 min of placement and 5 h of detailed route on top-r14) | top-r19 0c2cfa8 |
+| top run time, synthesis to GDS | fit a session (aim: 3 h at 14 threads) | 75 min at 12 threads from a clean checkout: placement 59 s, clock tree 8 min 30 s, global route 12 min 25 s, detailed route 42 min (78 min of placement and 5 h of detailed route on top-r14) | top-r23 21f2d30 |
 | top setup at SS, sign-off | 0 ps | -35.9 ps, 78 endpoints (engine state to beat lanes) | top-r19 0c2cfa8, whole sign-off run |
 | top hold at FF / in shift mode, sign-off | 0 ps | -13.4 ps (`beat_lanes[259]` to `beat_lanes_s1[3]` of lane group 8) / the same in shift mode | top-r19 0c2cfa8, whole sign-off run |
 | top slew and capacitance at SS, sign-off | Liberty and SDC limits | 4 slew pins (worst 394 ps against 320), no capacitance pin | top-r19 0c2cfa8, whole sign-off run |
@@ -74,6 +82,8 @@ records in `runs/`.
 | revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 13; none (sign-off goals) | revb-r19 349c1b5 |
 | revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r19 349c1b5, whole sign-off run |
 | revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | -40.0 / -15.5 ps, 15 slew pins (revision A's tree and misses carry over) | revb-r19 349c1b5, whole sign-off run |
+| revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 16 spare cells marked used | revb-r19 9dc6f9d, again in revb-r23 2ef850a |
+| revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS; flat timing func setup -40.0 ps at SS, hold -14.7 ps at FF, shift hold -9.4 ps at FF; S1 and S14 banks missed as in revision A | revb-r23 2ef850a |
 | top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
 | SLVT share of cells | at most 28% | slice 12.17%, top 16.66% routed | slice-r15, top-r19 (`make check-figures-slice`, `check-figures-top`) |
 | spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.39%, 22.9 um routed | slice-r15 11a92b2, top-r19 0c2cfa8 (`make check-figures-slice`, `check-figures-top`) |
@@ -95,18 +105,27 @@ runs the landing checks that CI runs: the lock of the specification's limits, th
 on both levels, the four-state Icarus run, the slice flow through global placement with its own checks, and the early
 sign-off of both levels. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels from the sources to GDS and views (`make slice-gds`, then `make top-gds` on the
-slice's views), runs the whole `signoff run` on each level and then the project's own checks (`make checks`: scan
-shift through every chain of the routed netlists, flat timing across the hierarchy in both modes at SS and FF, the
-design figures, the revision-B margin and the S1 and S14 banks' arrival against the specification's 30 ps, which the
-sign-off's clock check holds only to 40 ps). At 8 threads the slice takes about 50 minutes from synthesis to its views
-and its sign-off run 10 minutes at `-j 4` (slice-r15). The top takes about 8 minutes from synthesis to the legal placement, 12 for the clock tree, 15 for global routing and
-63 for the detailed route (top-r19, 6 to 9 threads beside another run), and its whole sign-off run took about 60
-minutes at `-j 8`, `drc` 57 of them. Each stage is stamped with a hash of its inputs,
-so a rerun starts from the first stage whose inputs changed, for example `make top-route`. The hand-off views (LEF,
-Liberty at SS, TT and FF, GDS, netlist, SPEF and the SDC of each mode) are written to `build/fdir_slice/views` and
-`build/fdir_top/views`, and `make handoff-files` writes each level's pin order and spare-cell map into `handoff/` from
-its routed database (`make views` runs all of it).
+`make signoff` rebuilds everything from the sources and signs it off, in three steps that keep the machine's cores
+busy: the slice to its views, then the top to its views on the slice's views, with the slice's whole `signoff run`
+beside the top's build; then revision A's whole sign-off run beside revision B's ECO, final report and views; then
+revision B's whole sign-off run beside the project's own checks on revision A, then those checks on revision B
+(`make checks-revb`) and the hand-off files. The own checks (`make checks`) are scan shift through every chain of the
+routed netlists, flat timing across the hierarchy in both modes at SS and FF, the design figures, the revision-B
+margin and the S1 and S14 banks' arrival against the specification's 30 ps, which the sign-off's clock check holds only
+to 40 ps. Each part's log and exit status go to `build/signoff_logs`, and the target fails if any part failed.
+Thread counts are pinned, so that a run repeats exactly (top-r23 showed no dependence on them so far): the slice builds at 8 threads, the top at 12
+(`TOP_CORES`) and revision B's ECO at 9 (`REVB_CORES`). In the rehearsal of top-r23
+(runs/top_r23_rebuild.rst), a clean checkout built the top in 75 minutes at 12 threads; with the build stamps then
+current, `make signoff` took 2 h 5 min: the slice's sign-off run 4 minutes, revision A's 75 minutes at `-j 6` beside
+revision B's build (74 minutes, its ECO's route 63 of them), revision B's 37 minutes at `-j 12` beside revision A's
+own checks (10 minutes), and revision B's own checks 9 minutes. With the slice's 50 minutes from synthesis to views
+(slice-r15), a run from an empty build folder should take about 4 h 10 min (an estimate; no such run has been made yet).
+
+Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs changed, for
+example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF under each corner's
+name and the SDC of each mode) are written to `build/fdir_slice/views`, `build/fdir_top/views` and
+`build/fdir_top_revb/views`, and `make handoff-files` writes each level's and revision's pin order and spare-cell map
+into `handoff/` from its routed database (`make views` runs all of it).
 
 ## Tools
 
