@@ -41,3 +41,4 @@ top-r20,fdir_top,eco,-57.1,,-16.2,,0,,,ECO round trial on routed top-r19 (clock 
 top-r22,fdir_top,eco,-59.1,,-21.1,,0,,,ECO round trial at commit 2fef89d (TOP_ECO_ROUNDS=1): clean after 8 passes in 34 min at 14 threads; round's own extraction; port registers -31.4 to +55.4 ps of the clock's mean at SS (19 beyond 30 ps); clock slew 71.7 ps at TT (3 slice pins); worst setup the core reset synchroniser's lost early launch; not judged by the sign-off; not taken (runs/top_r20_eco.rst)
 top-r23,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"clean checkout of 21f2d30 at the pinned 12 threads without a detailed-route pass limit: same databases as top-r19 stage by stage (SHA-1 from placement to fill), 75 min synthesis to GDS; make signoff rehearsal with stamps current: top SIGNOFF OPEN 27 passed (75 min at -j 6) beside revision B's build (74 min); figures as top-r19 (runs/top_r23_rebuild.rst)"
 revb-r23,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,"revision-B ECO in the make signoff rehearsal on top-r23 at the pinned 9 threads: netlist and database byte for byte revb-r19's; whole sign-off run SIGNOFF OPEN, 28 passed (37 min at -j 12); make checks-revb: scan shift and design figures pass, flat timing and banks miss as revision A (runs/top_r23_rebuild.rst)"
+top-r24,fdir_top,eco,-41.6,,-4.0,,0,,,"ECO round without its clock steps (ECO_CLOCK=0) on top-r23's filled database at 14 threads: 139 delay cells, 65 cells resized, 24 slew buffers; clean after 8 passes in 43 min; round's own extraction: hold at FF -13.4 to -4.0 ps and slew 4 pins to 1, setup 5.7 ps worse; not judged by the sign-off; not taken (runs/top_r20_eco.rst)"

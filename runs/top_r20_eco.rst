@@ -85,6 +85,27 @@ against 567.0 ps at the capture, so the early launch was lost again through the 
 improved the port banks (19 registers beyond 30 ps against 278) and the clock slew (3 pins, all slice clock pins,
 against 37), and made setup and hold worse than top-r19's routed database. It is not taken.
 
+top-r24 (the round without its clock steps, commit 22e9670)
+-----------------------------------------------------------
+
+Since the clock steps cost setup in top-r20 and top-r22, one round ran with ``ECO_CLOCK=0`` (far sinks as built,
+slew repair, setup repair, hold repair and delay cells, every signal net routed again) on top-r23's filled database
+(the same as top-r19's), at 14 threads, from the script directly, with its output kept outside the build.
+
+.. code-block:: text
+
+   repair (round's model)        setup -35.9 to -1.8 ps at SS on the routed extraction with the changes unrouted
+                                 (65 cells resized, 58 of them to a faster threshold voltage); 24 slew buffers;
+                                 139 delay cells on 139 endpoints short of hold at FF; one cell legalised 187.6 um
+                                 away
+   detailed route (14 threads)   15,439 / 3,227 / 2,563 / 118 / 9 / 1 / 1 / 0 violations, 43 min 6 s
+   round's own timing            setup -41.6 ps at SS, hold -4.0 ps at FF (+24.2 ps at SS), 1 slew pin
+
+The round's hold repair worked: hold at FF went from -13.4 to -4.0 ps and slew from 4 pins to 1. Setup came out
+5.7 ps worse than top-r19's, where the round's model had seen it nearly met, so its model of the changed wires
+was too optimistic again. The worst paths after the route, and the cell that moved 187.6 um, have not been read
+yet. Nothing here was judged by the sign-off, and the round stays off.
+
 What stays open
 ---------------
 
