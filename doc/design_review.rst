@@ -3,11 +3,12 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R33 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R34 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
 of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
 its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, the core reset's
-root, and the clock repair on the routed top), worked through the same way. All fixes are in the specification.
+root, the clock repair on the routed top, and the designed trunk of the top's clock), worked through the same
+way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
@@ -328,3 +329,21 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        (``flow/fdir_top/reroute.tcl``). The round stays off by default until a whole sign-off run judges it.
      - trials top-r20 and top-r22 (runs/top_r20_eco.rst); the west S1 bank stays about 40 ps late in the round's
        model, a fault of the tree as built
+   * - R34
+     - The tree builder's H-tree serves a block as wide as it is high; the top's spine is 917 um wide and 60 um high.
+     - The builder splits its region in x and y by turns, and its y splits move almost nothing on the spine, so its
+       last level ended on 16 points with regions about 115 um wide: on top-r25's clock-tree database (estimated at
+       SS) each of those nets fed up to 25 leaf buffers over up to 223 um, with up to 494 ps of slew at their inputs
+       and 150 ps of spread among the leaves of one net, and the core clock's registers spread from 730 to 960 ps
+       (standard deviation 43.1 ps). The S1 bank reached +36.2 ps of the mean. Routed (top-r19), the banks lay
+       +63.6 and -61.2 ps from the mean, and the worst setup path launched from a leaf 158.5 ps behind its twig.
+     - serious
+     - The register tree's upper levels are rebuilt after the tree builder (``flow/fdir_top/trunk.tcl``): a binary
+       trunk in x only from the root buffer at the spine's centre to 16 taps 55.9 um apart, the edges of each level
+       equally long with the same number of repeaters, twigs of at most 8 leaf buffers, every leaf the same number of
+       buffers from the root; once the other passes are done, taps more than 10 ps early get copies of their buffer
+       in front, and the delay chain above the root loses buffers while that brings the leaves nearer their old mean
+       arrival, against which the slices were balanced. The port-twig passes are skipped on the trunk. The core reset's synchroniser launches early through
+       a leaf buffer of its own. Far registers go only to a leaf within 25 um and of fewer than 24 pins, else to a
+       new leaf fed from the nearest twig.
+     - clock-tree stage and global route of top-r26 to top-r32 (runs/top_r26_trunk.rst); not signed off yet

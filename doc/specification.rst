@@ -576,17 +576,35 @@ register tree, with no separate macro tree. The ring tree is local to the ring n
 
 The top's core tree as the flow builds it: the clock pin's root buffer at the north end of the centre channel, a chain
 of BUFx16f delay buffers that matches the slices' insertion delay (8 on top-r16 and top-r17, about 160 ps at SS), and
-below it the tree builder's balanced tree of BUFx12f over leaf clusters of at most 20 registers within 40 um. Four
-passes in the clock-tree stage then change it (``flow/fdir_top/post_cts.tcl``):
+below it the register tree. The tree builder's H-tree splits its region in x and y by turns; on the spine, 917 um
+wide and 60 um high, its y splits move almost nothing, so its last level ended on 16 points with regions about
+115 um wide, each feeding up to 25 leaf buffers over up to 223 um (design review R34). The register tree's upper
+levels are therefore rebuilt as a designed trunk (``flow/fdir_top/trunk.tcl``), and the tree builder keeps only its
+leaf clusters of at most 20 registers within 40 um, its gated branches and the slices' early tree:
+
+- from the register tree's root buffer at the spine's centre, a binary tree in x only, four levels deep, to 16 taps
+  55.9 um apart on the spine's axis; the two edges of a node are equally long (224, 112, 56 and 28 um from the root
+  down), with 3, 1, 0 and 0 BUFx16f repeaters on every edge of a level, so that each tap is the same wire and the
+  same number of buffers from the root;
+- each tap feeds the leaf buffers of its slot through twig buffers (BUFx12f) of at most 8 leaf buffers, grouped along
+  x, so every leaf is the same number of buffers from the root; a tap drives one to five twigs;
+- once the passes below are done, a tap whose twigs are clocked more than 10 ps before the latest tap's gets copies
+  of its buffer in series in front of it, beside it (the west half's twigs were clocked 20.7 ps after the east
+  half's on top-r26, before this step).
+
+The passes of the clock-tree stage (``flow/fdir_top/post_cts.tcl``):
 
 - a stray leaf buffer, hung on a branch more than 200 um away through single-load buffers or clock-net repeaters, is
-  fed beside the nearest leaf of its clock and clock gate, and the repeaters left without a load go;
+  fed beside the nearest leaf of its clock and clock gate, and the repeaters left without a load go (with the trunk
+  there are none);
 - a register more than 50 um from its leaf buffer, or behind repeaters (``wire`` or ``max_length``) under it, moves
-  to a nearer leaf, or, where no leaf within 25 um or half the distance can take it, gets a leaf buffer of its own fed
-  beside its leaf (a sibling at the same depth);
-- the twigs over port registers are fed again, or split, where that brings the S1 and S14 banks nearer their mean,
-  and a twig that still arrives more than 10 ps early, and drives only leaf buffers, gets up to three copies of
-  itself in series in front of it;
+  to a leaf within 25 um that drives fewer than 24 pins, or else gets a leaf buffer of its own fed from the nearest
+  twig (18 on top-r30);
+- without the trunk only (``TOP_TRUNK`` = 0), the twigs over port registers are fed again, or split, where that
+  brings the S1 and S14 banks nearer their mean, and a twig that still arrives more than 10 ps early, and drives only
+  leaf buffers, gets up to three copies of itself in series in front of it; on the trunk this pass fed a twig of
+  120 registers, one of them a port register, from a net 50 ps earlier (top-r29), and the trunk balances the banks
+  by its build;
 - the core reset's synchronizer launches early (below).
 
 On top-r16's clock-tree database the spine's 5,249 core-clock registers arrive between 708 and 820 ps at SS (median
@@ -596,8 +614,10 @@ derates apply to it: on the reset path of R29 the launch clock arrived at 752 ps
 
 One skew is deliberate. The second stage of the core reset's synchronizer, at the spine centre, drives the synchronous
 resets of the whole spine within one cycle, and its paths to the east columns' broadcast copies missed setup by up to
-116.4 ps at global route (top-r16). Its clock pin is moved up its own path from the root to the first net whose
-arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps on top-r16, 106 ps on top-r17).
+116.4 ps at global route (top-r16). Its clock pin gets a leaf buffer of its own beside it, fed from the first net up
+its own path from the root whose arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps
+on top-r16, 106 ps on top-r17, both without the buffer; 177.7 ps on top-r29, six nets up, since on the trunk the
+synchronizer's tap is reached through the west half's first node).
 It is not a port register, so the 30 ps bank limit does not bind it. The reset paths to registers near it lose the
 same hold slack, which the flow's hold repair restores in both modes.
 
@@ -619,9 +639,15 @@ whose registers capture setup misses gets delay bounded by the setup slack of th
 the hold slack at D of the paths that they capture (useful skew). The round is off by default until a whole sign-off
 run judges it (trials top-r20 and top-r22).
 
-The plan's designed trunk (a root at the spine centre, a balanced trunk east and west with a tap at each bank) is not
-built; the tree builder's tree with the passes above stands, and the S1 bank's lateness and the gated branches'
-balance are listed as open where a run measured them.
+The trunk was judged at the clock-tree stage and at global route (runs/top_r26_trunk.rst), not yet routed. On the
+clock-tree database, estimated at SS, the core clock's registers spread with a standard deviation of 12.4 ps against
+43.1 ps with the tree builder's tree (top-r32 against top-r25), and ``make check-port-banks`` read the S1 bank at
+-9.7 to +14.6 ps and the S14 bank at +11.1 to +19.3 ps of the mean at SS, -7.2 to +7.2 and +4.6 to +12.3 ps at FF
+(top-r25: S1 up to +36.2 ps at SS). At global route setup was met after repair (+1.4 ps, against -49.0 ps on
+top-r25), and hold repair started from -78.1 ps. The delay chain above the register tree's root loses buffers after
+the taps are balanced, as long as that brings the tree builder's leaves nearer their old mean arrival (one on
+top-r32), so that the slices, whose clock pins the tree builder balanced against that mean, keep it. The gated
+branches stay the tree builder's, and their balance is open where a run measured it.
 
 Floorplan
 ---------

@@ -62,7 +62,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_p
   $(addprefix $(TOP_COMMON)/,post_global_place.tcl spares.tcl spare_reach.tcl scan_stitch.tcl place_checks.tcl \
   post_detail_place.tcl reports.tcl set_rc.tcl) $(TOP_HOOKS)/set_rc.tcl
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/far_sinks.tcl \
-  $(TOP_HOOKS)/early_launch.tcl $(TOP_COMMON)/pre_cts.tcl \
+  $(TOP_HOOKS)/early_launch.tcl $(TOP_HOOKS)/trunk.tcl $(TOP_COMMON)/pre_cts.tcl \
   $(TOP_COMMON)/post_cts.tcl
 TOP_ECO_INPUTS = $(addprefix $(TOP_HOOKS)/,route_eco.tcl far_sinks.tcl clock_eco.tcl reroute.tcl)
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
@@ -70,7 +70,7 @@ TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH) threads $(TOP_CORES),$(TOP_PLACE_INPUTS))
-TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
+TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH) $(TOP_TRUNK),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_GRT_HASH) $(TOP_DRT_PASSES),)
 TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS) $(TOP_ECO_DRT_PASSES),$(TOP_ECO_INPUTS))

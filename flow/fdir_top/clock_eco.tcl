@@ -467,14 +467,6 @@ proc ::port_leaf_groups {block pins} {
   return $groups
 }
 
-proc ::mean_late {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 proc ::port_spread {pins} {
   set target [mean_clock_arrival core_clk slow]
   set deviations [lmap pin $pins {expr {[::latency_slow $pin] - $target}}]

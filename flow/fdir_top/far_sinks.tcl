@@ -4,7 +4,9 @@
 # west of its leaf buffer, had a clock slew at TT of up to 127.9 ps against the specification's 60. On top-r15 one leaf
 # buffer drove spare flops along the spine's south edge up to 144 um away. A register whose leaf buffer of the core
 # clock's register tree lies more than CLOCK_FAR_SINK um away (Manhattan, 50 by default) is moved to the nearest leaf
-# buffer of that tree that drives fewer than 32 pins, if that one is at most half as far or within 25 um. A register
+# buffer of that tree that drives fewer than 24 pins, if that one lies within 25 um. (Up to top-r24 a leaf of up to
+# 31 pins at half the distance could take it: with the designed trunk, such moves left a leaf of 30 registers
+# spanning 83 by 59 um with 81 ps of clock slew at SS, at the clock-tree stage.) A register
 # behind clock net repeaters (wire* from the tree builder's net repair, max_length* from the resizer) under a leaf
 # counts as that leaf's: on the trial after top-r15 the core reset's synchroniser at the centre hung 2 repeaters below
 # a leaf at the west end, clocked 185 ps after its neighbours, and hold repair stopped at -123 ps on the chain into it.
@@ -42,6 +44,15 @@ proc ::remove_unloaded {block name} {
   return removed
 }
 
+# The mean late arrival over a set of clock pins (the designed trunk and the ECO round's clock steps)
+proc ::mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # A new clock buffer of the given master fed from a net: clkbuf_KIND_N driving clknet_KIND_N, with the first free N.
 proc ::new_clock_buffer {block master kind feed} {
   set index 0
@@ -59,9 +70,16 @@ proc ::new_clock_buffer {block master kind feed} {
 proc ::rehang_far_sinks {block} {
   set far [expr {[info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 50}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
+  # With the designed trunk, every buffer below a twig is a leaf, the tree builder's clock net repeaters that it
+  # hung there included: on top-r29's clock-tree database, wire5898 under a twig drove ten spare flops over 133 um
+  # with 148 ps of slew at SS, estimated.
   set leaves {}
   foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
     if {[string match clkbuf_leaf_*_core_clk_root_regs [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {$input ne "NULL" && [$input getNet] ne "NULL" && [$inst findITerm Y] ne "NULL" &&
+              [string match trunk_twig_*_net [[$input getNet] getName]]} {
       lappend leaves $inst
     }
   }
@@ -99,12 +117,12 @@ proc ::rehang_far_sinks {block} {
         if {$other eq $leaf} continue
         lassign [$other getLocation] ox oy
         set d [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
-        if {$d < $best_distance && [llength [[[$other findITerm Y] getNet] getITerms]] < 32} {
+        if {$d < $best_distance && [llength [[[$other findITerm Y] getNet] getITerms]] < 24} {
           set best $other
           set best_distance $d
         }
       }
-      if {$best eq "NULL" || ($best_distance > $distance / 2 && $best_distance > 25.0)} {
+      if {$best eq "NULL" || $best_distance > 25.0} {
         puts [format "Far sink: %s stays %.0f um from %s" [$inst getName] $distance [$leaf getName]]
         lappend stays [list $leaf $iterm]
         continue
@@ -133,6 +151,15 @@ proc ::rehang_far_sinks {block} {
     lassign $entry leaf iterm
     dict lappend by_leaf $leaf $iterm
   }
+  # With the designed trunk (flow/fdir_top/trunk.tcl) every twig stands at the same depth, so a new leaf is fed from
+  # the twig nearest its registers; fed from its old leaf's twig, a leaf for spare flops 200 um away loaded that
+  # twig with the wire and left up to 435 ps of slew at the leaf buffers' inputs (top-r28's clock-tree stage).
+  set twigs {}
+  foreach inst [$block getInsts] {
+    if {[string match trunk_twig_* [$inst getName]]} {
+      lappend twigs $inst
+    }
+  }
   dict for {leaf iterms} $by_leaf {
     set feed [[$leaf findITerm A] getNet]
     while {[llength $iterms]} {
@@ -156,7 +183,19 @@ proc ::rehang_far_sinks {block} {
         incr sum_x $x
         incr sum_y $y
       }
-      lassign [::new_clock_buffer $block [$leaf getMaster] split $feed] buffer net
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      set group_feed $feed
+      set nearest ""
+      foreach twig $twigs {
+        lassign [$twig getLocation] tx ty
+        set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set group_feed [[$twig findITerm Y] getNet]
+        }
+      }
+      lassign [::new_clock_buffer $block [$leaf getMaster] split $group_feed] buffer net
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $net

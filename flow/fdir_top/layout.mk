@@ -24,6 +24,16 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_BUFFER_REMOVAL = 1
 # The core reset's synchroniser launches at least this much earlier than its leaf (flow/fdir_top/early_launch.tcl).
 export RESET_EARLY_PS = 100
+# DESIGNED TRUNK (flow/fdir_top/trunk.tcl, design review R34)
+# The register tree of core_clk below its root buffer is rebuilt as a binary trunk in x along the spine: 16 taps
+# 55.9 um apart, edges of a level equally long with repeaters at most 70 um apart, twigs of at most 8 leaf buffers,
+# and taps more than 10 ps early given copies of their buffer in front. TOP_TRUNK = 0 keeps the tree builder's tree.
+export TOP_TRUNK ?= 1
+export TRUNK_ROOT = clkbuf_0_core_clk_root_regs
+export TRUNK_LEVELS = 4
+export TRUNK_REPEAT = 70
+export TRUNK_GROUP = 8
+export TRUNK_BALANCE = 10
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1

@@ -18,7 +18,18 @@ foreach net [$block getNets] {
 }
 puts "Names: $renamed nets that bore an instance's name renamed."
 
+# TRUNK
+# The designed trunk (flow/fdir_top/trunk.tcl) replaces the register tree's upper levels. It balances the port
+# registers by its build, so the port-twig passes below are skipped with it: on top-r29 they fed a twig of 120
+# registers, one of them a port register, from a net 50 ps earlier. Its taps are balanced after the early launch.
 source [file join [file dirname [info script]] far_sinks.tcl]
+set ::trunk_built [expr {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK)}]
+if {$::trunk_built} {
+  source [file join [file dirname [info script]] trunk.tcl]
+  ::build_trunk $block
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # STRAY LEAVES
 # The tree builder can hang a leaf buffer on a branch far away, and clock net repair then strings repeaters
@@ -192,7 +203,7 @@ proc ::port_twigs {block leaves} {
   }
   return $twigs
 }
-set twigs [::port_twigs $block $leaves]
+set twigs [expr {$::trunk_built ? {} : [::port_twigs $block $leaves]}]
 
 # FAR LEAVES
 # A twig that drives leaf buffers in two places far apart loads one long wire: on top-r13 the twig of the S1 bank
@@ -298,7 +309,7 @@ dict for {feed members} $groups {
     }
   }
 }
-set twigs [::port_twigs $block $leaves]
+set twigs [expr {$::trunk_built ? {} : [::port_twigs $block $leaves]}]
 
 proc ::twig_error {pins target_late target_early} {
   lassign [::mean_arrivals $pins] late early
@@ -409,5 +420,9 @@ puts "Port registers: $moved of [dict size $twigs] twigs fed again."
 # CORE RESET
 source [file join [file dirname [info script]] early_launch.tcl]
 ::early_launch $block [list {u_core_reset_sync.second_stage$_DFF_P_}] $::env(RESET_EARLY_PS)
+if {$::trunk_built} {
+  ::balance_taps $block
+  ::trim_latency $block
+}
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -1,0 +1,392 @@
+# DESIGNED TRUNK OF THE REGISTER TREE
+# The tree builder's H-tree splits its region in x and y by turns. On the spine, 917 um wide and 60 um high, its y
+# splits move almost nothing, so its last level ends on 16 points with regions about 115 um wide, and each of those
+# nets fed up to 25 leaf buffers over up to 223 um (top-r25, the release run's top, at its clock-tree stage, wires
+# estimated at SS): up to 494 ps of slew at the leaf buffers' inputs and 150 ps of spread among the leaves of one
+# net, which the later passes could only patch. The register tree's upper levels are therefore replaced here by a
+# trunk along the spine: from the tree's root buffer, a binary tree in x only, with edges of equal length at each
+# level (repeaters at most TRUNK_REPEAT um apart, the same number on every edge of a level), down to 2^TRUNK_LEVELS
+# taps evenly spaced along the spine. Each tap feeds its slot's leaf buffers through twig buffers of at most
+# TRUNK_GROUP leaves each, so that every leaf is the same number of buffers from the root and no trunk net spans
+# more than one edge.
+# The leaf clusters of the tree builder (at most 20 registers within 40 um) stay as they are.
+#
+# Inputs: TRUNK_ROOT (the root buffer of the register tree), TRUNK_LEVELS, TRUNK_REPEAT (um), TRUNK_GROUP,
+# TRUNK_BALANCE (ps). ::mean_late and ::new_clock_buffer come from far_sinks.tcl, sourced first.
+
+proc ::trunk_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+# A dummy load: an inverter or buffer whose output drives nothing
+proc ::trunk_is_dummy {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$inst findITerm A] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] <= 1}]
+}
+
+proc ::trunk_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The tree below the root: nets whose loads are only buffers (or dummy loads) are the tree's upper levels, and the
+# buffer that drives the first net with any other load is a leaf driver.
+proc ::trunk_walk {root} {
+  set internal {}
+  set dummies {}
+  set leaves {}
+  set sinks {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads [::trunk_loads $net]
+    set others {}
+    set buffers 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[::trunk_is_buffer $inst]} {
+        incr buffers
+      } elseif {![::trunk_is_dummy $inst]} {
+        lappend others $iterm
+      }
+    }
+    # A net of buffers with one or two other sinks is still an upper level: those sinks go to the nearest leaf.
+    set upper [expr {[llength $others] == 0 || ($buffers >= 2 && [llength $others] <= 2)}]
+    if {!$upper} {
+      lappend leaves [[$net getFirstOutput] getInst]
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver ne $root} {
+      lappend internal $driver
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $others $iterm] >= 0} {
+        lappend sinks $iterm
+      } elseif {[::trunk_is_dummy $inst]} {
+        lappend dummies $inst
+      } else {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $internal $dummies $leaves $sinks]
+}
+
+proc ::trunk_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::trunk_buffer {block master name input_net x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# One edge of the trunk: repeaters evenly spaced from the parent towards the child, then the child's node buffer.
+proc ::trunk_edge {block master name input_net from_x to_x y repeat} {
+  set length [expr {abs($to_x - $from_x)}]
+  set count [expr {max(0, int(ceil($length / double($repeat))) - 1)}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$from_x + $i * ($to_x - $from_x) / double($count + 1)}]
+    set net [::trunk_buffer $block $master "${name}_r$i" $net $x $y]
+  }
+  return [list [::trunk_buffer $block $master $name $net $to_x $y] $count]
+}
+
+proc ::build_trunk {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set root [$block findInst $::env(TRUNK_ROOT)]
+  if {$root eq "NULL"} {
+    utl::error FLW 331 "Trunk: no root buffer $::env(TRUNK_ROOT)."
+  }
+  set levels $::env(TRUNK_LEVELS)
+  set repeat [expr {$::env(TRUNK_REPEAT) * $dbu}]
+  set group $::env(TRUNK_GROUP)
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set twig_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+  lassign [::trunk_walk $root] internal dummies leaves sinks
+  # The leaves' mean arrival before the rebuild, to which the trunk's latency is brought back (::trim_latency).
+  estimate_parasitics -placement
+  set ::trunk_leaf_names [lmap inst $leaves { $inst getName }]
+  set ::trunk_leaf_mean [::mean_late [::trunk_leaf_pins $block]]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 332 "Trunk: no leaf buffer under $::env(TRUNK_ROOT)."
+  }
+  foreach inst $leaves {
+    [$inst findITerm A] disconnect
+  }
+  foreach inst [concat $dummies $internal] {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && ![llength [$output getITerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # The trunk is symmetric about the root, wide enough for the farthest leaf on either side.
+  lassign [::trunk_center $root] xc yc
+  set half 0
+  foreach inst $leaves {
+    lassign [::trunk_center $inst] x y
+    set half [expr {max($half, abs($x - $xc))}]
+  }
+  set width [expr {2.0 * $half + 2 * $dbu}]
+  set taps [expr {1 << $levels}]
+  set slot [expr {$width / $taps}]
+  set left [expr {$xc - $width / 2.0}]
+
+  # Nodes level by level: each drives two edges of equal length.
+  set nodes [list [list [[$root findITerm Y] getNet] $xc]]
+  set repeaters {}
+  for {set level 1} {$level <= $levels} {incr level} {
+    set offset [expr {$width / double(1 << ($level + 1))}]
+    set next {}
+    set index 0
+    foreach node $nodes {
+      lassign $node net x
+      foreach side {-1 1} {
+        lassign [::trunk_edge $block $trunk_master "trunk_${level}_$index" $net $x [expr {$x + $side * $offset}] \
+          $yc $repeat] child count
+        lappend next [list $child [expr {$x + $side * $offset}]]
+        incr index
+      }
+    }
+    lappend repeaters $count
+    set nodes $next
+  }
+
+  # Leaves to their slot's tap, through twigs of at most TRUNK_GROUP leaves, grouped along x.
+  set slots [dict create]
+  foreach inst $leaves {
+    lassign [::trunk_center $inst] x y
+    set k [expr {min($taps - 1, max(0, int(floor(($x - $left) / $slot))))}]
+    dict lappend slots $k [list $x $y $inst]
+  }
+  set twigs 0
+  set most 0
+  for {set k 0} {$k < $taps} {incr k} {
+    set tap_net [lindex $nodes $k 0]
+    if {![dict exists $slots $k]} {
+      continue
+    }
+    set members [lsort -real -index 0 [dict get $slots $k]]
+    set count [llength $members]
+    set groups [expr {int(ceil($count / double($group)))}]
+    set most [expr {max($most, $groups)}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set chunk [lrange $members [expr {$g * $count / $groups}] [expr {($g + 1) * $count / $groups - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $chunk {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set twig_net [::trunk_buffer $block $twig_master "trunk_twig_${k}_$g" $tap_net \
+        [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
+      foreach member $chunk {
+        [[lindex $member 2] findITerm A] connect $twig_net
+      }
+      incr twigs
+    }
+  }
+
+  # Sinks that hung on the upper levels go to the nearest leaf buffer's net.
+  foreach iterm $sinks {
+    lassign [::trunk_center [$iterm getInst]] sx sy
+    set nearest ""
+    foreach inst $leaves {
+      lassign [::trunk_center $inst] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $inst]
+      }
+    }
+    $iterm connect [[[lindex $nearest 1] findITerm Y] getNet]
+  }
+
+  # Taps without leaves, and the nodes and repeaters above them that then drive nothing, go.
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match trunk_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} continue
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr pruned
+      set again 1
+    }
+  }
+  utl::info FLW 333 [format "Trunk: %d upper buffers and %d dummy loads of the tree removed, %d sinks on them moved to a leaf; %d leaf buffers on %d taps\
+    %.1f um apart through %d twigs (at most %d on a tap); repeaters per edge by level: %s; %d unloaded trunk buffers\
+    removed." [llength $internal] [llength $dummies] [llength $sinks] [llength $leaves] $taps [expr {$slot / $dbu}] $twigs $most \
+    [join $repeaters /] $pruned]
+}
+
+# TAPS BALANCED
+# The taps differ in load (one to five twigs, the most where the west end's banks are dense), and the core reset's
+# early launch loads a net of the west half: on top-r26's clock-tree database the west half's twigs were clocked
+# 20.7 ps after the east half's (791.4 against 770.7 ps at SS, estimated). Once the other clock passes are done, a
+# tap whose twigs are clocked more than TRUNK_BALANCE ps before the latest tap's gets copies of its tap buffer in
+# series in front of it, beside it, as many as bring it nearest the latest.
+proc ::balance_taps {block} {
+  set levels $::env(TRUNK_LEVELS)
+  set taps [expr {1 << $levels}]
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  estimate_parasitics -placement
+  set arrivals {}
+  for {set k 0} {$k < $taps} {incr k} {
+    set tap [$block findInst "trunk_${levels}_$k"]
+    if {$tap eq "NULL"} continue
+    set pins {}
+    foreach iterm [::trunk_loads [[$tap findITerm Y] getNet]] {
+      lappend pins [get_pins "[[$iterm getInst] getName]/A"]
+    }
+    dict set arrivals $k $pins
+  }
+  set latest -1e30
+  dict for {k pins} $arrivals {
+    set latest [expr {max($latest, [::mean_late $pins])}]
+  }
+  set copies 0
+  dict for {k pins} $arrivals {
+    set tap [$block findInst "trunk_${levels}_$k"]
+    set input [$tap findITerm A]
+    set error [expr {$latest - [::mean_late $pins]}]
+    lassign [::trunk_center $tap] x y
+    set count 0
+    while {$error > $::env(TRUNK_BALANCE) && $count < 4} {
+      set feed [$input getNet]
+      set net [::trunk_buffer $block $trunk_master "[$tap getName]_d$count" $feed $x $y]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set next [expr {$latest - [::mean_late $pins]}]
+      if {abs($next) >= $error} {
+        # The copy overshoots more than the tap was early: taken out again.
+        set copy [$block findInst "[$tap getName]_d$count"]
+        $input disconnect
+        [$copy findITerm A] disconnect
+        [$copy findITerm Y] disconnect
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      set error $next
+      incr count
+      incr copies
+    }
+  }
+
+  utl::info FLW 334 [format "Trunk: %d tap copies balance the taps, twigs clocked %.1f to %.1f ps at SS." $copies \
+    [::trunk_earliest $arrivals] $latest]
+}
+
+# The input pins of the tree builder's leaf buffers that are still there (the far-register pass removes a leaf that
+# it leaves without a register)
+proc ::trunk_leaf_pins {block} {
+  set pins {}
+  foreach name $::trunk_leaf_names {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend pins [get_pins "$name/A"]
+    }
+  }
+  return $pins
+}
+
+proc ::trunk_earliest {arrivals} {
+  set earliest 1e30
+  dict for {k pins} $arrivals {
+    set earliest [expr {min($earliest, [::mean_late $pins])}]
+  }
+  return $earliest
+}
+
+# LATENCY KEPT
+# The tree builder balanced its register tree against the slices' clock pins through a chain of delay buffers
+# (delaybuf_*) above the register tree's root; the slices' registers and the top's see the same edge when the
+# top's leaves keep their mean arrival. The balanced trunk comes out later than the tree that it replaces (top-r31:
+# the registers under it 881.9 ps on average at SS against 856.9 ps on top-r26, estimated, and hold at global route
+# started at -67.8 ps against -46.8 ps), so delay buffers of that chain are taken out, one at a time from the root's
+# side, as long as that brings the leaves' mean arrival nearer to what it was before the rebuild.
+proc ::trim_latency {block} {
+  set root [$block findInst $::env(TRUNK_ROOT)]
+  estimate_parasitics -placement
+  set error [expr {[::mean_late [::trunk_leaf_pins $block]] - $::trunk_leaf_mean}]
+  set before $error
+  set removed 0
+  while {$error > 0} {
+    # The chain's last delay buffer above the root: the first delaybuf_* on the way up with a single load.
+    set net [[$root findITerm A] getNet]
+    set victim ""
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]] && [llength [::trunk_loads [[$inst findITerm Y] getNet]]] == 1} {
+        set victim $inst
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$victim eq ""} break
+    set input_net [[$victim findITerm A] getNet]
+    set output_net [[$victim findITerm Y] getNet]
+    set load [lindex [::trunk_loads $output_net] 0]
+    $load disconnect
+    $load connect $input_net
+    estimate_parasitics -placement
+    set next [expr {[::mean_late [::trunk_leaf_pins $block]] - $::trunk_leaf_mean}]
+    if {abs($next) >= abs($error)} {
+      $load disconnect
+      $load connect $output_net
+      estimate_parasitics -placement
+      break
+    }
+    foreach iterm [$victim getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $victim
+    odb::dbNet_destroy $output_net
+    set error $next
+    incr removed
+  }
+  utl::info FLW 335 [format "Trunk: %d delay buffers above the root removed; the leaves' mean arrival at SS %+.1f ps\
+    from the tree builder's (%+.1f ps before)." $removed $error $before]
+}
