@@ -42,3 +42,13 @@ top-r22,fdir_top,eco,-59.1,,-21.1,,0,,,ECO round trial at commit 2fef89d (TOP_EC
 top-r23,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,"clean checkout of 21f2d30 at the pinned 12 threads without a detailed-route pass limit: same databases as top-r19 stage by stage (SHA-1 from placement to fill), 75 min synthesis to GDS; make signoff rehearsal with stamps current: top SIGNOFF OPEN 27 passed (75 min at -j 6) beside revision B's build (74 min); figures as top-r19 (runs/top_r23_rebuild.rst)"
 revb-r23,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,"revision-B ECO in the make signoff rehearsal on top-r23 at the pinned 9 threads: netlist and database byte for byte revb-r19's; whole sign-off run SIGNOFF OPEN, 28 passed (37 min at -j 12); make checks-revb: scan shift and design figures pass, flat timing and banks miss as revision A (runs/top_r23_rebuild.rst)"
 top-r24,fdir_top,eco,-41.6,,-4.0,,0,,,"ECO round without its clock steps (ECO_CLOCK=0) on top-r23's filled database at 14 threads: 139 delay cells, 65 cells resized, 24 slew buffers; clean after 8 passes in 43 min; round's own extraction: hold at FF -13.4 to -4.0 ps and slew 4 pins to 1, setup 5.7 ps worse; not judged by the sign-off; not taken (runs/top_r20_eco.rst)"
+slice-r16,fdir_slice,6_final,6.5,,15.9,,0,1402.1,,release 1.0 (commit 054c51d): make signoff from an empty build folder; slice 52 min 40 s; SIGNOFF PASS 29 passed; figures as slice-r15 (runs/release_1_0.rst)
+top-r25,fdir_top,6_final,-35.9,-984.9,-13.4,0,0,5879.9,31481,release 1.0 (commit 054c51d): top 1 h 28 min beside other runs; stage databases as top-r19 except the global route (detailed route equal); SIGNOFF OPEN 27 passed; own checks fail as top-r19; make signoff 4 h 7 min in all (runs/release_1_0.rst)
+revb-r25,fdir_top_revb,6_final,-40.0,-917.9,-15.5,,0,5879.9,,"release 1.0 (commit 054c51d): revision-B ECO on top-r25, router counts as revb-r19; SIGNOFF OPEN 28 passed (34 min at -j 12); make checks-revb fails as revb-r19; hand-off files equal to the committed ones (runs/release_1_0.rst)"
+top-r26,fdir_top,grt,-19.1,-19.1,11.5,0,,,29635,"designed trunk alone on top-r25 placement (3 threads): clock-tree stage core-clock spread sd 14.2 ps against 43.1, banks S1 -5.5..+11.4 / S14 -10.9..-4.4 ps estimated; west twigs 20.7 ps after east (runs/top_r26_trunk.rst)"
+top-r27,fdir_top,cts,,,,,,,,trunk + early launch through its own leaf buffer: no net 100 ps earlier within 6 nets; far-register bounds; stopped after the clock-tree stage (runs/top_r26_trunk.rst)
+top-r28,fdir_top,cts,,,,,,,,"trunk, early launch up to 10 nets (157.6 ps): far spare flops fed from far twigs, 435 ps at leaf inputs; stopped in global route (runs/top_r26_trunk.rst)"
+top-r29,fdir_top,grt,0.4,0.0,-16.6,0,,,,trunk with nearest-twig far leaves and tap balance: setup met at global route; hold repair from -58.2 ps stopped at -16.6 ps after 900 iterations; port-twig pass moved a 120-register twig 50 ps early (runs/top_r26_trunk.rst)
+top-r30,fdir_top,cts,,,,,,,,"trunk, repeaters under a twig counted as leaves by the far pass (18 new leaves); stopped after the clock-tree stage (runs/top_r26_trunk.rst)"
+top-r31,fdir_top,grt,0.0,0.0,-45.6,0,,,,"trunk, taps balanced after the early launch, port-twig passes off: twigs 797.6 to 807.1 ps; trunk registers 25 ps later on average; hold repair from -67.8 ps stopped at -45.6 ps (runs/top_r26_trunk.rst)"
+top-r32,fdir_top,grt,1.4,0.0,-31.0,0,,,31780,"trunk as committed (delay chain trimmed, leaves -3.5 ps of the old mean): clock-tree stage sd 12.4 ps, banks SS S1 -9.7..+14.6 / S14 +11.1..+19.3, FF S1 -7.2..+7.2 / S14 +4.6..+12.3 ps estimated; global route setup +1.4 ps, hold -78.1 to -31.0 ps (5 endpoints) in 34 min (runs/top_r26_trunk.rst)"

@@ -53,9 +53,22 @@ revision B's build from top-r23 gave revb-r19's netlist and database byte for by
 checks with the same three rows open; its views and hand-off files are now written by `make revb-views` and `make
 handoff-files`, and its own checks by `make checks-revb`.
 
-Release 1.0 has not been made yet: it is one `make signoff` from an empty build folder of the release commit, which
-the rehearsal puts at about 4 h 10 min. The RTL is frozen (runs/rtl_freeze.rst). Open items are listed in `signoff/pending` and in the run
-records in `runs/`.
+**Release 1.0 is commit 054c51d**, built and checked by one `make signoff` from an empty build folder of a clean
+clone (runs/release_1_0.rst): in 4 h 7 min it rebuilt slice-r15, top-r19 and revb-r19 figure for figure
+(slice-r16, top-r25, revb-r25): slice SIGNOFF PASS (29 checks), top SIGNOFF OPEN (27 passed), revision B SIGNOFF
+OPEN (28 passed), and the hand-off files equal to the committed ones. The design is not signed off: the top and revision B stay SIGNOFF
+OPEN on the rows above, and the own checks fail on the recorded misses. The RTL is frozen (runs/rtl_freeze.rst).
+Open items are listed in `signoff/pending` and in the run records in `runs/`.
+
+After the release, the top's clock tree has a designed trunk (design review R34, runs/top_r26_trunk.rst): the tree
+builder's H-tree, whose y splits do nothing on the 917 by 60 um spine, is replaced below the register tree's root by
+a binary trunk in x to 16 taps, with twigs of at most 8 leaf buffers, taps balanced by copies of their buffer and the
+delay chain above the root trimmed to keep the registers' mean arrival. On the clock-tree database (estimated at SS)
+the core clock's registers spread with a standard deviation of 13.4 ps against 43.1 ps, and both port banks lie
+within 30 ps of the mean (top-r31: S1 -6.1 to +18.2 ps, S14 +14.7 to +22.9 ps; top-r25, the release's top: S1 up to
++36.2 ps); at global route setup is met after repair (+1.4 ps on top-r32, against -49.0 ps on the release's top), while hold
+repair there starts from -78.1 ps and ends at -31.0 ps on 5 scan endpoints (top-r32; the release's top: -3.4 ps).
+It is the flow's default (`TOP_TRUNK` = 1) but has not been signed off yet; the release was built without it.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -68,6 +81,7 @@ records in `runs/`.
 | slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 |
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
 | top run time, synthesis to GDS | fit a session (aim: 3 h at 14 threads) | 75 min at 12 threads from a clean checkout: placement 59 s, clock tree 8 min 30 s, global route 12 min 25 s, detailed route 42 min (78 min of placement and 5 h of detailed route on top-r14) | top-r23 21f2d30 |
+| `make signoff` from an empty build folder | fit a session (aim: 6 h) | 4 h 7 min; slice PASS, top and revision B OPEN, figures as slice-r15, top-r19, revb-r19 | release 1.0, 054c51d (runs/release_1_0.rst) |
 | top setup at SS, sign-off | 0 ps | -35.9 ps, 78 endpoints (engine state to beat lanes) | top-r19 0c2cfa8, whole sign-off run |
 | top hold at FF / in shift mode, sign-off | 0 ps | -13.4 ps (`beat_lanes[259]` to `beat_lanes_s1[3]` of lane group 8) / the same in shift mode | top-r19 0c2cfa8, whole sign-off run |
 | top slew and capacitance at SS, sign-off | Liberty and SDC limits | 4 slew pins (worst 394 ps against 320), no capacitance pin | top-r19 0c2cfa8, whole sign-off run |
@@ -118,8 +132,10 @@ Thread counts are pinned, so that a run repeats exactly (top-r23 showed no depen
 (runs/top_r23_rebuild.rst), a clean checkout built the top in 75 minutes at 12 threads; with the build stamps then
 current, `make signoff` took 2 h 5 min: the slice's sign-off run 4 minutes, revision A's 75 minutes at `-j 6` beside
 revision B's build (74 minutes, its ECO's route 63 of them), revision B's 37 minutes at `-j 12` beside revision A's
-own checks (10 minutes), and revision B's own checks 9 minutes. With the slice's 50 minutes from synthesis to views
-(slice-r15), a run from an empty build folder should take about 4 h 10 min (an estimate; no such run has been made yet).
+own checks (10 minutes), and revision B's own checks 9 minutes. From an empty build folder, the release run of
+`make signoff` took 4 h 7 min (runs/release_1_0.rst): the slice 53 minutes, the top 1 h 28 min beside the slice's
+sign-off run, revision A's sign-off run 63 minutes beside revision B's build (63 minutes), revision B's 34 minutes
+beside revision A's own checks (8 minutes), and revision B's own checks 9 minutes.
 
 Each stage is stamped with a hash of its inputs, so a rerun starts from the first stage whose inputs changed, for
 example `make top-route`. The hand-off views (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF under each corner's
