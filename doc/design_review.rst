@@ -346,4 +346,6 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        arrival, against which the slices were balanced. The port-twig passes are skipped on the trunk. The core reset's synchroniser launches early through
        a leaf buffer of its own. Far registers go only to a leaf within 25 um and of fewer than 24 pins, else to a
        new leaf fed from the nearest twig.
-     - clock-tree stage and global route of top-r26 to top-r32 (runs/top_r26_trunk.rst); not signed off yet
+     - clock-tree stage and global route of top-r26 to top-r32, and routed top-r32 (runs/top_r26_trunk.rst): routed,
+       the west half's trunk came 82 ps after the east half's and the banks missed as before, so the trunk is off
+       by default (``TOP_TRUNK``) until its nets are routed on the same layers in both halves

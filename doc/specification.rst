@@ -579,8 +579,9 @@ of BUFx16f delay buffers that matches the slices' insertion delay (8 on top-r16 
 below it the register tree. The tree builder's H-tree splits its region in x and y by turns; on the spine, 917 um
 wide and 60 um high, its y splits move almost nothing, so its last level ended on 16 points with regions about
 115 um wide, each feeding up to 25 leaf buffers over up to 223 um (design review R34). The register tree's upper
-levels are therefore rebuilt as a designed trunk (``flow/fdir_top/trunk.tcl``), and the tree builder keeps only its
-leaf clusters of at most 20 registers within 40 um, its gated branches and the slices' early tree:
+levels can therefore be rebuilt as a designed trunk (``flow/fdir_top/trunk.tcl``, ``TOP_TRUNK`` = 1, off by default
+until its routed balance is shown), and the tree builder then keeps only its leaf clusters of at most 20 registers
+within 40 um, its gated branches and the slices' early tree:
 
 - from the register tree's root buffer at the spine's centre, a binary tree in x only, four levels deep, to 16 taps
   55.9 um apart on the spine's axis; the two edges of a node are equally long (224, 112, 56 and 28 um from the root
@@ -639,15 +640,19 @@ whose registers capture setup misses gets delay bounded by the setup slack of th
 the hold slack at D of the paths that they capture (useful skew). The round is off by default until a whole sign-off
 run judges it (trials top-r20 and top-r22).
 
-The trunk was judged at the clock-tree stage and at global route (runs/top_r26_trunk.rst), not yet routed. On the
+The trunk was judged at the clock-tree stage, at global route and routed once (runs/top_r26_trunk.rst). On the
 clock-tree database, estimated at SS, the core clock's registers spread with a standard deviation of 12.4 ps against
 43.1 ps with the tree builder's tree (top-r32 against top-r25), and ``make check-port-banks`` read the S1 bank at
 -9.7 to +14.6 ps and the S14 bank at +11.1 to +19.3 ps of the mean at SS, -7.2 to +7.2 and +4.6 to +12.3 ps at FF
 (top-r25: S1 up to +36.2 ps at SS). At global route setup was met after repair (+1.4 ps, against -49.0 ps on
 top-r25), and hold repair started from -78.1 ps. The delay chain above the register tree's root loses buffers after
 the taps are balanced, as long as that brings the tree builder's leaves nearer their old mean arrival (one on
-top-r32), so that the slices, whose clock pins the tree builder balanced against that mean, keep it. The gated
-branches stay the tree builder's, and their balance is open where a run measured it.
+top-r32), so that the slices, whose clock pins the tree builder balanced against that mean, keep it. Routed
+(top-r32, the flow's extraction at SS), the west half's trunk nets, which cross the crowded S1 and hash banks, were
+slower than the east half's (its twigs clocked 669.2 against 587.1 ps), the spread rose to 42.4 ps again, and the
+banks read S1 +11.9 to +36.7 ps and S14 -58.4 to -53.9 ps of the mean; the trunk is off by default until its nets
+are routed, and estimated, on the same layers in both halves. The gated branches stay the tree builder's, and their
+balance is open where a run measured it.
 
 Floorplan
 ---------

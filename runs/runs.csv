@@ -52,3 +52,4 @@ top-r29,fdir_top,grt,0.4,0.0,-16.6,0,,,,trunk with nearest-twig far leaves and t
 top-r30,fdir_top,cts,,,,,,,,"trunk, repeaters under a twig counted as leaves by the far pass (18 new leaves); stopped after the clock-tree stage (runs/top_r26_trunk.rst)"
 top-r31,fdir_top,grt,0.0,0.0,-45.6,0,,,,"trunk, taps balanced after the early launch, port-twig passes off: twigs 797.6 to 807.1 ps; trunk registers 25 ps later on average; hold repair from -67.8 ps stopped at -45.6 ps (runs/top_r26_trunk.rst)"
 top-r32,fdir_top,grt,1.4,0.0,-31.0,0,,,31780,"trunk as committed (delay chain trimmed, leaves -3.5 ps of the old mean): clock-tree stage sd 12.4 ps, banks SS S1 -9.7..+14.6 / S14 +11.1..+19.3, FF S1 -7.2..+7.2 / S14 +4.6..+12.3 ps estimated; global route setup +1.4 ps, hold -78.1 to -31.0 ps (5 endpoints) in 34 min (runs/top_r26_trunk.rst)"
+top-r32,fdir_top,5_route,,,,,0,,,"top-r32 routed at 12 threads: clean after 14 passes in 50 min; flow extraction at SS: west twigs 669.2 ps against east 587.1 ps, register spread sd 42.4 ps, banks S1 +11.9..+36.7 / S14 -58.4..-53.9 ps (FF S1 +11.5..+26.1 / S14 -48.2..-44.2); the two halves route differently; no sign-off run; trunk off by default (runs/top_r26_trunk.rst)"

@@ -1,10 +1,11 @@
-top-r26 to top-r32: the designed trunk of the top's core clock, judged at the clock tree and global route
-==========================================================================================================
+top-r26 to top-r32: the designed trunk of the top's core clock, judged at the clock tree, global route and routed
+===============================================================================================================
 
 Purpose: find why the top's port registers, its hold paths into the S1 bank and its worst setup path all depend on
 the clock tree, and replace the cause. The trials ran from the release run's placed top (top-r25, the same
 placement as top-r19 and top-r23), each in a folder of its own outside the build, at 3 threads and low priority
-beside the release run, through the clock-tree stage and global route. None was routed.
+beside the release run, through the clock-tree stage and global route; top-r32 was then routed at 12 threads once the release run had
+ended.
 
 The cause
 ---------
@@ -121,12 +122,39 @@ estimate: the slice's clock there comes from the tree builder's slice tree throu
 repair then ran 34 minutes, most of it on a few scan paths (``side_valid[2]`` at the end, -31.0 ps), where it made
 no progress for hundreds of iterations.
 
+Routed top-r32
+--------------
+
+top-r32's detailed route took 50 min 13 s at 12 threads and was clean after 14 passes (16,056 / 3,907 / 3,459 / 544
+/ 173 / 125 / 110 / 87 / 35 / 35 / 30 / 1 / 1 / 0 violations; the release's top converged after 9). Its final report
+wrote the SPEF, and the clock pins were read again on it at SS:
+
+.. code-block:: text
+
+                                      clock-tree stage (estimate)   routed (flow's extraction)
+   twig inputs, west half             mean 807 ps (balanced)        656.6 to 681.8 ps, mean 669.2 ps
+   twig inputs, east half             within 10 ps of the west      567.6 to 600.9 ps, mean 587.1 ps
+   core registers, standard dev.      12.4 ps                       42.4 ps
+   make check-port-banks, SS          S1 -9.7..+14.6, S14 +11.1..+19.3    S1 +11.9..+36.7, S14 -58.4..-53.9 (FAIL)
+   make check-port-banks, FF          S1 -7.2..+7.2, S14 +4.6..+12.3      S1 +11.5..+26.1, S14 -48.2..-44.2 (FAIL)
+
+Stage by stage on the way to ``result_tag[13]`` (east end) and ``tuple_lanes_s1[9]`` of lane group 1 (west end),
+each trunk segment of about 56 um took 48 to 52 ps in the estimate; routed, the east half's took 33 to 43 ps with
+10 to 40 ps of slew, and the west half's 47 to 60 ps with 49 to 87 ps of slew. The two halves are drawn alike, so the
+difference is in the routes: the west half crosses the S1 and hash banks, the densest part of the spine, and its
+trunk nets were routed lower and slower. The symmetric trunk therefore moved the error from the tree's shape to its
+wiring, and the banks miss by about as much as with the tree builder's tree. No sign-off run was made on top-r32.
+
 What stays open
 ---------------
 
-- The trunk has not been routed. Routed, the long trunk nets may take higher layers than the estimate's clock wires,
-  which is why the estimate missed the routed banks by up to 55 ps with the tree builder's tree; the trunk is
-  symmetric, so such an error should shift both halves alike, but no run has shown it.
+- The trunk is off by default (``TOP_TRUNK`` = 0), so that the flow builds release 1.0's tree, until its nets are
+  routed on the same upper layers in both halves (a layer range for the clock nets or a rule of their own) and
+  estimated with those layers' values.
+  With the trunk off, the far-register and early-launch passes keep release 1.0's rules, and the committed flow's
+  clock-tree stage, run again on top-r25's placement at 12 threads, gave release 1.0's database (SHA-1
+  ``edfedc38ee3aacfda468``, early launch 128.0 ps as before).
+
 - The gated branches (the engine's beat, target and decision clocks, the command port's) are still the tree
   builder's; two of their leaves span 96 um (73 and 67 ps at SS, estimated).
 - The early launch's buffer hangs 160 um from its net (318 ps of slew at its input, estimated).

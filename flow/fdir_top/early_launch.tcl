@@ -9,8 +9,8 @@
 # database, asked for 100 ps, the pin went three nets up (149.2 ps earlier at SS) and column 3's kind_out[0] went
 # from -51.4 to +85.9 ps at SS; the worst hold through the synchroniser's output became -4.8 ps at SS, on a chain
 # path, before repair.
-# The pin is driven by a leaf buffer of its own beside the register, fed from the chosen net, so that the register's
-# clock pin does not load that net's long wire: on top-r19 the pin hung on a branch net 100 um from its driver and
+# With the designed trunk, the pin is driven by a leaf buffer of its own beside the register, fed from the chosen
+# net, so that the register's clock pin does not load that net's long wire: on top-r19 the pin hung on a branch net 100 um from its driver and
 # had 91.1 ps of clock slew at TT, against the limit of 60. The way up may go ten nets: on the designed trunk
 # (flow/fdir_top/trunk.tcl) the synchroniser's tap beside the root is reached through the west half's first node,
 # 224 um away, so the nets on the way back east come later at the register than its own leaf, and the first net far
@@ -26,16 +26,22 @@ proc ::early_launch {block names early_ps} {
     set original [$clock getNet]
     set pin [get_pins "$name/CLK"]
     set before [get_property $pin arrival_max_rise]
-    lassign [::new_clock_buffer $block $master early $original] buffer own
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $clock disconnect
-    $clock connect $own
-    set input [$buffer findITerm A]
+    # With the designed trunk only: without it the pin itself moves, as release 1.0 built it.
+    set trunk [expr {[info exists ::trunk_built] && $::trunk_built}]
+    if {$trunk} {
+      lassign [::new_clock_buffer $block $master early $original] buffer own
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $clock disconnect
+      $clock connect $own
+      set input [$buffer findITerm A]
+    } else {
+      set input $clock
+    }
     set net $original
     set chosen ""
-    for {set level 0} {$level < 10} {incr level} {
+    for {set level 0} {$level < ($trunk ? 10 : 6)} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
       set net [[[$driver getInst] findITerm A] getNet]
@@ -51,16 +57,19 @@ proc ::early_launch {block names early_ps} {
     }
     if {$chosen eq ""} {
       $clock disconnect
-      $input disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $own
+      if {$trunk} {
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own
+      }
       $clock connect $original
       estimate_parasitics -placement
       utl::warn FLW 322 [format "Early launch: %s found no net %.0f ps earlier than its leaf, left on %s." $name \
         $early_ps [$original getName]]
       continue
     }
-    utl::info FLW 323 [format "Early launch: %s moved from %s to %s through %s, clock %.1f ps earlier at SS." \
-      $name [$original getName] [$chosen getName] [$buffer getName] [expr {$before - $after}]]
+    utl::info FLW 323 [format "Early launch: %s moved from %s to %s%s, clock %.1f ps earlier at SS." \
+      $name [$original getName] [$chosen getName] [expr {$trunk ? " through [$buffer getName]" : ""}] \
+      [expr {$before - $after}]]
   }
 }

@@ -4,9 +4,9 @@
 # west of its leaf buffer, had a clock slew at TT of up to 127.9 ps against the specification's 60. On top-r15 one leaf
 # buffer drove spare flops along the spine's south edge up to 144 um away. A register whose leaf buffer of the core
 # clock's register tree lies more than CLOCK_FAR_SINK um away (Manhattan, 50 by default) is moved to the nearest leaf
-# buffer of that tree that drives fewer than 24 pins, if that one lies within 25 um. (Up to top-r24 a leaf of up to
-# 31 pins at half the distance could take it: with the designed trunk, such moves left a leaf of 30 registers
-# spanning 83 by 59 um with 81 ps of clock slew at SS, at the clock-tree stage.) A register
+# buffer of that tree that drives fewer than 32 pins, if that one is at most half as far or within 25 um; with the
+# designed trunk, fewer than 24 pins and within 25 um only, since the looser rule left a leaf of 30 registers
+# spanning 83 by 59 um with 81 ps of clock slew at SS on top-r26's clock-tree stage. A register
 # behind clock net repeaters (wire* from the tree builder's net repair, max_length* from the resizer) under a leaf
 # counts as that leaf's: on the trial after top-r15 the core reset's synchroniser at the centre hung 2 repeaters below
 # a leaf at the west end, clocked 185 ps after its neighbours, and hold repair stopped at -123 ps on the chain into it.
@@ -69,6 +69,9 @@ proc ::new_clock_buffer {block master kind feed} {
 
 proc ::rehang_far_sinks {block} {
   set far [expr {[info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 50}]
+  # The tighter bounds hold with the designed trunk only; without it the pass stays as release 1.0 built it.
+  set trunk [expr {[info exists ::trunk_built] && $::trunk_built}]
+  set most_pins [expr {$trunk ? 24 : 32}]
   set dbu [[$block getTech] getDbUnitsPerMicron]
   # With the designed trunk, every buffer below a twig is a leaf, the tree builder's clock net repeaters that it
   # hung there included: on top-r29's clock-tree database, wire5898 under a twig drove ten spare flops over 133 um
@@ -117,12 +120,12 @@ proc ::rehang_far_sinks {block} {
         if {$other eq $leaf} continue
         lassign [$other getLocation] ox oy
         set d [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
-        if {$d < $best_distance && [llength [[[$other findITerm Y] getNet] getITerms]] < 24} {
+        if {$d < $best_distance && [llength [[[$other findITerm Y] getNet] getITerms]] < $most_pins} {
           set best $other
           set best_distance $d
         }
       }
-      if {$best eq "NULL" || $best_distance > 25.0} {
+      if {$best eq "NULL" || ($best_distance > 25.0 && ($trunk || $best_distance > $distance / 2))} {
         puts [format "Far sink: %s stays %.0f um from %s" [$inst getName] $distance [$leaf getName]]
         lappend stays [list $leaf $iterm]
         continue

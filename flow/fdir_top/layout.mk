@@ -27,8 +27,11 @@ export RESET_EARLY_PS = 100
 # DESIGNED TRUNK (flow/fdir_top/trunk.tcl, design review R34)
 # The register tree of core_clk below its root buffer is rebuilt as a binary trunk in x along the spine: 16 taps
 # 55.9 um apart, edges of a level equally long with repeaters at most 70 um apart, twigs of at most 8 leaf buffers,
-# and taps more than 10 ps early given copies of their buffer in front. TOP_TRUNK = 0 keeps the tree builder's tree.
-export TOP_TRUNK ?= 1
+# and taps more than 10 ps early given copies of their buffer in front. It is off by default (TOP_TRUNK = 1 turns it
+# on): routed on top-r32, the west half's trunk nets ran through the crowded banks on lower layers and its twigs were
+# clocked 82 ps after the east half's (669.2 against 587.1 ps at SS on the flow's extraction), so the banks missed
+# as before (S1 +11.9 to +36.7 ps, S14 -58.4 to -53.9 ps of the mean). With it off, the flow is release 1.0's.
+export TOP_TRUNK ?= 0
 export TRUNK_ROOT = clkbuf_0_core_clk_root_regs
 export TRUNK_LEVELS = 4
 export TRUNK_REPEAT = 70

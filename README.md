@@ -60,15 +60,17 @@ OPEN (28 passed), and the hand-off files equal to the committed ones. The design
 OPEN on the rows above, and the own checks fail on the recorded misses. The RTL is frozen (runs/rtl_freeze.rst).
 Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
-After the release, the top's clock tree has a designed trunk (design review R34, runs/top_r26_trunk.rst): the tree
-builder's H-tree, whose y splits do nothing on the 917 by 60 um spine, is replaced below the register tree's root by
-a binary trunk in x to 16 taps, with twigs of at most 8 leaf buffers, taps balanced by copies of their buffer and the
-delay chain above the root trimmed to keep the registers' mean arrival. On the clock-tree database (estimated at SS)
-the core clock's registers spread with a standard deviation of 13.4 ps against 43.1 ps, and both port banks lie
-within 30 ps of the mean (top-r31: S1 -6.1 to +18.2 ps, S14 +14.7 to +22.9 ps; top-r25, the release's top: S1 up to
-+36.2 ps); at global route setup is met after repair (+1.4 ps on top-r32, against -49.0 ps on the release's top), while hold
-repair there starts from -78.1 ps and ends at -31.0 ps on 5 scan endpoints (top-r32; the release's top: -3.4 ps).
-It is the flow's default (`TOP_TRUNK` = 1) but has not been signed off yet; the release was built without it.
+After the release, the top's flow gained a designed trunk for its core clock, off by default (`TOP_TRUNK` = 1 turns
+it on; design review R34, runs/top_r26_trunk.rst). The tree builder's H-tree, whose y splits do nothing on the 917
+by 60 um spine, is replaced below the register tree's root by a binary trunk in x to 16 taps, with twigs of at most
+8 leaf buffers, taps balanced by copies of their buffer and the delay chain above the root trimmed to keep the
+registers' mean arrival. On the clock-tree database (estimated at SS) the core clock's registers spread with a
+standard deviation of 12.4 ps against 43.1 ps, both port banks lie within 30 ps of the mean, and at global route
+setup is met after repair (+1.4 ps, against -49.0 ps on the release's top; top-r32). Routed (top-r32, clean after
+14 passes, the flow's own extraction), the west half's trunk, which runs through the crowded banks, was clocked
+82 ps after the east half's, so the spread came back (42.4 ps) and the banks missed as before (S1 +11.9 to
++36.7 ps, S14 -58.4 to -53.9 ps of the mean at SS). The next step is to route the trunk's nets on fixed upper layers
+and estimate them so; until a run shows that, the flow builds release 1.0's tree.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
