@@ -3,12 +3,12 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R34 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R35 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
 of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
 its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, the core reset's
-root, the clock repair on the routed top, and the designed trunk of the top's clock), worked through the same
-way. All fixes are in the specification.
+root, the clock repair on the routed top, the designed trunk of the top's clock and its balance on a route), worked
+through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
 them S11.
@@ -61,7 +61,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - Revision A keeps 150 ps of setup slack on the S14 hit, queue and filter ID endpoints, with a reserved x2
        cluster within 10 um of the hit select driver.
      - revision A timing on those endpoints (``make check-revision-b``: 150.9 ps on top-r14's clock-built database,
-       estimated; 116.1 ps on the routed top-r14, missed) and the revision B ECO run (not run yet)
+       estimated; 116.1 ps on the routed top-r14 and 132.7 ps on top-r19, missed; 205.3 ps on the routed top-r35) and the
+       revision B ECO run (revb-r19, on top-r19)
    * - R5
      - Output budget against clock insertion delay.
      - The 400 ps output delay charged from the clock pin, with 400 to 800 ps of insertion delay to S14, fails.
@@ -347,5 +348,22 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
        a leaf buffer of its own. Far registers go only to a leaf within 25 um and of fewer than 24 pins, else to a
        new leaf fed from the nearest twig.
      - clock-tree stage and global route of top-r26 to top-r32, and routed top-r32 (runs/top_r26_trunk.rst): routed,
-       the west half's trunk came 82 ps after the east half's and the banks missed as before, so the trunk is off
-       by default (``TOP_TRUNK``) until its nets are routed on the same layers in both halves
+       the west half's trunk came 82 ps after the east half's and the banks missed as before; R35 takes it on
+   * - R35
+     - The designed trunk is balanced on the clock-tree stage's estimate, which gives every clock wire the leaves'
+       values and cannot see where the router takes a net.
+     - Routed top-r32: the west half's trunk nets took 1,690 um of wire against the east half's 996 um, in detours
+       around the crowded banks, and its twigs were clocked 82 ps after the east half's. On top-r33's global route
+       the early launch's leaf buffer, hung on the west half's first edge 160 um from its driver, made that edge's
+       node 47 ps late. On the first global route of top-r35's clock-tree database the taps' twigs spread from 669.9
+       to 772.2 ps at SS, against 8 ps on the estimate, and the trunk's registers came 74.8 ps after the gated
+       branches' mean.
+     - serious
+     - Clock nets above the leaves are routed on M5 to M7 (``flow/fdir_top/pre_global_route.tcl``). The early
+       launch's leaf buffer is fed from the trunk's root net through a delay chain beside the register
+       (``flow/fdir_top/early_launch.tcl``). After the clock-tree stage the database is routed globally once, in a
+       session of its own, and the taps and the delay chain above the root are corrected on that route
+       (``flow/fdir_top/trunk_balance.tcl``).
+     - top-r33 to top-r35 (runs/top_r33_trunk_route.rst): routed top-r35 spread its registers with a standard
+       deviation of 18.6 ps (43.4 ps on top-r25), and its sign-off run passed hold and port skew at every corner
+       and missed setup by 31.4 ps on 20 endpoints

@@ -13,6 +13,12 @@ and top-r17 below were not measured again on top-r19 where no top-r19 figure is 
 end of these notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's
 typical-only SRAM view, so every figure that includes an SRAM is an estimate.
 
+The hand-off files and views are top-r19's. A later build of the top with the designed clock trunk, now the flow's
+default, top-r35 (runs/top_r33_trunk_route.rst), was routed and signed off but not handed off (its views and
+hand-off files were not written): its sign-off run passed hold and port skew at every corner, ``make
+check-port-banks`` read both banks within 30 ps of the mean at SS and FF, and ``make check-revision-b`` 205.3 ps;
+it left setup -31.4 ps at SS on 20 endpoints, 10 slew pins and a clock slew of 75.4 ps at TT open.
+
 Ports and pins
 --------------
 

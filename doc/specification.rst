@@ -579,8 +579,8 @@ of BUFx16f delay buffers that matches the slices' insertion delay (8 on top-r16 
 below it the register tree. The tree builder's H-tree splits its region in x and y by turns; on the spine, 917 um
 wide and 60 um high, its y splits move almost nothing, so its last level ended on 16 points with regions about
 115 um wide, each feeding up to 25 leaf buffers over up to 223 um (design review R34). The register tree's upper
-levels can therefore be rebuilt as a designed trunk (``flow/fdir_top/trunk.tcl``, ``TOP_TRUNK`` = 1, off by default
-until its routed balance is shown), and the tree builder then keeps only its leaf clusters of at most 20 registers
+levels are therefore rebuilt as a designed trunk (``flow/fdir_top/trunk.tcl``, ``TOP_TRUNK`` = 1, the default since
+top-r35), and the tree builder then keeps only its leaf clusters of at most 20 registers
 within 40 um, its gated branches and the slices' early tree:
 
 - from the register tree's root buffer at the spine's centre, a binary tree in x only, four levels deep, to 16 taps
@@ -591,7 +591,18 @@ within 40 um, its gated branches and the slices' early tree:
   x, so every leaf is the same number of buffers from the root; a tap drives one to five twigs;
 - once the passes below are done, a tap whose twigs are clocked more than 10 ps before the latest tap's gets copies
   of its buffer in series in front of it, beside it (the west half's twigs were clocked 20.7 ps after the east
-  half's on top-r26, before this step).
+  half's on top-r26, before this step);
+- clock nets that drive no register (the trunk, its twigs, the tree builder's upper levels and the slices' clock
+  nets) are routed on M5 to M7, the leaves on the signal layers (``flow/fdir_top/pre_global_route.tcl``); the
+  platform allows M4 to M7, and on top-r32 the west half's trunk nets took 70% more wire than the east half's, in
+  detours around the crowded banks;
+- after the clock-tree stage, the database is routed globally once in a session of its own and timed on that route
+  (``flow/fdir_top/trunk_balance.tcl``): each tap gets as many copies of its buffer in front as bring its twigs
+  nearest the latest tap's, copies placed by the stage counted off first, and the delay chain above the trunk's root
+  loses delay buffers, as many as bring the mean of the trunk's registers, once the taps are balanced, nearest the
+  mean of the core clock's other registers (the gated branches, which the tree builder balanced against the slices'
+  clock pins). On top-r35 the first route clocked the taps' twigs from 669.9 to 772.2 ps at SS, where the stage's
+  estimate had them within 8 ps; 23 copies were added and 2 removed, and 5 delay buffers came out.
 
 The passes of the clock-tree stage (``flow/fdir_top/post_cts.tcl``):
 
@@ -615,10 +626,13 @@ derates apply to it: on the reset path of R29 the launch clock arrived at 752 ps
 
 One skew is deliberate. The second stage of the core reset's synchronizer, at the spine centre, drives the synchronous
 resets of the whole spine within one cycle, and its paths to the east columns' broadcast copies missed setup by up to
-116.4 ps at global route (top-r16). Its clock pin gets a leaf buffer of its own beside it, fed from the first net up
-its own path from the root whose arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps
-on top-r16, 106 ps on top-r17, both without the buffer; 177.7 ps on top-r29, six nets up, since on the trunk the
-synchronizer's tap is reached through the west half's first node).
+116.4 ps at global route (top-r16). Without the trunk, its clock pin moves to the first net up its own path from the
+root whose arrival at SS is at least 100 ps earlier than its leaf's (``RESET_EARLY_PS``; 149 ps on top-r16, 106 ps on
+top-r17). With the trunk, it gets a leaf buffer of its own beside it, fed from the trunk's root net, which passes
+beside it at the spine's centre, through a chain of BUFx12f beside the register, as many as keep it at least
+``RESET_EARLY_PS`` before its leaf (19 buffers and 111.7 ps at SS on top-r35, estimated). The trials before top-r33
+hung that leaf buffer on the first net far enough up (177.7 ps on top-r29, six nets up), which was the west half's
+first trunk edge, and its wire made that edge's far node 47 ps late on the global route of top-r33.
 It is not a port register, so the 30 ps bank limit does not bind it. The reset paths to registers near it lose the
 same hold slack, which the flow's hold repair restores in both modes.
 
@@ -640,19 +654,18 @@ whose registers capture setup misses gets delay bounded by the setup slack of th
 the hold slack at D of the paths that they capture (useful skew). The round is off by default until a whole sign-off
 run judges it (trials top-r20 and top-r22).
 
-The trunk was judged at the clock-tree stage, at global route and routed once (runs/top_r26_trunk.rst). On the
-clock-tree database, estimated at SS, the core clock's registers spread with a standard deviation of 12.4 ps against
-43.1 ps with the tree builder's tree (top-r32 against top-r25), and ``make check-port-banks`` read the S1 bank at
--9.7 to +14.6 ps and the S14 bank at +11.1 to +19.3 ps of the mean at SS, -7.2 to +7.2 and +4.6 to +12.3 ps at FF
-(top-r25: S1 up to +36.2 ps at SS). At global route setup was met after repair (+1.4 ps, against -49.0 ps on
-top-r25), and hold repair started from -78.1 ps. The delay chain above the register tree's root loses buffers after
-the taps are balanced, as long as that brings the tree builder's leaves nearer their old mean arrival (one on
-top-r32), so that the slices, whose clock pins the tree builder balanced against that mean, keep it. Routed
-(top-r32, the flow's extraction at SS), the west half's trunk nets, which cross the crowded S1 and hash banks, were
-slower than the east half's (its twigs clocked 669.2 against 587.1 ps), the spread rose to 42.4 ps again, and the
-banks read S1 +11.9 to +36.7 ps and S14 -58.4 to -53.9 ps of the mean; the trunk is off by default until its nets
-are routed, and estimated, on the same layers in both halves. The gated branches stay the tree builder's, and their
-balance is open where a run measured it.
+The trunk was judged at the clock-tree stage, at global route and routed (runs/top_r26_trunk.rst and
+runs/top_r33_trunk_route.rst). Balanced on the clock-tree stage's estimate alone (top-r32), it routed with its west
+half's twigs 82 ps after the east half's, since the west half's nets took detours around the crowded banks and the
+early launch's buffer loaded its first edge. With the clock nets above the leaves on M5 to M7, the early launch fed
+from the root net, and the taps and latency corrected on a first global route (top-r35, the flow's extraction at
+SS), the core clock's registers spread with a standard deviation of 18.6 ps (top-r25, the release's top: 43.4 ps),
+the taps' twigs were clocked 540 to 563 ps, ``make check-port-banks`` read the S1 bank at -12.7 to +15.2 ps and the
+S14 bank at -19.8 to -14.9 ps of the mean at SS (-6.8 to +13.6 and -22.1 to -18.7 ps at FF), and the sign-off's
+port skew and hold passed at every corner. The gated branches stay the tree builder's; on top-r35 they arrive
+-26 to +43 ps from the trunk's registers (status, beat and command clocks, SS), since the latency correction aims at
+their mean, measured on a global route that differs from the next one by about 20 ps at a register. The trunk is on
+by default (``TOP_TRUNK`` = 1) since top-r35.
 
 Floorplan
 ---------

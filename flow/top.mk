@@ -63,7 +63,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/,post_global_place.tcl post_detail_p
   post_detail_place.tcl reports.tcl set_rc.tcl) $(TOP_HOOKS)/set_rc.tcl
 TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/far_sinks.tcl \
   $(TOP_HOOKS)/early_launch.tcl $(TOP_HOOKS)/trunk.tcl $(TOP_COMMON)/pre_cts.tcl \
-  $(TOP_COMMON)/post_cts.tcl
+  $(TOP_COMMON)/post_cts.tcl $(if $(filter 1,$(TOP_TRUNK)),$(TOP_HOOKS)/trunk_balance.tcl $(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ECO_INPUTS = $(addprefix $(TOP_HOOKS)/,route_eco.tcl far_sinks.tcl clock_eco.tcl reroute.tcl)
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
@@ -131,8 +131,13 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_H
 	$(TOP_ORFS) do-place
 	$(call top_stamp,place,$(TOP_PLACE_HASH))
 
+# With the designed trunk, the clock-tree database is routed once, and the trunk balanced on that route
+# (flow/fdir_top/trunk_balance.tcl), before the flow's global route.
 $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 	$(TOP_ORFS) do-cts
+	$(if $(filter 1,$(TOP_TRUNK)),$(TOP_ORFS) vars && BALANCE_VARS=$(TOP_VARS) openroad -exit -no_init \
+	  -threads $(TOP_CORES) $(TOP_HOOKS)/trunk_balance.tcl > $(TOP_LOGS)/4_2_trunk_balance.log 2>&1 \
+	  || (tail -n 30 $(TOP_LOGS)/4_2_trunk_balance.log; exit 1))
 	$(call top_stamp,cts,$(TOP_CTS_HASH))
 
 $(TOP_STAMPS)/grt-$(TOP_GRT_HASH): $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)

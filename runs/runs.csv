@@ -53,3 +53,8 @@ top-r30,fdir_top,cts,,,,,,,,"trunk, repeaters under a twig counted as leaves by 
 top-r31,fdir_top,grt,0.0,0.0,-45.6,0,,,,"trunk, taps balanced after the early launch, port-twig passes off: twigs 797.6 to 807.1 ps; trunk registers 25 ps later on average; hold repair from -67.8 ps stopped at -45.6 ps (runs/top_r26_trunk.rst)"
 top-r32,fdir_top,grt,1.4,0.0,-31.0,0,,,31780,"trunk as committed (delay chain trimmed, leaves -3.5 ps of the old mean): clock-tree stage sd 12.4 ps, banks SS S1 -9.7..+14.6 / S14 +11.1..+19.3, FF S1 -7.2..+7.2 / S14 +4.6..+12.3 ps estimated; global route setup +1.4 ps, hold -78.1 to -31.0 ps (5 endpoints) in 34 min (runs/top_r26_trunk.rst)"
 top-r32,fdir_top,5_route,,,,,0,,,"top-r32 routed at 12 threads: clean after 14 passes in 50 min; flow extraction at SS: west twigs 669.2 ps against east 587.1 ps, register spread sd 42.4 ps, banks S1 +11.9..+36.7 / S14 -58.4..-53.9 ps (FF S1 +11.5..+26.1 / S14 -48.2..-44.2); the two halves route differently; no sign-off run; trunk off by default (runs/top_r26_trunk.rst)"
+top-r33,fdir_top,grt,0.1,0.0,-17.5,0,,,,"top-r32's trunk with the clock nets above the leaves on M5-M7 (6 threads): global-route arrivals at SS sd 35.5 ps, S1 +6.0..+32.5, S14 -44.8..-38.4 ps; the west level-1 node 47 ps late under the early launch's buffer; hold repair 18.6 min; detailed route stopped for top-r35 (runs/top_r33_trunk_route.rst)"
+top-r34,fdir_top,grt,-54.4,-54.4,-1.2,0,,,,"release tree (top-r25 clock-tree database) with the clock nets above the leaves on M5-M7 (6 threads): 1,444 hold buffers; arrivals at SS sd 41.1 ps, S1 +5.5..+67.6, S14 -65.0..-46.6 ps, the release's pattern; not routed (runs/top_r33_trunk_route.rst)"
+top-r35,fdir_top,cts,,,,,,,,"trunk, early launch through 19 chain buffers from the root net (111.7 ps at SS, estimated), 8 threads; balance on a first global route: taps 669.9 to 772.2 ps, 23 copies added and 2 removed, trunk +96.7 ps from the gated branches' mean, 5 delay buffers removed (runs/top_r33_trunk_route.rst)"
+top-r35,fdir_top,grt,-8.4,-8.4,-4.8,0,,,,"8 threads, 10 min 23 s, 15 hold buffers; arrivals at SS sd 18.5 ps, twigs 623 to 641 ps, S1 -13.5..+15.0, S14 +3.0..+9.3 ps; trunk 32 ps before the gated branches' mean (runs/top_r33_trunk_route.rst)"
+top-r35,fdir_top,6_final,-31.4,-163.8,5.2,0,0,5670.1,,"12 threads: clean after 9 passes in 39 min 34 s; whole sign-off run: 26 passed, open slack (setup 20 endpoints), clocks (clock slew 75.4 ps at TT, 13 pins; port skew passes), electrical (10 slew pins); hold met at every corner; check-port-banks PASS at SS and FF, check-revision-b 205.3 ps; flat FF hold -4.9 ps (runs/top_r33_trunk_route.rst)"

@@ -15,6 +15,61 @@
 # (flow/fdir_top/trunk.tcl) the synchroniser's tap beside the root is reached through the west half's first node,
 # 224 um away, so the nets on the way back east come later at the register than its own leaf, and the first net far
 # enough up was the sixth (158.0 ps earlier at SS on the clock-tree database of top-r27).
+# That net was the west half's first trunk edge, whose driver lies 160 um west of the register: on top-r32's
+# global route the leaf buffer's wire made that edge's far end 47 ps later than the east half's first node (487
+# against 440 ps at SS, with 131 ps of slew), so that the whole west half came late. With the designed trunk the leaf
+# buffer is therefore fed from the trunk's root net, which passes beside the register at the spine's centre, through
+# a chain of buffers beside the register, as many as keep the register at least RESET_EARLY_PS earlier than its
+# leaf at SS (::early_chain).
+proc ::early_chain {block master buffer pin target} {
+  set root_net [[[$block findInst $::env(TRUNK_ROOT)] findITerm Y] getNet]
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  $input disconnect
+  $input connect $root_net
+  estimate_parasitics -placement
+  set after [get_property $pin arrival_max_rise]
+  if {$after > $target} {
+    return [list $after 0]
+  }
+  set count 0
+  while {$count < 24} {
+    # One more buffer between the root net and the chain.
+    set feed [$input getNet]
+    set index 0
+    while {[$block findInst "early_chain_$index"] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $master "early_chain_$index"]
+    set net [odb::dbNet_create $block "early_chain_${index}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $root_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set first [$block findInst [expr {$count ? "early_chain_[expr {$index - 1}]" : [$buffer getName]}]]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    estimate_parasitics -placement
+    set next [get_property $pin arrival_max_rise]
+    if {$next > $target} {
+      # One buffer too many: taken out again.
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $root_net
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set after $next
+    incr count
+  }
+  return [list $after $count]
+}
+
 proc ::early_launch {block names early_ps} {
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   foreach name $names {
@@ -36,6 +91,11 @@ proc ::early_launch {block names early_ps} {
       $clock disconnect
       $clock connect $own
       set input [$buffer findITerm A]
+      lassign [::early_chain $block $master $buffer $pin [expr {$before - $early_ps}]] after count
+      utl::info FLW 324 [format "Early launch: %s through %s and %d chain buffers from %s, clock %.1f ps earlier at SS." \
+        $name [$buffer getName] $count [[[[$block findInst $::env(TRUNK_ROOT)] findITerm Y] getNet] getName] \
+        [expr {$before - $after}]]
+      continue
     } else {
       set input $clock
     }

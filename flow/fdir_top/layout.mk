@@ -24,14 +24,15 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_BUFFER_REMOVAL = 1
 # The core reset's synchroniser launches at least this much earlier than its leaf (flow/fdir_top/early_launch.tcl).
 export RESET_EARLY_PS = 100
-# DESIGNED TRUNK (flow/fdir_top/trunk.tcl, design review R34)
+# DESIGNED TRUNK (flow/fdir_top/trunk.tcl, design review R34 and R35)
 # The register tree of core_clk below its root buffer is rebuilt as a binary trunk in x along the spine: 16 taps
 # 55.9 um apart, edges of a level equally long with repeaters at most 70 um apart, twigs of at most 8 leaf buffers,
-# and taps more than 10 ps early given copies of their buffer in front. It is off by default (TOP_TRUNK = 1 turns it
-# on): routed on top-r32, the west half's trunk nets ran through the crowded banks on lower layers and its twigs were
-# clocked 82 ps after the east half's (669.2 against 587.1 ps at SS on the flow's extraction), so the banks missed
-# as before (S1 +11.9 to +36.7 ps, S14 -58.4 to -53.9 ps of the mean). With it off, the flow is release 1.0's.
-export TOP_TRUNK ?= 0
+# and taps more than 10 ps early given copies of their buffer in front; after the clock-tree stage the taps and the
+# latency are corrected on a first global route (flow/fdir_top/trunk_balance.tcl). It is on by default since
+# top-r35, whose whole sign-off run passed hold and port skew at every corner (runs/top_r33_trunk_route.rst).
+# TOP_TRUNK = 0 builds release 1.0's tree; the flow is then release 1.0's up to the clock-tree stage, and its global
+# route routes the clock nets above the leaves on M5 to M7 (flow/fdir_top/pre_global_route.tcl).
+export TOP_TRUNK ?= 1
 export TRUNK_ROOT = clkbuf_0_core_clk_root_regs
 export TRUNK_LEVELS = 4
 export TRUNK_REPEAT = 70

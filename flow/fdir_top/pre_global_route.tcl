@@ -13,3 +13,16 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # each, all around the east end of the hash bank. After 10, what is left goes to the detailed router, whose markers
 # the sign-off counts.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+
+# CLOCK NETS ABOVE THE LEAVES
+# Clock nets that drive no register (the trunk, its twigs, the tree builder's upper levels and the slices' clock
+# pins' nets) go on M5 to M7, where the platform's setting (MIN_CLK_ROUTING_LAYER) allows M4 to M7; the leaves,
+# whose pins lie on M1, stay on the signal layers. On routed top-r32 the
+# designed trunk's two halves were drawn alike but routed differently: the east half's trunk nets ran 85% on M4 and
+# took 33 to 43 ps a segment, while the west half's, through the S1 and hash banks, had 1,690 um of wire against
+# 996 um, with 435 um of M5 and 457 um of M6 in detours, and took 47 to 60 ps, so that the west twigs were clocked
+# 82 ps after the east ones. The release's tree builder tree shows the same east-west pattern in the port banks
+# (top-r19: S1 up to +63.6 ps, S14 down to -61.2 ps of the mean). On M6, a horizontal layer that the spine's power
+# grid keeps sparse, both halves get the same layer and resistance.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+

@@ -255,6 +255,15 @@ proc ::build_trunk {block} {
     [join $repeaters /] $pruned]
 }
 
+# The input pins of the twig buffers under a tap
+proc ::tap_twig_pins {tap} {
+  set pins {}
+  foreach iterm [::trunk_loads [[$tap findITerm Y] getNet]] {
+    lappend pins [get_pins "[[$iterm getInst] getName]/A"]
+  }
+  return $pins
+}
+
 # TAPS BALANCED
 # The taps differ in load (one to five twigs, the most where the west end's banks are dense), and the core reset's
 # early launch loads a net of the west half: on top-r26's clock-tree database the west half's twigs were clocked
@@ -270,10 +279,7 @@ proc ::balance_taps {block} {
   for {set k 0} {$k < $taps} {incr k} {
     set tap [$block findInst "trunk_${levels}_$k"]
     if {$tap eq "NULL"} continue
-    set pins {}
-    foreach iterm [::trunk_loads [[$tap findITerm Y] getNet]] {
-      lappend pins [get_pins "[[$iterm getInst] getName]/A"]
-    }
+    set pins [::tap_twig_pins $tap]
     dict set arrivals $k $pins
   }
   set latest -1e30
@@ -343,6 +349,25 @@ proc ::trunk_earliest {arrivals} {
 # the registers under it 881.9 ps on average at SS against 856.9 ps on top-r26, estimated, and hold at global route
 # started at -67.8 ps against -46.8 ps), so delay buffers of that chain are taken out, one at a time from the root's
 # side, as long as that brings the leaves' mean arrival nearer to what it was before the rebuild.
+# The delay chain's last buffer above the root: the first delay buffer on the way up (delaybuf_* from the tree
+# builder, trunk_delay_* from ::balance_routed) that drives a single load, or "" when there is none.
+proc ::chain_victim {root} {
+  set net [[$root findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {([string match delaybuf_* [$inst getName]] || [string match trunk_delay_* [$inst getName]]) && \
+      [llength [::trunk_loads [[$inst findITerm Y] getNet]]] == 1} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc ::trim_latency {block} {
   set root [$block findInst $::env(TRUNK_ROOT)]
   estimate_parasitics -placement
@@ -350,21 +375,7 @@ proc ::trim_latency {block} {
   set before $error
   set removed 0
   while {$error > 0} {
-    # The chain's last delay buffer above the root: the first delaybuf_* on the way up with a single load.
-    set net [[$root findITerm A] getNet]
-    set victim ""
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {[string match delaybuf_* [$inst getName]] && [llength [::trunk_loads [[$inst findITerm Y] getNet]]] == 1} {
-        set victim $inst
-        break
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
+    set victim [::chain_victim $root]
     if {$victim eq ""} break
     set input_net [[$victim findITerm A] getNet]
     set output_net [[$victim findITerm Y] getNet]
@@ -389,4 +400,216 @@ proc ::trim_latency {block} {
   }
   utl::info FLW 335 [format "Trunk: %d delay buffers above the root removed; the leaves' mean arrival at SS %+.1f ps\
     from the tree builder's (%+.1f ps before)." $removed $error $before]
+}
+
+# BALANCE ON THE GLOBAL ROUTE
+# The clock-tree stage balances the trunk on wires estimated from the placement, all at the leaves' calibrated
+# values (flow/fdir_top/set_rc.tcl), but the trunk's nets are routed on M5 to M7 (flow/fdir_top/pre_global_route.tcl)
+# and around the crowded west banks. On top-r33's global route the taps' twigs were clocked 654 to 771 ps at SS
+# where the estimate had them within 20 ps, and the trunk's registers 30 ps after the mean of the core clock's other
+# registers (the gated branches, which the tree builder balanced against the slices' clock pins). Before the flow's
+# own global route, the trunk is therefore routed once, timed on that route, and corrected: each tap gets as many
+# copies of its buffer in front as bring its twigs nearest the latest tap's (a tap's copies are counted off first),
+# and the delay chain above the trunk's root loses or gains delay buffers, as many as bring the mean of the trunk's
+# registers nearest the mean of the core clock's other registers. The flow's global route then routes it all again.
+
+# The copies of a tap's buffer in front of it, from the feed's side.
+proc ::tap_copies {tap} {
+  set copies {}
+  set inst $tap
+  while 1 {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "[$tap getName]_d*" [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    set copies [linsert $copies 0 $inst]
+  }
+  return $copies
+}
+
+# The core clock's register clock pins, split by whether the trunk's root drives them, without the registers
+# launched early on purpose (a chain below the root).
+proc ::core_register_pins {block} {
+  set trunk {}
+  set other {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} continue
+    set net [$iterm getNet]
+    set side none
+    set early 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        set side [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk" ? "other" : "ring"}]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set side none
+        break
+      }
+      set up [$driver getInst]
+      if {[$up getName] eq $::env(TRUNK_ROOT)} {
+        set side trunk
+        break
+      }
+      if {[string match early_chain_* [$up getName]] || [string match clkbuf_early_* [$up getName]]} {
+        set early 1
+      }
+      set input [$up findITerm A]
+      if {$input eq "NULL"} {
+        set input [$up findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        set side none
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$early} continue
+    if {$side eq "trunk"} {
+      lappend trunk $pin
+    } elseif {$side eq "other"} {
+      lappend other $pin
+    }
+  }
+  return [list $trunk $other]
+}
+
+# A buffer that drives a single load goes, and its load is fed from the buffer's input net.
+proc ::bypass_buffer {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [lindex [::trunk_loads $output] 0]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $feed
+}
+
+proc ::balance_routed {block} {
+  set levels $::env(TRUNK_LEVELS)
+  set taps [expr {1 << $levels}]
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  # As the flow's stage does: without the pin access first, the global router stopped on a signal net (GRT-0183).
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+
+  # Taps: arrival of each tap's twigs, its copies, and the delay of one copy.
+  set delays {}
+  set info [dict create]
+  for {set k 0} {$k < $taps} {incr k} {
+    set tap [$block findInst "trunk_${levels}_$k"]
+    if {$tap eq "NULL"} continue
+    set pins [::tap_twig_pins $tap]
+    set copies [::tap_copies $tap]
+    set arrival [::mean_late $pins]
+    if {[llength $copies]} {
+      set first [get_property [get_pins "[[lindex $copies 0] getName]/A"] arrival_max_rise]
+      set last [get_property [get_pins "[$tap getName]/A"] arrival_max_rise]
+      lappend delays [expr {($last - $first) / [llength $copies]}]
+    }
+    dict set info $k [list $tap $copies $arrival [llength $pins]]
+    puts [format "Trunk on the global route: tap %d, %d copies, twigs at %.1f ps, tap input %.1f ps" $k [llength $copies] \
+      $arrival [get_property [get_pins "[$tap getName]/A"] arrival_max_rise]]
+  }
+  set copy_delay [expr {[llength $delays] ? [::tcl::mathop::+ {*}$delays] / [llength $delays] : 20.0}]
+  set latest -1e30
+  dict for {k entry} $info {
+    lassign $entry tap copies arrival
+    set latest [expr {max($latest, $arrival - [llength $copies] * $copy_delay)}]
+  }
+  # Latency: the trunk's registers against the core clock's other registers.
+  lassign [::core_register_pins $block] trunk_pins other_pins
+  set error [expr {[::mean_late $trunk_pins] - [::mean_late $other_pins]}]
+  set root [$block findInst $::env(TRUNK_ROOT)]
+  set feed_net [[$root findITerm A] getNet]
+  set driver [$feed_net getFirstOutput]
+  set chain_master [expr {$driver eq "NULL" ? $trunk_master : [[$driver getInst] getMaster]}]
+  set step [expr {$driver eq "NULL" ? $copy_delay : [get_property [get_pins "[$root getName]/A"] arrival_max_rise] - \
+    [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]}]
+  # The balance brings every tap's twigs to the latest tap's arrival without copies, so that the trunk's registers
+  # move by the mean change over the taps, weighted by their twigs; that is counted in.
+  set moved 0.0
+  set weight 0
+  dict for {k entry} $info {
+    lassign $entry tap copies arrival twigs
+    set moved [expr {$moved + $twigs * ($latest - $arrival)}]
+    incr weight $twigs
+  }
+  set error [expr {$error + $moved / $weight}]
+  set before_low 1e30
+  set before_high -1e30
+  set added 0
+  set removed 0
+  dict for {k entry} $info {
+    lassign $entry tap copies arrival
+    set before_low [expr {min($before_low, $arrival)}]
+    set before_high [expr {max($before_high, $arrival)}]
+    set base [expr {$arrival - [llength $copies] * $copy_delay}]
+    set want [expr {min(6, max(0, int(round(($latest - $base) / $copy_delay))))}]
+    # Surplus copies go from the feed's side.
+    while {[llength $copies] > $want} {
+      ::bypass_buffer [lindex $copies 0]
+      set copies [lrange $copies 1 end]
+      incr removed
+    }
+    lassign [::trunk_center $tap] x y
+    set index 0
+    while {[llength $copies] < $want} {
+      while {[$block findInst "[$tap getName]_d$index"] ne "NULL"} {
+        incr index
+      }
+      set front [expr {[llength $copies] ? [lindex $copies 0] : $tap}]
+      set input [$front findITerm A]
+      set feed [$input getNet]
+      set net [::trunk_buffer $block $trunk_master "[$tap getName]_d$index" $feed $x $y]
+      $input disconnect
+      $input connect $net
+      set copies [linsert $copies 0 [$block findInst "[$tap getName]_d$index"]]
+      incr added
+    }
+  }
+  utl::info FLW 336 [format "Trunk on the global route: taps' twigs clocked %.1f to %.1f ps at SS, one copy %.1f ps;\
+    %d copies added, %d removed." $before_low $before_high $copy_delay $added $removed]
+
+  set change [expr {int(round($error / $step))}]
+  set done 0
+  if {$change > 0} {
+    # The delay chain's buffers above the root (delaybuf_* from the tree builder, trunk_delay_* from here) that
+    # drive only the next stage, removed one at a time from the root's side, as ::trim_latency does.
+    while {$done < $change} {
+      set victim [::chain_victim $root]
+      if {$victim eq ""} break
+      ::bypass_buffer $victim
+      incr done
+    }
+  } elseif {$change < 0} {
+    lassign [::trunk_center $root] x y
+    while {$done < -$change} {
+      set input [$root findITerm A]
+      set feed [$input getNet]
+      set index 0
+      while {[$block findInst "trunk_delay_$index"] ne "NULL"} {
+        incr index
+      }
+      set net [::trunk_buffer $block $chain_master "trunk_delay_$index" $feed $x $y]
+      $input disconnect
+      $input connect $net
+      incr done
+    }
+  }
+  utl::info FLW 337 [format "Trunk on the global route: its %d registers %+.1f ps from the mean of the core clock's %d\
+    other registers at SS once the taps are balanced; %d delay buffers of %.1f ps %s above the root." \
+    [llength $trunk_pins] $error \
+    [llength $other_pins] $done $step [expr {$change > 0 ? "removed" : "added"}]]
+  detailed_placement
+  check_placement
 }
