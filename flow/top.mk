@@ -15,6 +15,10 @@ TOP_CORES ?= 12
 # pin that the round had not touched (runs/top_r19_route.rst). The round is off until a whole sign-off run has
 # judged its output: top-r20, its first trial, routed clean but missed setup by 57.1 ps (runs/top_r20_eco.rst).
 TOP_ECO_ROUNDS ?= 0
+# DESIGNED TRUNK
+# Its default lives in flow/fdir_top/layout.mk, which the flow reads; this makefile reads the same line, so that the
+# clock-tree stage's hash and its trunk balance follow it. TOP_TRUNK = 0 on the command line reaches both.
+TOP_TRUNK ?= $(shell sed -n 's/^export TOP_TRUNK ?= //p' $(TOP_ROOT)/flow/fdir_top/layout.mk)
 # DETAILED ROUTE PASSES
 # No pass limit. top-r14's router was at 872 violations after its 10th pass, all in one place at the hash bank's
 # east edge, and was capped at 16 passes; since the command bank took that crowding out, the router converged on

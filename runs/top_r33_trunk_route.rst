@@ -133,7 +133,8 @@ passed, drc, lvs and routing among them, and three open:
    power                           480.2 mW                              479.8 mW
 
 The ``record`` check failed on that run because ``runs/signoff.csv`` held the release's figures (cell area and hold);
-a second whole run with ``--record`` wrote top-r35's figures there.
+a second whole run with ``--record`` (``-j 6``, beside top-r36's detailed route) wrote top-r35's figures there and
+ended in ``SIGNOFF OPEN`` with 26 checks passed and the same three open.
 
 The worst setup paths run from the lane groups' beat select (``take_beat_s1``) into the CRC partial registers, and
 to ``side_valid[13]``; the worst, to ``u_crc32.partial[80]``, launches under tap 0 and captures under tap 1. The
@@ -168,7 +169,11 @@ What stays open
 - The gated branches arrive -26 to +43 ps from the trunk's registers at SS; the latency correction aims at their
   mean on a global route that differs from the next by about 20 ps at a register.
 - top-r35 ran its clock-tree stage, balance and global route at 8 threads; the committed flow runs them at 12
-  (``TOP_CORES``), so a rebuild is not expected to give its databases bit for bit.
+  (``TOP_CORES``), and no rebuild at 12 threads has been made. In commit faa036d the top's makefile did not see the
+  trunk's default, so ``make`` would have skipped the balance; the makefile now reads the default from
+  ``flow/fdir_top/layout.mk``. The balance as committed (commit faa036d, its
+  procedures shared with the stage's own balance) was run again on top-r35's clock-tree database at 3 threads and
+  wrote the same database (SHA-1 ``cd90d8501ea226be7a92``) as top-r35's balance at 8 threads.
 - Revision B was not rebuilt on top-r35, and its views and hand-off files were not written.
 
 Layout picture of routed top-r35: runs/img/top_r35_final.png.

@@ -6,9 +6,9 @@ fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GH
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
 
-![Top after routing, run top-r19](runs/img/top_r19_final.png)
+![Top after routing, run top-r35](runs/img/top_r35_final.png)
 
-The routed top (run top-r19, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
+The routed top (run top-r35, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
 logic between them; the dense band at the west end is the S1 and hash banks. The routed slice is pictured in
 runs/slice_r11_eco_hold.rst.
 
@@ -17,11 +17,23 @@ runs/slice_r11_eco_hold.rst.
 The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` (28 checks) on the committed
 flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um.
 
-The top is **not signed off**. Its latest build, top-r19 (runs/top_r19_route.rst, commit 0c2cfa8), routes clean
+The top is **not signed off**. Its latest build, top-r35 (runs/top_r33_trunk_route.rst, commit faa036d), is built
+with the designed trunk for its core clock, which the flow now builds by default (`TOP_TRUNK` = 1; design review R34
+and R35). It routes clean (0 violations after 9 passes in 40 minutes at 12 threads), and its whole sign-off run
+passed 26 checks, drc, lvs and routing among them, with hold met at every corner in both modes and the port skew
+within 40 ps at every corner. Three stay open: setup (-31.4 ps at SS on 20 endpoints, from the lane groups' beat
+select into the CRC partial registers), slew (10 pins, worst 380.5 ps against 320), and the clock slew (75.4 ps at TT
+against 60, on 13 register pins under leaf nets that span 61 to 96 um). The project's own checks pass on it except
+flat timing (setup -31.4 ps at SS, hold -4.9 ps at FF inside the slices): both port banks lie within 30 ps of the
+mean at SS and FF, and the revision-B margin is 205.3 ps against 150. top-r35 ran its clock-tree stage and global
+route at 8 threads, the committed flow runs them at 12, and `make signoff` has not yet rebuilt it; its views and
+hand-off files were not written, so the committed hand-off files are still the release's (top-r19).
+
+The release's top, top-r19 (runs/top_r19_route.rst, commit 0c2cfa8), routes clean
 (0 violations after 9 passes in 63 minutes at 9 threads). top-r23 rebuilt it from a clean checkout at the pinned 12
 threads in 75 minutes and gave the same databases, stage by stage (runs/top_r23_rebuild.rst), so top-r19's figures
-are what the flow gives. top-r19's whole sign-off run passed 26 checks, routing, LVS
-and DRC among them. Three stay open: setup (-35.9 ps at SS on 78 endpoints, all from the engine's state to its beat lanes) and
+are what the flow gave with the tree builder's tree. top-r19's whole sign-off run passed 26 checks, routing, LVS
+and DRC among them. Three stayed open: setup (-35.9 ps at SS on 78 endpoints, all from the engine's state to its beat lanes) and
 hold (-13.4 ps at FF), slew (4 pins), and the clock tree (port skew 63.6 ps at SS against 40, clock slew 117.6 ps at TT
 against 60). The ECO round is off by default. It now repairs the clock tree on the routed database before the data
 paths and routes every signal net again (design review R33). Two trials on routed top-r19, top-r20 and top-r22
@@ -60,17 +72,16 @@ OPEN (28 passed), and the hand-off files equal to the committed ones. The design
 OPEN on the rows above, and the own checks fail on the recorded misses. The RTL is frozen (runs/rtl_freeze.rst).
 Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
-After the release, the top's flow gained a designed trunk for its core clock, off by default (`TOP_TRUNK` = 1 turns
-it on; design review R34, runs/top_r26_trunk.rst). The tree builder's H-tree, whose y splits do nothing on the 917
-by 60 um spine, is replaced below the register tree's root by a binary trunk in x to 16 taps, with twigs of at most
-8 leaf buffers, taps balanced by copies of their buffer and the delay chain above the root trimmed to keep the
-registers' mean arrival. On the clock-tree database (estimated at SS) the core clock's registers spread with a
-standard deviation of 12.4 ps against 43.1 ps, both port banks lie within 30 ps of the mean, and at global route
-setup is met after repair (+1.4 ps, against -49.0 ps on the release's top; top-r32). Routed (top-r32, clean after
-14 passes, the flow's own extraction), the west half's trunk, which runs through the crowded banks, was clocked
-82 ps after the east half's, so the spread came back (42.4 ps) and the banks missed as before (S1 +11.9 to
-+36.7 ps, S14 -58.4 to -53.9 ps of the mean at SS). The next step is to route the trunk's nets on fixed upper layers
-and estimate them so; until a run shows that, the flow builds release 1.0's tree.
+After the release, the top's flow gained a designed trunk for its core clock (design review R34 and R35,
+runs/top_r26_trunk.rst and runs/top_r33_trunk_route.rst). The tree builder's H-tree, whose y splits do nothing on the
+917 by 60 um spine, is replaced below the register tree's root by a binary trunk in x to 16 taps, with twigs of at
+most 8 leaf buffers. Balanced on the clock-tree stage's estimate alone (top-r32), the trunk routed with its west
+half 82 ps late, because its nets detoured around the crowded banks and the early launch's buffer loaded its first
+edge. The clock nets above the leaves now route on M5 to M7, the early launch hangs on the root's net through a delay
+chain beside its register, and after the clock-tree stage the database is routed globally once and the taps and the
+latency are corrected on that route (`flow/fdir_top/trunk_balance.tcl`). Routed (top-r35), the core clock's
+registers spread with a standard deviation of 18.6 ps against 43.4 ps on the release's top, and the trunk became
+the default.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -84,16 +95,16 @@ and estimate them so; until a run shows that, the flow builds release 1.0's tree
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
 | top run time, synthesis to GDS | fit a session (aim: 3 h at 14 threads) | 75 min at 12 threads from a clean checkout: placement 59 s, clock tree 8 min 30 s, global route 12 min 25 s, detailed route 42 min (78 min of placement and 5 h of detailed route on top-r14) | top-r23 21f2d30 |
 | `make signoff` from an empty build folder | fit a session (aim: 6 h) | 4 h 7 min; slice PASS, top and revision B OPEN, figures as slice-r15, top-r19, revb-r19 | release 1.0, 054c51d (runs/release_1_0.rst) |
-| top setup at SS, sign-off | 0 ps | -35.9 ps, 78 endpoints (engine state to beat lanes) | top-r19 0c2cfa8, whole sign-off run |
-| top hold at FF / in shift mode, sign-off | 0 ps | -13.4 ps (`beat_lanes[259]` to `beat_lanes_s1[3]` of lane group 8) / the same in shift mode | top-r19 0c2cfa8, whole sign-off run |
-| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 4 slew pins (worst 394 ps against 320), no capacitance pin | top-r19 0c2cfa8, whole sign-off run |
-| top detailed-route violations; routing and LVS checks | 0 | 0 after 9 passes in 63 min; routing and lvs pass | top-r19 0c2cfa8 |
-| top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 57 min at `-j 8`) | top-r19 0c2cfa8, whole sign-off run |
-| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -36.1 / +10.8 / -13.5 ps; +12.6 / -7.0 ps | top-r19 with slice-r15 (`make check-flat-timing`) |
+| top setup at SS, sign-off | 0 ps | -31.4 ps, 20 endpoints (beat select to CRC partials); top-r19: -35.9 ps, 78 endpoints | top-r35 faa036d, whole sign-off run |
+| top hold at FF / in shift mode, sign-off | 0 ps | +5.2 ps / +5.2 ps (met at every corner); top-r19: -13.4 ps | top-r35 faa036d, whole sign-off run |
+| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 10 slew pins (worst 380.5 ps against 320), no capacitance pin; top-r19: 4 pins | top-r35 faa036d, whole sign-off run |
+| top detailed-route violations; routing and LVS checks | 0 | 0 after 9 passes in 40 min at 12 threads; routing and lvs pass | top-r35 faa036d |
+| top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 37 min at `-j 12`) | top-r35 faa036d, whole sign-off run |
+| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -31.4 / +23.0 / -4.9 ps; +31.4 / -4.9 ps (FF hold inside the slices) | top-r35 with slice-r15 (`make check-flat-timing`) |
 | top global-route overflow | 0 | 0, with a quarter of the tracks kept (12.7% used) | top-r19 0c2cfa8 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -7.8 to +63.6 ps, S14 -61.2 to -48.1 ps (both missed); sign-off's port skew 63.6 ps against its 40 | top-r19 0c2cfa8 (`make check-port-banks-slow`) |
-| top clock slew at TT | 60 ps | 117.6 ps, 33 of 5,840 pins over | top-r19 0c2cfa8, whole sign-off run |
-| revision-B setup margin on the S14 endpoints | 150 ps | 132.7 ps routed (missed) | top-r19 0c2cfa8 (`make check-revision-b`) |
+| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -12.7 to +15.2 ps, S14 -19.8 to -14.9 ps; at FF: -6.8 to +13.6, -22.1 to -18.7 ps; the sign-off's port skew passes; top-r19: S1 up to +63.6 ps | top-r35 faa036d (`make check-port-banks`) |
+| top clock slew at TT | 60 ps | 75.4 ps, 13 of 5,840 pins over (top-r19: 117.6 ps, 33 pins) | top-r35 faa036d, whole sign-off run |
+| revision-B setup margin on the S14 endpoints | 150 ps | 205.3 ps routed (top-r19: 132.7 ps, missed) | top-r35 faa036d (`make check-revision-b`) |
 | revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, f5c4cf8 (CI) |
 | revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 13; none (sign-off goals) | revb-r19 349c1b5 |
 | revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r19 349c1b5, whole sign-off run |
@@ -101,9 +112,9 @@ and estimate them so; until a run shows that, the flow builds release 1.0's tree
 | revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 16 spare cells marked used | revb-r19 9dc6f9d, again in revb-r23 2ef850a |
 | revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS; flat timing func setup -40.0 ps at SS, hold -14.7 ps at FF, shift hold -9.4 ps at FF; S1 and S14 banks missed as in revision A | revb-r23 2ef850a |
 | top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
-| SLVT share of cells | at most 28% | slice 12.17%, top 16.66% routed | slice-r15, top-r19 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.39%, 22.9 um routed | slice-r15 11a92b2, top-r19 0c2cfa8 (`make check-figures-slice`, `check-figures-top`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,334, PASS | slice-r15, top-r19 (`make check-scan-slice`, `check-scan-top`) |
+| SLVT share of cells | at most 28% | slice 12.17%, top 17.41% routed | slice-r15, top-r35 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.47%, 22.9 um routed | slice-r15 11a92b2, top-r35 faa036d (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,334, PASS | slice-r15, top-r35 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
