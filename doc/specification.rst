@@ -602,7 +602,10 @@ within 40 um, its gated branches and the slices' early tree:
   loses delay buffers, as many as bring the mean of the trunk's registers, once the taps are balanced, nearest the
   mean of the core clock's other registers (the gated branches, which the tree builder balanced against the slices'
   clock pins). On top-r35 the first route clocked the taps' twigs from 669.9 to 772.2 ps at SS, where the stage's
-  estimate had them within 8 ps; 23 copies were added and 2 removed, and 5 delay buffers came out.
+  estimate had them within 8 ps; 23 copies were added and 2 removed, and 5 delay buffers came out;
+- leaf nets whose registers span more than ``LEAF_SPAN`` um can be split along their longer side, each group under a
+  copy of the leaf buffer fed from the same net; this is off by default (``LEAF_SPAN`` = 0): on top-r36 it took the
+  clock slew misses from 13 pins to 1, but that run, with larger repair margins at global route, missed hold.
 
 The passes of the clock-tree stage (``flow/fdir_top/post_cts.tcl``):
 

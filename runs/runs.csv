@@ -58,3 +58,5 @@ top-r34,fdir_top,grt,-54.4,-54.4,-1.2,0,,,,"release tree (top-r25 clock-tree dat
 top-r35,fdir_top,cts,,,,,,,,"trunk, early launch through 19 chain buffers from the root net (111.7 ps at SS, estimated), 8 threads; balance on a first global route: taps 669.9 to 772.2 ps, 23 copies added and 2 removed, trunk +96.7 ps from the gated branches' mean, 5 delay buffers removed (runs/top_r33_trunk_route.rst)"
 top-r35,fdir_top,grt,-8.4,-8.4,-4.8,0,,,,"8 threads, 10 min 23 s, 15 hold buffers; arrivals at SS sd 18.5 ps, twigs 623 to 641 ps, S1 -13.5..+15.0, S14 +3.0..+9.3 ps; trunk 32 ps before the gated branches' mean (runs/top_r33_trunk_route.rst)"
 top-r35,fdir_top,6_final,-31.4,-163.8,5.2,0,0,5670.1,,"12 threads: clean after 9 passes in 39 min 34 s; whole sign-off run: 26 passed, open slack (setup 20 endpoints), clocks (clock slew 75.4 ps at TT, 13 pins; port skew passes), electrical (10 slew pins); hold met at every corner; check-port-banks PASS at SS and FF, check-revision-b 205.3 ps; flat FF hold -4.9 ps (runs/top_r33_trunk_route.rst)"
+top-r36,fdir_top,grt,19.9,0.0,11.4,0,,,,"top-r35 with wide leaves split (12 nets) and repair margins at global route of 20 ps setup and 35% slew (trial copy, not committed), 8 threads: 904 repair_design buffers, 27 min 31 s; balance: taps 675.2 to 739.5 ps, latency +23.2 ps, 1 delay buffer out (runs/top_r33_trunk_route.rst)"
+top-r36,fdir_top,6_final,-15.4,-68.2,-9.4,0,0,,,"12 threads: clean after 7 passes in 57 min beside a sign-off run; sign-off timing checks only: setup 15 endpoints, hold -9.4 ps at FF on 15 endpoints (tuple inputs), 6 slew pins worst 500.2 ps, clock slew 78.1 ps on 1 pin, port skew passes; not taken: split committed off, margins not committed (runs/top_r33_trunk_route.rst)"

@@ -1,4 +1,4 @@
-top-r33 to top-r35: the designed trunk routed on upper layers and balanced on a global route
+top-r33 to top-r36: the designed trunk routed on upper layers and balanced on a global route
 ============================================================================================
 
 Purpose: find why the designed trunk (design review R34, runs/top_r26_trunk.rst), balanced within 20 ps on the
@@ -160,14 +160,58 @@ check does not count, saw up to 109.0 ps of slew at TT (``g_slice[7]`` and ``g_s
 Flat timing reads hold at FF 10.1 ps worse than the sign-off, which times the slices by their views: the worst flat
 hold paths end inside the slices.
 
+top-r36: wide leaves split and larger repair margins at global route
+---------------------------------------------------------------------
+
+top-r36 is top-r35 with two more changes, from the same placement: the clock-tree stage splits leaf nets whose
+registers span more than 60 um into groups of at most 40 um, each with a copy of the leaf buffer fed from the same
+net (``::split_wide_leaves``; 12 nets split), and the repair at global route keeps 20 ps of setup slack and a slew
+margin of 35% instead of 0 ps and 20% (set in a trial copy of ``flow/fdir_top/pre_global_route.tcl``, against the
+20 to 30 ps by which the routed clock differed from the global route's at a register, and the slew pins that top-r35
+left over the limit once routed). Threads: 8 through global route, 12 from detailed routing on.
+
+.. code-block:: text
+
+                                        top-r35                      top-r36
+   balance's first route: taps          669.9 to 772.2 ps            675.2 to 739.5 ps
+   latency correction                   +96.7 ps, 5 buffers out      +23.2 ps, 1 buffer out
+   global route: repair_design          (20%)                        904 buffers in 9 min (35%)
+   global route: setup / hold after     -8.4 / -4.8 ps               +19.9 / +11.4 ps
+   global route stage time              10 min 23 s                  27 min 31 s
+   global route: trunk against gated    32 ps before                 about 25 ps after
+   detailed route                       9 passes, 39 min 34 s        7 passes, 57 min 2 s (beside a sign-off run)
+   sign-off setup, SS                   -31.4 ps, 20 endpoints       -15.4 ps, 15 endpoints (u_engine.insert to
+                                                                      beat_lanes[209])
+   sign-off hold, FF                    +5.2 ps (met everywhere)     -9.4 ps, 15 endpoints (tuple_valid to
+                                                                      side_valid[1]); SS -1.9 ps, TT -3.3 ps
+   sign-off slew pins, SS               10, worst 380.5 ps           6, worst 500.2 ps (wire10168/A)
+   sign-off clock slew, TT              75.4 ps, 13 pins             78.1 ps, 1 pin (target_outcome[1])
+   sign-off port skew                   passes                       passes
+
+top-r36 was judged by the sign-off's timing checks only (``--only slack,clocks,electrical``). The split took the
+clock slew misses from 13 pins to 1; the pin left, ``u_engine.target_outcome[1]``, hangs on a leaf that also drives
+a pin other than a register's, which the pass leaves. But top-r36 missed hold, which top-r35 met: its worst hold
+path runs from ``tuple_valid``, whose budget counts from ``g_column[0].u_broadcast/lanes_out[239]`` under tap 3
+(clocked at 392.9 ps, FF, early), to ``side_valid[1]`` under tap 0 (461.4 ps, late), the west end's tap with five
+twigs on its net; top-r35's worst setup path also launched under tap 0, 30 ps after tap 1. Tap 0 thus comes late
+once routed on both runs, which the balance on the global route does not see. The two
+balances measured the latency on two first routes of nearly the same database and found +96.7 and +23.2 ps; that
+difference, about 70 ps, is more than the route-to-route difference seen at a register within one database, and
+has not been explained. The larger slew margin added 904 buffers at global route and left a worse single pin. So
+neither change is taken: the split is committed off (``LEAF_SPAN`` = 0), and the margins are not committed.
+
 What stays open
 ---------------
 
 - Setup at SS on 20 endpoints (-31.4 ps), and the flat hold at FF (-4.9 ps).
+- Tap 0, at the west end with five twigs on its net, comes late once routed against the balance on the global
+  route: top-r35's worst setup path and top-r36's worst hold path both turn on it.
 - 10 slew pins at SS, repeaters on long wires.
-- Clock slew at TT on 13 register pins under wide leaf nets, and the slices' clock pins at up to 109 ps.
+- Clock slew at TT on 13 register pins under wide leaf nets (top-r36's split left 1), and the slices' clock pins
+  at up to 109 ps.
 - The gated branches arrive -26 to +43 ps from the trunk's registers at SS; the latency correction aims at their
-  mean on a global route that differs from the next by about 20 ps at a register.
+  mean on a global route that differs from the next by about 20 ps at a register, and between top-r35 and top-r36
+  its measure differed by about 70 ps, unexplained. The input ports' hold and setup depend on that offset.
 - top-r35 ran its clock-tree stage, balance and global route at 8 threads; the committed flow runs them at 12
   (``TOP_CORES``), and no rebuild at 12 threads has been made. In commit faa036d the top's makefile did not see the
   trunk's default, so ``make`` would have skipped the balance; the makefile now reads the default from

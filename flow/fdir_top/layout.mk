@@ -38,6 +38,11 @@ export TRUNK_LEVELS = 4
 export TRUNK_REPEAT = 70
 export TRUNK_GROUP = 8
 export TRUNK_BALANCE = 10
+# With the trunk, leaf nets whose registers span more than LEAF_SPAN um (width plus height) can be split into groups
+# of at most LEAF_GROUP um along their longer side (::split_wide_leaves in flow/fdir_top/trunk.tcl). Off (0) until a
+# whole sign-off run judges it: top-r36 used 60 and 40.
+export LEAF_SPAN ?= 0
+export LEAF_GROUP = 40
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1

@@ -146,6 +146,13 @@ if {[llength $strays]} {
 ::rehang_far_sinks $block
 estimate_parasitics -placement
 
+# WIDE LEAVES (with the designed trunk, when LEAF_SPAN is set; flow/fdir_top/trunk.tcl)
+if {$::trunk_built && $::env(LEAF_SPAN) > 0} {
+  ::split_wide_leaves $block
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival, so the registers on port paths must arrive within 30 ps of the
 # mean of their clock. The tree builder left the tuple registers at the west end up to 53 ps late at SS (top-r07).

@@ -613,3 +613,79 @@ proc ::balance_routed {block} {
   detailed_placement
   check_placement
 }
+
+# WIDE LEAVES
+# The tree builder's leaf clusters are bounded in count but not always in extent: on top-r35 (routed, TT) the 13
+# register clock pins over the 60 ps clock slew limit all sat under leaf nets whose registers spanned 61 to 96 um in
+# x (u_engine.target_outcome[1] at 75.4 ps, on a gated leaf of five registers over 96 um); on top-r36's clock-tree
+# stage this pass split 12 leaf nets, and 1 pin stayed over the limit after routing (78.1 ps at TT, on a leaf that
+# also drives a pin other than a register's, which the pass leaves). A leaf net that drives only registers,
+# and whose registers span more than LEAF_SPAN um (width plus height), is split along its longer side into groups of
+# at most LEAF_GROUP um: the first group keeps the leaf buffer, moved to its centre, and each other group gets a copy
+# of it at its own centre, fed from the same net, so every register stays the same number of buffers from the root.
+# It is off by default (LEAF_SPAN = 0): top-r36 ran it together with larger repair margins at global route, and that
+# run, judged by the sign-off's timing checks only, missed hold, which top-r35 met (runs/top_r33_trunk_route.rst).
+proc ::split_wide_leaves {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set limit [expr {$::env(LEAF_SPAN) * $dbu}]
+  set group_size [expr {$::env(LEAF_GROUP) * $dbu}]
+  set nets 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![::trunk_is_buffer [$driver getInst]]} continue
+    set buffer [$driver getInst]
+    set sinks {}
+    set registers_only 1
+    foreach iterm [::trunk_loads $net] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match DFF* $master] && ![string match SDF* $master]} {
+        set registers_only 0
+        break
+      }
+      lassign [::trunk_center [$iterm getInst]] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {!$registers_only || [llength $sinks] < 2} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= $limit} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set count [expr {int(ceil(max($width, $height) / double($group_size)))}]
+    set count [expr {max(2, min($count, [llength $sorted]))}]
+    set feed [[$buffer findITerm A] getNet]
+    for {set g 0} {$g < $count} {incr g} {
+      set chunk [lrange $sorted [expr {$g * [llength $sorted] / $count}] [expr {($g + 1) * [llength $sorted] / $count - 1}]]
+      if {![llength $chunk]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $chunk {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+      }
+      set cx [expr {int($sum_x / [llength $chunk])}]
+      set cy [expr {int($sum_y / [llength $chunk])}]
+      if {$g == 0} {
+        set target $buffer
+      } else {
+        lassign [::new_clock_buffer $block [$buffer getMaster] wide $feed] target own
+        foreach sink $chunk {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $own
+        }
+        incr added
+      }
+      set master [$target getMaster]
+      $target setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $target setPlacementStatus PLACED
+    }
+    incr nets
+  }
+  utl::info FLW 339 [format "Wide leaves: %d leaf nets whose registers spanned more than %s um split, %d leaf buffers\
+    added." $nets $::env(LEAF_SPAN) $added]
+}

@@ -81,7 +81,9 @@ edge. The clock nets above the leaves now route on M5 to M7, the early launch ha
 chain beside its register, and after the clock-tree stage the database is routed globally once and the taps and the
 latency are corrected on that route (`flow/fdir_top/trunk_balance.tcl`). Routed (top-r35), the core clock's
 registers spread with a standard deviation of 18.6 ps against 43.4 ps on the release's top, and the trunk became
-the default.
+the default. A further trial, top-r36, split the wide leaf nets (clock slew misses 13 to 1 pins) and repaired with
+larger margins at global route (setup -15.4 ps), but missed hold at FF by 9.4 ps, judged by the sign-off's timing
+checks; the split is committed off and the margins are not committed.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
