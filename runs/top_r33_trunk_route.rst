@@ -217,7 +217,9 @@ What stays open
   trunk's default, so ``make`` would have skipped the balance; the makefile now reads the default from
   ``flow/fdir_top/layout.mk``. The balance as committed (commit faa036d, its
   procedures shared with the stage's own balance) was run again on top-r35's clock-tree database at 3 threads and
-  wrote the same database (SHA-1 ``cd90d8501ea226be7a92``) as top-r35's balance at 8 threads.
+  wrote the same database (SHA-1 ``cd90d8501ea226be7a92``) as top-r35's balance at 8 threads, and the clock-tree
+  stage of commit 17beb9c (the split off), run again on top-r35's placement at 8 threads, wrote top-r35's clock-tree
+  database (SHA-1 ``dbbf0df6b414c1e17d66``).
 - Revision B was not rebuilt on top-r35, and its views and hand-off files were not written.
 
 Layout picture of routed top-r35: runs/img/top_r35_final.png.
