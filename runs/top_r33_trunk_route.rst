@@ -213,7 +213,11 @@ What stays open
   mean on a global route that differs from the next by about 20 ps at a register, and between top-r35 and top-r36
   its measure differed by about 70 ps, unexplained. The input ports' hold and setup depend on that offset.
 - top-r35 ran its clock-tree stage, balance and global route at 8 threads; the committed flow runs them at 12
-  (``TOP_CORES``), and no rebuild at 12 threads has been made. In commit faa036d the top's makefile did not see the
+  (``TOP_CORES``). ``make top-cts`` and ``make top-grt`` of commit 7af5458, from top-r35's placement at 12 threads,
+  wrote top-r35's clock-tree and balanced databases bit for bit (SHA-1 ``dbbf0df6b414c1e17d66`` and
+  ``cd90d8501ea226be7a92``), and a global route with the same repair figures (setup -8.4 ps, hold -4.75 ps, 15 hold
+  buffers) but another SHA-1 (``ce530393bc392f2740f0`` against ``a8ece31d49b277c0b900``), as the release's global
+  route differed from top-r19's while its detailed route came out equal; the detailed route was not run again. In commit faa036d the top's makefile did not see the
   trunk's default, so ``make`` would have skipped the balance; the makefile now reads the default from
   ``flow/fdir_top/layout.mk``. The balance as committed (commit faa036d, its
   procedures shared with the stage's own balance) was run again on top-r35's clock-tree database at 3 threads and
