@@ -14,9 +14,9 @@ Stage numbers are those of the current pipeline, in which the result registers a
 them S11.
 
 The last column names the bench run, script or flow check that exercises each fix. The bench runs are ``workload``,
-``core_reset``, ``ring_reset``, ``commands``, ``fill``, ``frames``, ``handshake`` and ``random`` (two seeds), and the
-four-state run is ``tests/four_state/run.sh``. Items marked "not run yet" have no result so far. The table does not
-record pass or fail, and a figure is quoted only beside the run that gave it.
+``core_reset`` (which ends with the reset race sweep), ``ring_reset``, ``commands``, ``fill``, ``frames``,
+``handshake`` and ``random`` (two seeds), and the four-state run is ``tests/four_state/run.sh``. Items marked "not run yet" have no result so far. The
+table does not record pass or fail, and a figure is quoted only beside the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - A command field written while busy was lost silently.
      - A key word written during an insert is dropped, and the next insert stores a key made of two writes.
      - serious
-     - Writes to command fields while busy are discarded and set the sticky write-rejected bit.
+     - Writes to command fields while they are locked, from a COMMAND write until the core is idle after that
+       command, are discarded and set the sticky write-rejected bit.
      - ``handshake`` (key word written during a clear, then an insert with the old word)
    * - R16
      - After a ring reset the acknowledge and core-busy synchronizers read low at once.
@@ -154,7 +155,8 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - The core samples KEY0 to KEY9 after the synchronized request while a ring reset clears them, and stores a
        corrupted key.
      - serious
-     - The command fields are not reset by the ring reset, and writes stay blocked because busy is 1 after it.
+     - The command fields are not reset by the ring reset, and writes to them stay blocked after it until the core
+       is first seen idle.
      - ``ring_reset`` (reset during an insert, then lookups of the key)
    * - R18
      - A register read could mix bytes from before and after a command completes.
@@ -167,8 +169,11 @@ record pass or fail, and a figure is quoted only beside the run that gave it.
      - After a core reset alone COUNT still shows the entries of the cleared table. After a ring reset alone it shows
        zero while the table still holds entries.
      - minor
-     - After either reset an internal no-op refreshes COUNT, and core ready waits for it.
-     - ``core_reset``, ``ring_reset``, ``handshake``
+     - After either reset an internal no-op refreshes COUNT, and core ready waits for it. The refresh locks no
+       command field: a field written during it is kept, and a COMMAND written during it waits for it and is then
+       carried out and reported.
+     - ``core_reset`` (its reset race sweep: a core reset swept across a command's field and COMMAND writes),
+       ``ring_reset``, ``handshake``
    * - R20
      - The level-1 compare, the merge and the response register did not fit one cycle.
      - At global placement of the slice (SS), the path from the level-1 SRAM read data through the 320-bit compare and

@@ -167,7 +167,8 @@ The outcome of each case is given in the interface note, section Resets.
      - ``core_rst_n`` low for at least three ``core_clk`` cycles, with the clock running
      - ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running
    * - while in reset
-     - tuples are dropped, ``result_valid`` is low, and results in flight are lost
+     - tuples are dropped, ``result_valid`` is low from the fourth ``core_clk`` edge after ``core_rst_n`` falls, and
+       results in flight are lost
      - the node forwards no symbol, so the ring is broken at this node, and a partial frame is lost
    * - release
      - two ``core_clk`` cycles through the synchronizer
@@ -180,7 +181,9 @@ The outcome of each case is given in the interface note, section Resets.
      - CONTROL reads 0x00000001, and STATUS reads busy 1 until the core is idle and COUNT has been refreshed
 
 The ring's master must send an initialize or reset symbol after every ring reset, and the host should wait for core
-ready before it sends a command. In the ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester
+ready before it sends a command. ``ring_clk`` must run from a core reset until STATUS reads core ready 1: if it stops
+across the reset and the clear, the ring side never sees core ready fall, and STATUS keeps core ready 1 and COUNT the
+old count. In the ``shift`` mode ``scan_mode`` bypasses the synchronizers, and the tester
 drives the internal resets directly from the ports.
 
 Scan

@@ -427,7 +427,7 @@ Registers
      - STATUS
      - R, write clears sticky bits
      - 0x00000001
-     - see below
+     - bits 7..0 see below; bits 31..8 read zero
    * - 0x03
      - COMMAND
      - RW
@@ -462,7 +462,8 @@ Registers
      - meaning
    * - 0
      - busy
-     - a command, or the count refresh after a reset, is in progress
+     - a command, or the count refresh after a reset, is in progress, or a command written during that refresh
+       waits for it
    * - 1
      - core ready
      - the core is out of reset, its clear has ended, and COUNT has been refreshed since
@@ -474,7 +475,8 @@ Registers
      - sticky: a frame for this node had a wrong CRC
    * - 6
      - write rejected
-     - sticky: a write to COMMAND, KEY0 to KEY9, ENTRY or MISS_QUEUE arrived while busy and was discarded
+     - sticky: a write to COMMAND, KEY0 to KEY9, ENTRY or MISS_QUEUE arrived while they were locked (see Commands
+       and busy) and was discarded
    * - 7
      - insert failed
      - revision B: sticky, set when an insert's result is reported and is not done; reads 0 in revision A
@@ -487,19 +489,26 @@ Commands and busy
 ~~~~~~~~~~~~~~~~~
 
 A write to COMMAND while busy is 0 starts the command and sets busy in the same cycle. The command fields (COMMAND,
-KEY0 to KEY9, ENTRY, MISS_QUEUE) must be written before COMMAND. While busy is 1, writes to them are discarded and set
-write rejected, so a host must read busy 0 before it writes a field. When the command completes, result and COUNT are
-updated first and busy falls a few ``ring_clk`` cycles later, when the core has dropped its acknowledge and has no
-command in progress, so a STATUS read that shows busy 0 also shows the command's result. While the core is in reset or
-runs its clear after reset, core ready reads 0. Busy then reads 0 if no command was in progress, and a command written
-then is accepted and carried out after the clear. A command already in progress keeps busy at 1 until it has been
-carried out after the clear.
+KEY0 to KEY9, ENTRY, MISS_QUEUE) must be written before COMMAND. They are locked from a COMMAND write until the core
+has finished that command and is idle, and after a ring reset until the core is first seen idle; a write to them
+while they are locked is discarded and sets write rejected. One read of busy 0 before a command's first field write is
+therefore enough. When the command completes, result and COUNT are updated first and busy falls a few ``ring_clk``
+cycles later, when the core has dropped its acknowledge and has no command in progress, so a STATUS read that shows
+busy 0 also shows the command's result. While the core is in reset or runs its clear after reset, core ready reads 0.
+Busy then reads 0 if no command was in progress, and a command written then is accepted and carried out after the
+clear. A command already in progress keeps busy at 1 until it has been carried out after the clear, except in the
+case of a core reset given under Where requests meet. When core ready rises after a core reset, the node refreshes
+COUNT with a no-op of its own, which sets busy for a few ``ring_clk`` cycles but locks no field: a field written
+during it is kept, and a COMMAND written during it keeps busy at 1, waits for the refresh, and is then carried out
+once and reported as any other command.
 
 Resets
 ------
 
 Each reset port is synchronized in its own domain (two cycles of that clock), and every control register then resets
-synchronously while the synchronized reset is asserted. Data registers are not reset, and no output shows them until
+synchronously while the synchronized reset is asserted. Each reset acts at the second edge of its clock after its
+port falls, and ends at the second edge after it rises. ``result_valid`` can be high up to the fourth ``core_clk``
+edge after ``core_rst_n`` falls, for results already in flight. Data registers are not reset, and no output shows them until
 a control register has marked them valid.
 
 .. list-table::
@@ -508,13 +517,15 @@ a control register has marked them valid.
    * - event
      - outcome
    * - core reset alone
-     - Tuples are dropped and ``result_valid`` is low while it is asserted, and results in flight are lost. When it ends,
+     - Tuples are dropped and, from the fourth ``core_clk`` edge, ``result_valid`` is low while it is asserted;
+       other results in flight are lost. When it ends,
        the core runs a clear (256 cycles) before it accepts a command; lookups during it are misses. The miss queue
        returns to 0. A command that was running is abandoned. A command request still pending when the clear ends is
        then carried out. The ring keeps running: STATUS reads core ready 0 from the reset until COUNT has been
        refreshed after the clear. In revision B, STATUS bit 7 keeps its value.
    * - ring reset alone
-     - The node forwards nothing while it is asserted, and a partial frame is lost. Afterwards it is in the initial state.
+     - The node forwards nothing while it is asserted (``ring_out_data`` and both strobes are 0), and a partial
+       frame is lost. Afterwards it is in the initial state.
        CONTROL, STATUS and COUNT reset. The command fields keep their values. A command that the core has started is
        finished by the core, but not reported. Busy reads 1 until the core has no command in progress and COUNT has
        been refreshed. Lookups continue unaffected. In revision B, bit 7 is cleared with STATUS, and an insert that
@@ -535,17 +546,22 @@ Where requests meet
    * - a lookup and a clear
      - a lookup that enters from the clear's first cycle to its last is a miss
    * - a host command and a core reset
-     - the command is carried out once after the reset's clear, on the empty table; if the core had already raised its
-       acknowledge, the result of the earlier execution may be reported instead, and COUNT is refreshed afterwards
+     - the core starts a command only on a request that is still high after the clear: the command is then carried out
+       once, on the empty table. If the node had already taken the acknowledge of an earlier execution, that result
+       is reported, the command is not carried out again, and the clear has removed its effect: an insert can then
+       read done with COUNT refreshed to 0. A field or COMMAND written during the count refresh that follows is kept
+       (Commands and busy)
    * - a host command and a ring reset
      - the core finishes a started command, which then is not reported; a command not yet started may be carried out
        or not. Afterwards busy holds until the core is idle, and the next command gets its own result
    * - a ring frame and a ring reset
-     - the frame is lost, nothing of it is committed
+     - a write frame whose byte 8 arrives at the first or second ``ring_clk`` edge after ``ring_rst_n`` falls is
+       committed, before the reset acts, and the reset then acts on what it wrote; a later one is lost, and nothing of
+       it is committed
    * - a STATUS or COUNT read while a command completes
      - the value is captured once, when byte 1 arrives, so all four bytes belong to one moment
    * - a write to a command field while a command uses it
-     - discarded, write rejected set
+     - discarded, write rejected set (Commands and busy gives when the fields are locked)
    * - revision B: a lookup with flags bits 0 and 1 set that would hit, or that enters during a clear or with
        ``lookup_enable`` 0
      - a miss with the miss queue and filter ID 0, the same result for any number of these conditions; the tag and

@@ -415,11 +415,13 @@ Host commands
 The host writes the command fields (COMMAND, KEY0 to KEY9, ENTRY, MISS_QUEUE) on the ring side, and a write to COMMAND
 starts the command. The command crosses to the core by a four-phase request/acknowledge handshake:
 
-1. The ring side sets busy and raises the request in the cycle that the COMMAND write commits.
+1. The ring side sets busy and raises the request in the cycle that the COMMAND write commits, or, for a COMMAND
+   written during a count refresh, once that refresh has completed and the core is idle.
 2. The core sees the request through a two-flop synchronizer. It samples the command fields at the first edge at which
    the synchronized request is high, its acknowledge is low, no command is active and the engine is idle and past its
-   clear. The fields are not synchronized. They are held stable from before the request rises until busy falls, and the
-   synchronized request qualifies the crossing.
+   clear. The fields are not synchronized. A host command's fields are locked from before its request rises until the
+   core is idle after it, and the synchronized request qualifies the crossing. The count refresh's no-op also samples
+   them, possibly while one changes, and uses none of them.
 3. The core carries out the command. When it completes, the core loads the result code and the entry count into its
    crossing registers and raises the acknowledge if the synchronized request is still high.
 4. The ring side sees the synchronized acknowledge and drops the request. At the same edge it takes the count into COUNT
@@ -436,24 +438,28 @@ the request is still high.
 
 The following cases are settled here, and each has a row in the design review:
 
-- A write to a command field while busy is discarded and sets the sticky write-rejected bit in STATUS. Without this, a
-  key word written during a command was lost silently and the next insert could store a key made of two writes.
+- The command fields are locked from a COMMAND write until the core is idle after that command, and after a ring
+  reset until the core is first seen idle. A write to a command field while they are locked is discarded and sets the
+  sticky write-rejected bit in STATUS. Without this, a key word written during a command was lost silently and the
+  next insert could store a key made of two writes.
 - A ring reset sets both flops of the acknowledge and core-busy synchronizers to 1. The ring side then stays busy until
   it has seen both low, and a new command cannot take the acknowledge of a clear or insert that was still running.
 - The command fields are not reset by the ring reset, since the core may still be sampling them. Writes to them stay
-  blocked, because busy is 1 after the ring reset.
+  blocked, because they are locked after the ring reset until the core is first seen idle.
 - A register read captures the whole 32-bit value once, when the read/write byte of the frame arrives, and sends the
   four data bytes from that copy. A COUNT read across 0x00FF to 0x0100 would otherwise mix bytes of both values.
 - After either reset the ring side runs an internal no-op through the handshake to refresh COUNT. A ring reset makes
   the refresh pending, and so does each rise of the synchronized core-ready. Busy stays high while it is pending, and
   the no-op is raised once the request, the synchronized acknowledge and core-busy are all low. The ring side sends the
-  no-op code in place of the COMMAND register and reports no result for it. Core ready is set in STATUS only once this
+  no-op code in place of the COMMAND register and reports no result for it. The refresh locks no field: a field
+  written during it is kept, and a COMMAND written while it is pending or running is held with busy at 1 and raised
+  once the refresh has completed and the core is idle, then carried out once and reported as any host command. Core ready is set in STATUS only once this
   refresh has completed after the core's clear. The flag that marks the request as the no-op is not reset, for the same
   reason as the command fields.
 
 A core reset alone does not set busy. When the ring side is idle, busy reads 0 through the reset and the clear, and a
 command written then waits in the request until the clear has ended. The refresh then sets busy for a few ``ring_clk``
-cycles. When the ring side is busy as the core reset arrives, busy stays high through the reset and the clear, because
+cycles, and discards no write. When the ring side is busy as the core reset arrives, busy stays high through the reset and the clear, because
 core-busy is high there. A request still high then is carried out again after the clear.
 
 The host's command rate is set by the ring, not by the engine. An insert needs twelve write frames of eleven symbols, at

@@ -11,6 +11,7 @@ module fdir_registers
   input  logic [31:0] register_write_data,
   input  logic frame_error,
   input  logic busy,
+  input  logic fields_locked,                 // field and COMMAND writes are discarded
   input  logic status_core_ready,
   input  logic command_completed,             // result of a host command taken from the core
   input  logic count_update,
@@ -37,8 +38,8 @@ module fdir_registers
   logic miss_queue_write;
 
   assign field_address = (register_address >= REG_COMMAND) & (register_address <= REG_MISS_QUEUE);
-  assign field_write = register_write & field_address & ~busy;
-  assign field_rejected = register_write & field_address & busy;
+  assign field_write = register_write & field_address & ~fields_locked;
+  assign field_rejected = register_write & field_address & fields_locked;
   assign command_write = field_write & (register_address == REG_COMMAND);
   assign entry_write = field_write & (register_address == REG_ENTRY);
   assign miss_queue_write = field_write & (register_address == REG_MISS_QUEUE);

@@ -30,6 +30,7 @@ module fdir_ring (
   logic [31:0] register_write_data;
   logic frame_error;
   logic busy;
+  logic fields_locked;
   logic status_core_ready;
   logic command_completed;
   logic count_update;
@@ -63,6 +64,7 @@ module fdir_ring (
     .register_write_data(register_write_data),
     .frame_error(frame_error),
     .busy(busy),
+    .fields_locked(fields_locked),
     .status_core_ready(status_core_ready),
     .command_completed(command_completed),
     .count_update(count_update),
@@ -83,6 +85,7 @@ module fdir_ring (
     .command_write(command_write),
     .command_code(command_code),
     .busy(busy),
+    .fields_locked(fields_locked),
     .status_core_ready(status_core_ready),
     .command_completed(command_completed),
     .count_update(count_update),

@@ -4,9 +4,10 @@ module fdir_ring_handshake
 (
   input  logic ring_clk,
   input  logic ring_reset,
-  input  logic command_write,                 // COMMAND written while not busy
+  input  logic command_write,                 // COMMAND written while the fields are not locked
   input  logic [2:0] command_code,            // COMMAND register
   output logic busy,
+  output logic fields_locked,                 // field and COMMAND writes are discarded
   output logic status_core_ready,
   output logic command_completed,             // a host command's result is taken
   output logic count_update,                  // any result is taken, host command or refresh
@@ -48,22 +49,29 @@ module fdir_ring_handshake
   // HANDSHAKE CONTROL
   logic refresh_pending;                      // COUNT must be refreshed by a no-op
   logic refresh_request;                      // the raised request is the no-op
+  logic command_held;                         // COMMAND written during a refresh, raised after it
   logic count_refreshed;
   logic core_ready_previous;
   logic core_ready_rise;
   logic take;
   logic core_idle;
+  logic raise_command;
   logic raise_refresh;
+  logic raise_held;
 
+  // A COMMAND written while busy is 0 is raised at once. One written while busy is 1 (the fields are then not
+  // locked, so only a refresh makes busy) is held and raised once the core is idle and no refresh is pending.
   assign core_ready_rise = core_ready_sync & ~core_ready_previous;
   assign take = request & acknowledge_sync;
   assign core_idle = busy & ~request & ~acknowledge_sync & ~core_busy_sync;
+  assign raise_command = command_write & ~busy;
   assign raise_refresh = core_idle & refresh_pending;
+  assign raise_held = core_idle & ~refresh_pending & command_held;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       request <= 1'b0;
-    else if (command_write || raise_refresh)
+    else if (raise_command || raise_refresh || raise_held)
       request <= 1'b1;
     else if (take)
       request <= 1'b0;
@@ -72,10 +80,30 @@ module fdir_ring_handshake
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       busy <= 1'b1;
-    else if (command_write || refresh_pending)
+    else if (command_write || refresh_pending || command_held)
       busy <= 1'b1;
     else if (core_idle && !core_ready_rise)
       busy <= 1'b0;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      command_held <= 1'b0;
+    else if (command_write && busy)
+      command_held <= 1'b1;
+    else if (raise_held)
+      command_held <= 1'b0;
+  end
+
+  // The core takes the fields at the start of every request. Only a host command uses them: the refresh's no-op
+  // takes them and uses none. So the fields are locked from a COMMAND write until the core is idle after that
+  // command, and after a ring reset until the core is first seen idle, since a command from before the reset may
+  // still be running. A refresh does not lock them.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset || command_write)
+      fields_locked <= 1'b1;
+    else if (core_idle && !command_held)
+      fields_locked <= 1'b0;
   end
 
   // A rise of core ready at the same edge as the raise is covered by that no-op, since the core runs it afterwards.
@@ -88,9 +116,10 @@ module fdir_ring_handshake
       refresh_pending <= 1'b1;
   end
 
-  // Not reset, because a ring reset must not change field_code while the core may still be sampling it.
+  // Not reset, because a ring reset must not change field_code while the core may still be sampling it. It changes
+  // only at a raise, while request is low and the core idle.
   always_ff @(posedge ring_clk) begin
-    if (command_write || raise_refresh)
+    if (raise_command || raise_refresh || raise_held)
       refresh_request <= raise_refresh;
   end
 

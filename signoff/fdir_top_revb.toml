@@ -106,7 +106,7 @@ reason = "handshake and status bits, each into a two-stage fdir_sync in the othe
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-reason = "each raw reset into its domain's reset synchroniser (fdir_reset_sync), asserted at once, released in step"
+reason = "each raw reset into its domain's two-flop reset synchroniser (fdir_reset_sync), asserted and released at the second edge of the domain's clock, which runs during the reset; scan mode passes the port through"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +114,7 @@ from = ["u_ring.u_registers.g_key[*].key_word", "u_ring.u_registers.field_filter
   "u_ring.u_registers.field_miss_queue", "u_ring.u_registers.command_code", "u_ring.u_handshake.refresh_request"]
 to = ["u_command_port.command_key", "u_command_port.command_filter_id", "u_command_port.command_queue",
   "u_command_port.command_miss_queue", "u_command_port.command_code"]
-reason = "command fields, held by the ring while request is high, taken by the core through a clock gate enabled from the synchronised request"
+reason = "command fields, locked by the ring from a COMMAND write until the core is idle after that command, taken by the core through a clock gate enabled from the synchronised request; the count refresh's no-op also takes them, possibly while one changes, and uses none of them"
 
 [[crossing]]
 scheme = "qualified"

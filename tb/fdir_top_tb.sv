@@ -134,9 +134,17 @@ module fdir_top_tb;
   longint measured_results = 0;
   int latency_max = 0;
 
+  // Lookups that a test judges itself. Their results are collected here instead of being matched against the model.
+  bit [KEY_BITS-1:0] probe_keys [$];        // sent ahead of every other key
+  bit [KEY_BITS-1:0] probe_watch [$];
+  bit [KEY_BITS-1:0] probe_seen_keys [$];
+  lookup_result_t probe_seen [$];
+
   function automatic bit [KEY_BITS-1:0] pick_key();
     bit [KEY_BITS-1:0] key;
     int choice = random.below(10);
+    if (probe_keys.size() > 0)
+      return probe_keys.pop_front();
     if (directed_keys.size() > 0)
       return directed_keys.pop_front();
     if (lookup_keys.size() == 0 || choice >= 8)
@@ -198,6 +206,8 @@ module fdir_top_tb;
       record.may_drop = 0;
       record.present = core_rst_n && cycle > drop_until_cycle;
       record.candidates = 0;
+      if (watched(record.key))
+        record.flags[1:0] = 2'b00;          // never a forced miss in revision B
       if (record.present)
         predict(record);
       slot[index] = record;
@@ -206,6 +216,13 @@ module fdir_top_tb;
       tuple_flags = record.flags;
     end
     tuple_valid = valid;
+  endfunction
+
+  function automatic bit watched(input bit [KEY_BITS-1:0] key);
+    foreach (probe_watch[i])
+      if (probe_watch[i] == key)
+        return 1;
+    return 0;
   endfunction
 
   function automatic void check_result();
@@ -229,11 +246,16 @@ module fdir_top_tb;
         if (result_flags != record.flags)
           mismatch($sformatf("tuple of cycle %0d: flags 0x%02h, sent 0x%02h", record.cycle, result_flags,
                              record.flags));
-        for (int i = 0; i < record.candidates; i++)
-          found |= record.candidate[i] == seen;
-        if (!found)
-          mismatch($sformatf("tuple of cycle %0d (key %h): %s, expected %s", record.cycle, record.key[63:0],
-                             result_text(seen), result_text(record.candidate[0])));
+        if (watched(record.key)) begin
+          probe_seen_keys.push_back(record.key);
+          probe_seen.push_back(seen);
+        end else begin
+          for (int i = 0; i < record.candidates; i++)
+            found |= record.candidate[i] == seen;
+          if (!found)
+            mismatch($sformatf("tuple of cycle %0d (key %h): %s, expected %s", record.cycle, record.key[63:0],
+                               result_text(seen), result_text(record.candidate[0])));
+        end
       end
     end else if (result_hit || result_queue != 0 || result_filter_id != 0 || result_tag != 0 || result_flags != 0) begin
       mismatch($sformatf("result outputs not zero in cycle %0d while result_valid is low", cycle));
@@ -338,12 +360,17 @@ module fdir_top_tb;
     endtask
 
     // RUN CONTROL
-    task automatic end_run();
+    // Stops the tuples and checks that every one presented has its result, so that a test can follow another.
+    task automatic drain();
       traffic_on = 0;
       core_cycles(LATENCY + 4);
       for (int i = 0; i < SLOTS; i++)
         if (slot[i].present && !slot[i].may_drop)
           mismatch($sformatf("no result for the tuple of cycle %0d", slot[i].cycle));
+    endtask
+
+    task automatic end_run();
+      drain();
       if (mismatches == 0)
         $display("BENCH PASS");
       else
@@ -435,9 +462,14 @@ module fdir_top_tb;
     endfunction
 
     task automatic start_command(input bit [2:0] code);
-      bit [2:0] predicted;
       if (registers.busy != EXPECT_LOW)
         fail_run("bench started a command with busy not known low");
+      issue_command(code);
+    endtask
+
+    // Writes COMMAND whatever the bench knows of busy, for a host that read busy 0 before a core reset.
+    task automatic issue_command(input bit [2:0] code);
+      bit [2:0] predicted;
       predicted = apply_command(code);
       registers.start(predicted, code == CMD_CLEAR ? 0 : filters.count);
       ring_write(REG_COMMAND, 32'(code), 0);
@@ -1259,6 +1291,216 @@ module fdir_top_tb;
       core_cycles(60);
     endtask
 
+    // CORE RESET DURING A COMMAND'S WRITES
+    // The host reads busy 0 and core ready 1, then writes a whole insert back to back. A core reset that it cannot
+    // see lands the count refresh somewhere in those writes, and every write must still be kept.
+    bit [KEY_BITS-1:0] race_first_key;
+    bit [KEY_BITS-1:0] race_second_key;
+    bit [QUEUE_BITS-1:0] race_first_queue = 10'h0A5;
+    bit [FILTER_ID_BITS-1:0] race_first_filter_id = 16'h1357;
+    bit [QUEUE_BITS-1:0] race_second_queue = 10'h35A;
+    bit [FILTER_ID_BITS-1:0] race_second_filter_id = 16'hECA8;
+    int race_pulse = 4;                       // core_clk cycles of core reset
+
+    task automatic race_prepare(input string timing);
+      bit [31:0] value;
+      load_key(race_first_key);
+      load_entry(race_first_queue, race_first_filter_id);
+      run_command(CMD_NOP);
+      expect_result(RESULT_DONE, {"no-op before ", timing});
+      ring_read(REG_STATUS, value);
+      if (value[STATUS_BUSY] || !value[STATUS_CORE_READY] || value[STATUS_RESULT_LSB +: 3] != RESULT_DONE)
+        mismatch($sformatf("%s: STATUS 0x%08h before the writes, expected busy 0, core ready 1, result done", timing,
+                           value));
+    endtask
+
+    task automatic race_writes();
+      for (int n = 0; n < 10; n++)
+        ring_write(REG_KEY0 + 8'(n), race_second_key[32 * n +: 32]);
+      ring_write(REG_ENTRY, {race_second_filter_id, 6'b0, race_second_queue});
+      issue_command(CMD_INSERT);
+    endtask
+
+    // Polls and reads with the host's own frames, and judges the insert. Returns a letter for the summary and the
+    // faults found, empty when the insert was carried out once with every word written.
+    task automatic race_judge(output byte letter, output string faults);
+      bit [31:0] status;
+      bit [31:0] count;
+      bit answered;
+      int polls = 0;
+      bit stuck = 0;
+      bit mixed_hit = 0;
+      bit second_hit = 0;
+      bit second_wrong = 0;
+      faults = "";
+
+      // busy and core ready
+      do begin
+        host.read_register(REG_STATUS, status, answered);
+        polls++;
+      end while (answered && (status[STATUS_BUSY] || !status[STATUS_CORE_READY]) && polls < 200);
+      if (!answered || status[STATUS_BUSY] || !status[STATUS_CORE_READY]) begin
+        stuck = 1;
+        faults = $sformatf("%s STATUS 0x%08h after %0d reads;", faults, status, polls);
+      end
+      if (status[STATUS_RESULT_LSB +: 3] != RESULT_DONE)
+        faults = $sformatf("%s result %0d, expected done;", faults, status[STATUS_RESULT_LSB +: 3]);
+      if (status[STATUS_WRITE_REJECTED])
+        faults = {faults, " write rejected set;"};
+      host.read_register(REG_COUNT, count, answered);
+      if (count != 32'(filters.count))
+        faults = $sformatf("%s COUNT %0d, expected %0d;", faults, count, filters.count);
+
+      // the new key and each key with one word of the first
+      probe_watch.delete();
+      probe_seen_keys.delete();
+      probe_seen.delete();
+      probe_watch.push_back(race_second_key);
+      for (int n = 0; n < 10; n++) begin
+        bit [KEY_BITS-1:0] mixed = race_second_key;
+        mixed[32 * n +: 32] = race_first_key[32 * n +: 32];
+        probe_watch.push_back(mixed);
+      end
+      foreach (probe_watch[i])
+        probe_keys.push_back(probe_watch[i]);
+      while (probe_keys.size() > 0)
+        core_cycles(1);
+      core_cycles(LATENCY + 2);
+      foreach (probe_watch[i]) begin
+        lookup_result_t expected = filters.lookup(probe_watch[i]);
+        int found = -1;
+        foreach (probe_seen_keys[j])
+          if (probe_seen_keys[j] == probe_watch[i])
+            found = j;
+        if (found < 0) begin
+          faults = $sformatf("%s no lookup result for probe %0d;", faults, i);
+          stuck = 1;
+        end else if (probe_seen[found] != expected) begin
+          if (i == 0) begin
+            second_hit = probe_seen[found].hit;
+            second_wrong = 1;
+            faults = $sformatf("%s new key %s, expected %s;", faults, result_text(probe_seen[found]),
+                               result_text(expected));
+          end else begin
+            mixed_hit |= probe_seen[found].hit;
+            faults = $sformatf("%s new key with KEY%0d of the first %s, expected %s;", faults, i - 1,
+                               result_text(probe_seen[found]), result_text(expected));
+          end
+        end
+      end
+      probe_watch.delete();
+
+      if (faults == "")
+        letter = ".";
+      else if (stuck)
+        letter = "X";
+      else if (count == 0 && second_wrong && !second_hit && !mixed_hit)
+        letter = "C";
+      else if (mixed_hit)
+        letter = "K";
+      else if (second_wrong && second_hit)
+        letter = "E";
+      else if (status[STATUS_WRITE_REJECTED] && count == 32'(filters.count))
+        letter = "R";
+      else
+        letter = "X";
+    endtask
+
+    // After a fault the bench no longer knows the table or the fields, so it clears both.
+    task automatic race_recover(input bit [2:0] result_read);
+      registers.complete(result_read);
+      registers.ready = EXPECT_HIGH;
+      registers.count_known = 0;
+      close_windows();
+      ring_write(REG_STATUS, 32'h0);
+      for (int n = 0; n < 10; n++)
+        registers.field_known[REG_KEY0 + n] = 0;
+      registers.field_known[REG_ENTRY] = 0;
+      idle_every = 2;
+      run_command(CMD_CLEAR);
+      expect_result(RESULT_DONE, "clear after a lost write");
+      idle_every = 21;
+    endtask
+
+    task automatic test_reset_race();
+      int refresh_delay;
+      int sequence_cycles;
+      int first_offset;
+      int last_offset;
+      int lead;
+      int timings = 0;
+      int failed = 0;
+      longint start;
+      byte letter;
+      string faults;
+      string summary = "";
+      bit [31:0] status;
+      bit answered;
+      startup();
+      traffic_on = 1;
+      idle_every = 21;
+      race_first_key = random.key();
+      race_second_key = random.key();
+      for (int n = 0; n < 10; n++)
+        if (race_second_key[32 * n +: 32] == race_first_key[32 * n +: 32])
+          race_second_key[32 * n +: 32] = ~race_first_key[32 * n +: 32];
+
+      // without a reset, to time the writes
+      race_prepare("the untimed insert");
+      start = host.ring_cycle;
+      race_writes();
+      sequence_cycles = int'(host.ring_cycle - start);
+      race_judge(letter, faults);
+      if (faults != "")
+        mismatch({"insert without a core reset:", faults});
+      wait_ready();
+      remove(race_second_key);
+      expect_result(RESULT_DONE, "delete of the new key");
+
+      // From the reset's assertion the refresh waits for its synchronizer, the clear and the crossing of core ready.
+      refresh_delay = int'($ceil((race_pulse + 262) * core_period / ring_period)) + 3;
+      first_offset = -refresh_delay - 12;
+      last_offset = sequence_cycles - refresh_delay + 12;
+      lead = first_offset < 0 ? -first_offset : 0;
+
+      for (int offset = first_offset; offset <= last_offset; offset += 2) begin
+        string timing = $sformatf("core reset at ring cycle %0d from the KEY0 frame (refresh near cycle %0d of %0d)",
+                                  offset, offset + refresh_delay, sequence_cycles);
+        race_prepare(timing);
+        fork
+          begin
+            ring_cycles(lead + offset);
+            assert_core_reset();
+            core_cycles(race_pulse);
+            release_core_reset();
+          end
+          begin
+            ring_cycles(lead);
+            race_writes();
+          end
+        join
+        race_judge(letter, faults);
+        summary = $sformatf("%s%c", summary, letter);
+        timings++;
+        if (faults == "") begin
+          wait_ready();
+          remove(race_second_key);
+          expect_result(RESULT_DONE, {"delete of the new key after ", timing});
+        end else begin
+          failed++;
+          $display("reset race: %s:%s", timing, faults);
+          host.read_register(REG_STATUS, status, answered);
+          race_recover(status[STATUS_RESULT_LSB +: 3]);
+        end
+      end
+      $display("core reset from %0d to %0d ring cycles around the KEY0 frame, every 2 cycles, writes over %0d cycles",
+               first_offset, last_offset, sequence_cycles);
+      $display("outcome (. kept, C no insert, K key word lost, E entry lost, R write rejected, X other): %s", summary);
+      if (failed > 0)
+        mismatch($sformatf("%0d of %0d core reset timings lost a write or the command", failed, timings));
+      core_cycles(60);
+    endtask
+
     // RANDOM COMMANDS
     task automatic test_random();
       bit [KEY_BITS-1:0] pool [$];
@@ -1340,8 +1582,14 @@ module fdir_top_tb;
     case (test_name)
       "workload":
         bench.test_workload();
-      "core_reset":
+      // The reset race sweep follows the core reset test in its run, from a reset of both domains.
+      "core_reset": begin
         bench.test_core_reset();
+        bench.drain();
+        bench.assert_core_reset();
+        bench.assert_ring_reset();
+        bench.test_reset_race();
+      end
       "ring_reset":
         bench.test_ring_reset();
       "commands":
