@@ -46,3 +46,12 @@ fdir_top   15,568 standard cells and    23,062 placed standard cells (before the
 With eight slices of 9,450 cells and the top's 29,691 the design holds about 105,000 standard cells and 96
 ``fakeram_256x128`` macros. The requirements estimated 183,000 placed cells from 21,000 a slice; runs/ways.rst records
 why no value of ``WAYS`` comes near that estimate at 8,192 filters.
+Changes after the freeze
+------------------------
+
+``rtl/fdir_ring_handshake.sv``, ``rtl/fdir_registers.sv`` and ``rtl/fdir_ring.sv`` changed in commit ``304c183``
+("Ring handshake: the count refresh after a core reset no longer discards field or COMMAND writes"). Reason: a failing
+bench case, a core reset that the host cannot see, swept across an insert's field and COMMAND writes; on the frozen
+RTL 60 of 85 timings lost a key word, the ENTRY or the COMMAND and still read done (the reset race sweep at the end of
+the bench's ``core_reset`` run). The slice's RTL did not change. The top was laid out again on this RTL (top-r37), and
+revision B's patches apply to it unchanged.

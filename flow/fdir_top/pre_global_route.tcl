@@ -10,9 +10,13 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # ITERATIONS
 # On top-r10 the overflow fell only from 162 to 140 between the 5th and the 15th extra iteration, at about a minute
-# each, all around the east end of the hash bank. After 10, what is left goes to the detailed router, whose markers
-# the sign-off counts.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+# each, all around the east end of the hash bank. What is left after the last goes to the detailed router, whose
+# markers the sign-off counts. The limit is 30: on top-r37's clock-tree database the root nets of the ring's gated
+# key clocks and of the target clock, which may use only M6 across the spine's centre (x 340 to 455 um), still
+# overflowed after 9 of 10 iterations; the router then took their non-default rules off, routed again and stopped
+# with GRT-0183 (heap underflow) on a signal net. With 30 allowed, the same database routed with no overflow after 10
+# iterations in 2 min 15 s at 8 threads.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
 
 # CLOCK NETS ABOVE THE LEAVES
 # Clock nets that drive no register (the trunk, its twigs, the tree builder's upper levels and the slices' clock
