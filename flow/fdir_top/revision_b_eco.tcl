@@ -589,8 +589,27 @@ proc ::inverse_where {care target f} {
 set reset_net [::first [::find_nets $flag_flop $candidates [list ::equals $ring_reset_n]] "the inverted ring reset"]
 set completed_net [::first [::find_nets $flag_flop $candidates [list ::inverse_where $ring_reset_n $completed]] \
   "the inverted command completion"]
-set write_net [::first [::find_nets $flag_flop $candidates [list ::equals_where $ring_reset_n $not_written]] \
-  "the inverted STATUS write"]
+# The inverted STATUS write: one net, or, where synthesis has merged it with the write-rejected set term, two nets
+# whose OR it is, which then go on a NOR2 and an inverter.
+set write_inputs [lrange [::find_nets $flag_flop $candidates [list ::equals_where $ring_reset_n $not_written]] 0 0]
+if {![llength $write_inputs]} {
+  proc ::implies_where {care target f} {
+    expr {$f > 1 && [::bdd_and $f $care [::bdd_not $target]] == 0}
+  }
+  set write_parts [::find_nets $flag_flop $candidates [list ::implies_where $ring_reset_n $not_written]]
+  foreach first $write_parts {
+    foreach second $write_parts {
+      if {[::bdd_and [::bdd_or [::net_function $first] [::net_function $second]] $ring_reset_n] == $not_written} {
+        set write_inputs [list $first $second]
+        break
+      }
+    }
+    if {[llength $write_inputs]} break
+  }
+}
+if {![llength $write_inputs]} {
+  error "revision B: no net found for the inverted STATUS write"
+}
 
 # The held result crosses from the core clock's side. The ring side's own copies of it are taken, nearest first,
 # rather than the registers' outputs 150 um away.
@@ -688,11 +707,15 @@ set flag_next [::bdd_or [::bdd_and $completed $insert [::bdd_not $done]] [::bdd_
 
 # GATE BUDGET
 # The cells are chosen before anything changes. Change 2 takes 12 gates and the flop, one NAND2, NOR2, INV and AO22
-# (used as an AND2 or AND-OR) from each of three clusters. The chain from the held result to the flag flop takes
-# its gates first, so that it stays in the nearest clusters.
+# (used as an AND2 or AND-OR) from each of three clusters, and a NOR2 and an INV more where the inverted STATUS write
+# is made from two nets. The chain from the held result to the flag flop takes its gates first, so that it stays in
+# the nearest clusters.
 set planned(1) [list $flags_nor [dict get $reserved nor2] [dict get $reserved inv]]
 set change_2_roles {result_nor nor2 result_done_nand nand2 insert_mux mux next_mux mux next_nand nand2 next_inv inv
   completed_nor nor2 code_nand nand2 code_inv inv flag_inv inv decode_nor nor2 read_mux mux}
+if {[llength $write_inputs] == 2} {
+  lappend change_2_roles write_nor nor2 write_inv inv
+}
 set planned(2) [list $flag_flop]
 dict for {name role} $change_2_roles {
   set $name [::take $role]
@@ -748,6 +771,15 @@ set result_upper_clear [::gate $result_nor [list A [lindex $held_nets 1] B [lind
 set not_done [::gate $result_done_nand [list A [lindex $held_nets 0] B $result_upper_clear] revision_b_result_not_done]
 set insert_not_done [::gate $insert_mux [list A1 $code_upper_clear A2 $not_done] revision_b_insert_not_done]
 set completed_code [::gate $completed_nor [list A $completed_net B [lindex $code_q 0]] revision_b_completed_code_0]
+
+# Clear term
+if {[llength $write_inputs] == 2} {
+  set write_or_n [::gate $write_nor [list A [lindex $write_inputs 0] B [lindex $write_inputs 1]] \
+    revision_b_status_write]
+  set write_net [::gate $write_inv [list A $write_or_n] revision_b_status_write_n]
+} else {
+  set write_net [lindex $write_inputs 0]
+}
 
 # Flag register
 set flag_net [::gate $flag_inv [list A $flag_n] u_ring.u_registers.status_insert_failed]
