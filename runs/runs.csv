@@ -60,3 +60,8 @@ top-r35,fdir_top,grt,-8.4,-8.4,-4.8,0,,,,"8 threads, 10 min 23 s, 15 hold buffer
 top-r35,fdir_top,6_final,-31.4,-163.8,5.2,0,0,5670.1,,"12 threads: clean after 9 passes in 39 min 34 s; whole sign-off run: 26 passed, open slack (setup 20 endpoints), clocks (clock slew 75.4 ps at TT, 13 pins; port skew passes), electrical (10 slew pins); hold met at every corner; check-port-banks PASS at SS and FF, check-revision-b 205.3 ps; flat FF hold -4.9 ps (runs/top_r33_trunk_route.rst)"
 top-r36,fdir_top,grt,19.9,0.0,11.4,0,,,,"top-r35 with wide leaves split (12 nets) and repair margins at global route of 20 ps setup and 35% slew (trial copy, not committed), 8 threads: 904 repair_design buffers, 27 min 31 s; balance: taps 675.2 to 739.5 ps, latency +23.2 ps, 1 delay buffer out (runs/top_r33_trunk_route.rst)"
 top-r36,fdir_top,6_final,-15.4,-68.2,-9.4,0,0,,,"12 threads: clean after 7 passes in 57 min beside a sign-off run; sign-off timing checks only: setup 15 endpoints, hold -9.4 ps at FF on 15 endpoints (tuple inputs), 6 slew pins worst 500.2 ps, clock slew 78.1 ps on 1 pin, port skew passes; not taken: split committed off, margins not committed (runs/top_r33_trunk_route.rst)"
+slice-r17,fdir_slice,6_final,6.5,,15.9,,0,1402.1,,"rebuild from an empty build folder at 8 threads (make slice-gds): whole sign-off run SIGNOFF PASS, 29 checks, with slice-r15's figures (runs/top_r37_reset_race.rst)"
+top-r37,fdir_top,cts,,,,,,,,"RTL with the ring handshake change (304c183), 12 threads; balance on a first global route (30 congestion iterations, 89dae9d; with 10 the route stopped with GRT-0183): taps 691.4 to 807.4 ps, 41 copies added and 0 removed, trunk +107.5 ps from the other registers, 5 delay buffers removed (runs/top_r37_reset_race.rst)"
+top-r37,fdir_top,grt,0.1,0.0,15.0,0,,,,"12 threads: setup repair +0.14 ps on the flow's estimate, 441 hold buffers (from -34.6 ps, tuple side-band and scan inputs), 13.0% of the tracks"
+top-r37,fdir_top,6_final,-23.0,-211.2,-1.1,0,0,5725.8,,"12 threads: clean after 6 passes in 48 min 48 s; whole sign-off run: SIGNOFF OPEN, 27 passed, open slack (setup 29 endpoints, hold 1 endpoint at FF), clocks (clock slew 127.5 ps at TT, 25 pins; port skew passes), electrical (7 slew pins, worst 385.2 ps); drc 69 min at -j 6; power 480.1 mW"
+revb-r26,fdir_top_revb,6_final,-22.3,-226.6,,0,0,,,"revision B ECO on routed top-r37 (37f40b6), 9 threads: forced miss 3 spare cells, insert-failed flag 15; every signal net routed again, clean after 6 passes in 61 min; whole sign-off run: setup 28 endpoints, hold met, 15 slew pins, clock slew 124.6 ps at TT; port skew passes (runs/top_r37_reset_race.rst)"

@@ -120,7 +120,7 @@ reason = "command fields, locked by the ring from a COMMAND write until the core
 scheme = "qualified"
 from = ["u_command_port.held_result", "u_command_port.held_count"]
 to = ["u_ring.u_registers.status_result", "u_ring.u_registers.entry_count", "spare_*_flop*"]
-reason = "result and count, held by the core while acknowledge is high, taken by the ring on an enable from the synchronised acknowledge; the insert-failed flag is set on the same enable. In the ECO'd netlist the flag is a ring-clock spare flop, chosen by revision_b_eco.tcl from the clusters near STATUS (spare_93_flop0 on revb-r19), whose D function the script checks against revision B's; no other spare flop takes held_result"
+reason = "result and count, held by the core while acknowledge is high, taken by the ring on an enable from the synchronised acknowledge; the insert-failed flag is set on the same enable. In the ECO'd netlist the flag is a ring-clock spare flop, chosen by revision_b_eco.tcl from the clusters near STATUS (spare_49_flop0 on revb-r26), whose D function the script checks against revision B's; no other spare flop takes held_result"
 
 [[crossing]]
 scheme = "static"

@@ -6,28 +6,44 @@ fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GH
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
 
-![Top after routing, run top-r35](runs/img/top_r35_final.png)
+![Top after routing, run top-r37](runs/img/top_r37_final.png)
 
-The routed top (run top-r35, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
+The routed top (run top-r37, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
 logic between them; the dense band at the west end is the S1 and hash banks. The routed slice is pictured in
 runs/slice_r11_eco_hold.rst.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` (28 checks) on the committed
-flow's rebuild slice-r15 (runs/slice_r15_spares.rst), whose spare reach is now 27.1 um.
+The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF PASS` (29 checks) on slice-r17, the
+committed flow's rebuild from an empty build folder (runs/top_r37_reset_race.rst), with slice-r15's figures
+(runs/slice_r15_spares.rst); its spare reach is 27.1 um.
 
-The top is **not signed off**. Its latest build, top-r35 (runs/top_r33_trunk_route.rst, commit faa036d), is built
-with the designed trunk for its core clock, which the flow now builds by default (`TOP_TRUNK` = 1; design review R34
-and R35). It routes clean (0 violations after 9 passes in 40 minutes at 12 threads), and its whole sign-off run
-passed 26 checks, drc, lvs and routing among them, with hold met at every corner in both modes and the port skew
-within 40 ps at every corner. Three stay open: setup (-31.4 ps at SS on 20 endpoints, from the lane groups' beat
-select into the CRC partial registers), slew (10 pins, worst 380.5 ps against 320), and the clock slew (75.4 ps at TT
-against 60, on 13 register pins under leaf nets that span 61 to 96 um). The project's own checks pass on it except
-flat timing (setup -31.4 ps at SS, hold -4.9 ps at FF inside the slices): both port banks lie within 30 ps of the
-mean at SS and FF, and the revision-B margin is 205.3 ps against 150. top-r35 ran its clock-tree stage and global
-route at 8 threads, the committed flow runs them at 12, and `make signoff` has not yet rebuilt it; its views and
-hand-off files were not written, so the committed hand-off files are still the release's (top-r19).
+The top is **not signed off**. Its latest build, top-r37 (runs/top_r37_reset_race.rst, commits 304c183 to 37f40b6),
+is laid out on the current RTL, in which the count refresh after a core reset no longer discards field or COMMAND
+writes, with the committed flow and its designed trunk for the core clock (design review R34 and R35), from an empty
+build folder at the pinned 12 threads. It routes clean (0 violations after 6 passes in 49 minutes), and its whole
+sign-off run ended `SIGNOFF OPEN` with 27 checks passed, drc, lvs, routing, crossings and the bench among them. Open: setup (-23.0 ps at SS on 29 endpoints, from the command port's code and the beat
+select into the engine's beat lanes and the CRC partials), hold (-1.1 ps at FF on one endpoint, a slice's response
+into the top's column register), slew (7 pins, worst 385.2 ps against 320) and the clock slew (127.5 ps at TT against
+60, on 25 register pins under leaves of the gated branches). The port skew passes at every corner. The project's own
+checks pass on it except flat timing (setup -23.0 ps at SS; hold -8.9 ps at SS and -14.8 ps at FF, from the slices'
+responses into the top's column registers): both port banks lie within 30 ps of the mean at SS and FF, and the
+revision-B margin is 171.9 ps against 150. Its views and hand-off files were written by this build.
+
+Revision B was made again on routed top-r37 (revb-r26, runs/top_r37_reset_race.rst): its metal-only ECO changed 3
+spare cells for the forced miss and 15 for the insert-failed flag (limit 30 each; the flag's clear term now takes a
+spare NOR2 and inverter more, because synthesis merged the STATUS write's inverse into the write-rejected logic),
+added, moved and resized no cell, and routed every signal net again, clean after 6 passes. Its whole sign-off run
+ended in `SIGNOFF FAIL` on its record check alone: revb-r19's recorded cell area, setup slack and wire length lay more than 2% away, and a second run of the checks that make those figures, with `--record`, wrote revb-r26's into runs/signoff.csv. It passed 27 checks, drc among them, the frozen check (base layers, placement, pins, pin order and outline kept from revision A), `equiv`
+and `rtl` against revision B's RTL, `crossings` and the bench with the reset race sweep among the passes. Open:
+setup -22.3 ps at SS on 28 endpoints and the clock slew (124.6 ps at TT), revision A's, and 15 slew pins, among them
+two inputs of the flag's spare logic; hold is met at every corner and the port skew passes. Its own checks (`make
+checks-revb`) pass except flat timing (setup -22.3 ps at SS, hold -13.3 ps at FF). Revision B is not signed off
+either.
+
+The previous build, top-r35 (runs/top_r33_trunk_route.rst, commit faa036d), was the first with the designed trunk by
+default: setup -31.4 ps at SS on 20 endpoints, hold met (+5.2 ps at FF), 10 slew pins, clock slew 75.4 ps at TT on 13
+pins.
 
 The release's top, top-r19 (runs/top_r19_route.rst, commit 0c2cfa8), routes clean
 (0 violations after 9 passes in 63 minutes at 9 threads). top-r23 rebuilt it from a clean checkout at the pinned 12
@@ -53,8 +69,8 @@ buffers of their own and early port twigs get delay copies; the gates between th
 the banks' regions go after the first placement and the placer goes on without them.
 
 Revision B is written as patches to the frozen RTL and testbench (`eco/revision_b`, `make revb-sources`); its whole
-bench, coverage and mutants pass on the patched copy. Its metal-only ECO now has a routed database (revb-r19,
-runs/revb_r19_eco.rst, commit 349c1b5): on routed top-r19 it changed 3 spare cells for the forced miss and 13 for the
+bench, coverage and mutants pass on the patched copy. The release's metal-only ECO, revb-r19 (runs/revb_r19_eco.rst,
+commit 349c1b5), on routed top-r19 changed 3 spare cells for the forced miss and 13 for the
 insert-failed flag (limit 30 each), added, moved and resized no cell, and routed every signal net again from the
 guides, clean after 8 passes. Its whole sign-off run (`signoff/fdir_top_revb.toml`, repeated with the
 crossing entry that names the spare flag flop) ended in `SIGNOFF OPEN` with 27 checks passed: the frozen check (base
@@ -69,7 +85,8 @@ handoff-files`, and its own checks by `make checks-revb`.
 clone (runs/release_1_0.rst): in 4 h 7 min it rebuilt slice-r15, top-r19 and revb-r19 figure for figure
 (slice-r16, top-r25, revb-r25): slice SIGNOFF PASS (29 checks), top SIGNOFF OPEN (27 passed), revision B SIGNOFF
 OPEN (28 passed), and the hand-off files equal to the committed ones. The design is not signed off: the top and revision B stay SIGNOFF
-OPEN on the rows above, and the own checks fail on the recorded misses. The RTL is frozen (runs/rtl_freeze.rst).
+OPEN on the rows above, and the own checks fail on the recorded misses. The RTL was frozen then (runs/rtl_freeze.rst); it has changed once
+since, in the ring handshake (commit 304c183, laid out as top-r37).
 Open items are listed in `signoff/pending` and in the run records in `runs/`.
 
 After the release, the top's flow gained a designed trunk for its core clock (design review R34 and R35,
@@ -87,36 +104,36 @@ checks; the split is committed off and the margins are not committed.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload`, f5c4cf8 (CI) |
-| lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload`, f5c4cf8 (CI) |
+| lookup rate with host commands running | at least 1,190 Mpps | 1,190.5 Mpps | bench `workload`, 304c183 (CI) |
+| lookup latency, fixed | at most 16 cycles | 14 cycles | bench `workload`, 304c183 (CI) |
 | filters, SRAM macros | 8,192, 96 | 8,192, 96 | RTL, `WAYS` = 2 |
 | placed cells | about 105,000 planned (first estimate 183,000) | slice 9,450 (75,600 for eight); top 31,481 routed (top-r19, without fill and taps) | slice-r15 11a92b2, top-r19 0c2cfa8 |
 | slice utilization at start | 48% | 48.41% | `make check-figures-slice`, slice-r15 11a92b2 |
-| slice setup at SS / hold at FF, sign-off | 0 ps | +6.5 / +15.9 ps | slice-r15 11a92b2 |
-| slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 |
+| slice setup at SS / hold at FF, sign-off | 0 ps | +6.5 / +15.9 ps | slice-r15 11a92b2; slice-r17 the same |
+| slice port skew at SS / clock slew at TT | 40 ps / 60 ps | 38.6 / 33.9 ps | slice-r15 11a92b2 (slice-r17: SIGNOFF PASS) |
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
 | top run time, synthesis to GDS | fit a session (aim: 3 h at 14 threads) | 75 min at 12 threads from a clean checkout: placement 59 s, clock tree 8 min 30 s, global route 12 min 25 s, detailed route 42 min (78 min of placement and 5 h of detailed route on top-r14) | top-r23 21f2d30 |
 | `make signoff` from an empty build folder | fit a session (aim: 6 h) | 4 h 7 min; slice PASS, top and revision B OPEN, figures as slice-r15, top-r19, revb-r19 | release 1.0, 054c51d (runs/release_1_0.rst) |
-| top setup at SS, sign-off | 0 ps | -31.4 ps, 20 endpoints (beat select to CRC partials); top-r19: -35.9 ps, 78 endpoints | top-r35 faa036d, whole sign-off run |
-| top hold at FF / in shift mode, sign-off | 0 ps | +5.2 ps / +5.2 ps (met at every corner); top-r19: -13.4 ps | top-r35 faa036d, whole sign-off run |
-| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 10 slew pins (worst 380.5 ps against 320), no capacitance pin; top-r19: 4 pins | top-r35 faa036d, whole sign-off run |
-| top detailed-route violations; routing and LVS checks | 0 | 0 after 9 passes in 40 min at 12 threads; routing and lvs pass | top-r35 faa036d |
+| top setup at SS, sign-off | 0 ps | -23.0 ps, 29 endpoints (command port and beat select to the beat lanes and CRC partials); top-r35: -31.4 ps, 20 endpoints | top-r37 89dae9d, whole sign-off run |
+| top hold at FF / in shift mode, sign-off | 0 ps | -1.1 ps / -1.1 ps, 1 endpoint (a slice's response into column_hit[2]); top-r35: +5.2 ps | top-r37 89dae9d, whole sign-off run |
+| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 7 slew pins (worst 385.2 ps against 320), no capacitance pin; top-r35: 10 pins | top-r37 89dae9d, whole sign-off run |
+| top detailed-route violations; routing and LVS checks | 0 | 0 after 6 passes in 49 min at 12 threads; routing and lvs pass | top-r37 89dae9d |
 | top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 37 min at `-j 12`) | top-r35 faa036d, whole sign-off run |
-| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -31.4 / +23.0 / -4.9 ps; +31.4 / -4.9 ps (FF hold inside the slices) | top-r35 with slice-r15 (`make check-flat-timing`) |
-| top global-route overflow | 0 | 0, with a quarter of the tracks kept (12.7% used) | top-r19 0c2cfa8 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -12.7 to +15.2 ps, S14 -19.8 to -14.9 ps; at FF: -6.8 to +13.6, -22.1 to -18.7 ps; the sign-off's port skew passes; top-r19: S1 up to +63.6 ps | top-r35 faa036d (`make check-port-banks`) |
-| top clock slew at TT | 60 ps | 75.4 ps, 13 of 5,840 pins over (top-r19: 117.6 ps, 33 pins) | top-r35 faa036d, whole sign-off run |
-| revision-B setup margin on the S14 endpoints | 150 ps | 205.3 ps routed (top-r19: 132.7 ps, missed) | top-r35 faa036d (`make check-revision-b`) |
-| revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, f5c4cf8 (CI) |
-| revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 13; none (sign-off goals) | revb-r19 349c1b5 |
-| revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r19 349c1b5, whole sign-off run |
-| revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | -40.0 / -15.5 ps, 15 slew pins (revision A's tree and misses carry over) | revb-r19 349c1b5, whole sign-off run |
-| revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 16 spare cells marked used | revb-r19 9dc6f9d, again in revb-r23 2ef850a |
-| revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS; flat timing func setup -40.0 ps at SS, hold -14.7 ps at FF, shift hold -9.4 ps at FF; S1 and S14 banks missed as in revision A | revb-r23 2ef850a |
-| top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, f5c4cf8 (CI) |
-| SLVT share of cells | at most 28% | slice 12.17%, top 17.41% routed | slice-r15, top-r35 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.47%, 22.9 um routed | slice-r15 11a92b2, top-r35 faa036d (`make check-figures-slice`, `check-figures-top`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,334, PASS | slice-r15, top-r35 (`make check-scan-slice`, `check-scan-top`) |
+| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -23.0 / -8.9 / -14.8 ps; -8.9 / -14.8 ps (hold at the top's column registers, from the slices' responses) | top-r37 with slice-r17 (`make check-flat-timing`) |
+| top global-route overflow | 0 | 0, with a quarter of the tracks kept (13.0% used) | top-r37 89dae9d |
+| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 -16.6 to +22.8 ps, S14 -7.9 to +0.7 ps; at FF: -8.7 to +26.3, -16.0 to -9.0 ps; the sign-off's port skew passes; top-r19: S1 up to +63.6 ps | top-r37 89dae9d (`make check-port-banks`) |
+| top clock slew at TT | 60 ps | 127.5 ps, 25 of 5,826 pins over (top-r35: 75.4 ps, 13 pins) | top-r37 89dae9d, whole sign-off run |
+| revision-B setup margin on the S14 endpoints | 150 ps | 171.9 ps routed (top-r35: 205.3 ps) | top-r37 89dae9d (`make check-revision-b`) |
+| revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, 304c183 (CI) |
+| revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 15; none (sign-off goals) | revb-r26 37f40b6, whole sign-off run |
+| revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r26 37f40b6, whole sign-off run |
+| revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | -22.3 ps / met, 15 slew pins (revision A's tree and misses carry over, with two inputs of the flag's spare logic) | revb-r26 37f40b6, whole sign-off run |
+| revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 18 spare cells marked used | revb-r26 37f40b6 |
+| revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS, S1 and S14 banks PASS at SS and FF; flat timing func setup -22.3 ps at SS, hold -6.4 ps at SS and -13.3 ps at FF, shift hold the same | revb-r26 37f40b6 |
+| top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, 304c183 (CI) |
+| SLVT share of cells | at most 28% | slice 12.17%, top 16.05% routed | slice-r17, top-r37 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.29%, 24.3 um routed | slice-r17, top-r37 89dae9d (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,329, PASS | slice-r17, top-r37 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
