@@ -61,8 +61,10 @@ module fdir_ring_node
   logic replace_crc;
   logic [7:0] sent_byte;
 
-  assign command_symbol = ring_in_command_strobe;
-  assign data_byte = ring_in_data_strobe & ~ring_in_command_strobe;
+  // A symbol that arrives at an edge at which the synchronized ring reset is asserted is not taken: no register
+  // of the node or behind it acts on it, and the reset acts alone.
+  assign command_symbol = ring_in_command_strobe & ~ring_reset;
+  assign data_byte = ring_in_data_strobe & ~ring_in_command_strobe & ~ring_reset;
   assign command_code = ring_in_data[3:0];
   assign frame_byte = data_byte & (state == STATE_ACTIVE);
   assign last_byte = frame_byte & (byte_count == LAST_BYTE);

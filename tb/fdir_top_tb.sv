@@ -912,6 +912,81 @@ module fdir_top_tb;
       wait_ready();
       insert_random(random.key());
       core_cycles(100);
+
+      // write frames ending around a ring reset
+      test_frame_at_ring_reset();
+    endtask
+
+    // WRITE FRAME AT A RING RESET
+    // A KEY0 write whose CRC byte is sampled at the given ring_clk edge after ring_rst_n falls. The fall lies the
+    // given fraction of a cycle after the edge before that one, and the reset is held for at least three edges and
+    // until the CRC byte has passed. Returns 1 when the new word was read back.
+    task automatic frame_at_ring_reset(input int crc_edge, input real phase, output bit committed);
+      bit [31:0] old_word;
+      bit [31:0] new_word;
+      bit [31:0] expected;
+      bit [31:0] value;
+      bit answered;
+      int hold = crc_edge > 3 ? crc_edge : 3;   // edges with ring_rst_n low
+      int waiting;
+      string timing = $sformatf("CRC byte at edge %0d after ring_rst_n fell %0.2f cycle after an edge", crc_edge,
+                                phase);
+
+      // old word, committed
+      do
+        old_word = random.next32();
+      while (old_word == registers.field[REG_KEY0]);
+      do
+        new_word = random.next32();
+      while (new_word == old_word || new_word == registers.field[REG_KEY0]);
+      write_field(REG_KEY0, old_word);
+      host.wait_sent();
+
+      // Queues the frame a quarter cycle after a falling edge, so its address symbol is driven at the next falling
+      // edge and sampled at the second rising edge from here, and the CRC byte ten rising edges later.
+      @(negedge ring_clk);
+      #(ring_period / 4);
+      host.send_frame(NODE_ID, host.frame_bytes(REG_KEY0, 8'h01, new_word));
+      repeat (FRAME_BYTES + 3 - crc_edge)
+        @(posedge ring_clk);
+      #(phase * ring_period);
+      waiting = phase < 0.5 ? crc_edge : crc_edge - 1;
+      if (host.queue.size() != waiting)
+        fail_run($sformatf("bench: %0d frame symbols not yet driven at the reset, expected %0d (%s)",
+                           host.queue.size(), waiting, timing));
+      drive_ring_rst_n(1'b0);
+      registers.ring_reset();
+
+      // hold, release and ready
+      repeat (hold)
+        @(posedge ring_clk);
+      release_ring_reset();
+      wait_ready();
+
+      // committed only up to the second edge
+      expected = crc_edge <= 2 ? new_word : old_word;
+      host.read_register(REG_KEY0, value, answered);
+      if (!answered)
+        fail_run("bench sent a read of KEY0 that the node cannot answer");
+      if (value != expected)
+        mismatch($sformatf("KEY0 write, %s: read 0x%08h, expected the %s word 0x%08h (old 0x%08h, new 0x%08h)",
+                           timing, value, crc_edge <= 2 ? "new" : "old", expected, old_word, new_word));
+      registers.field[REG_KEY0] = value;
+      committed = value == new_word;
+    endtask
+
+    task automatic test_frame_at_ring_reset();
+      bit committed;
+      string text = "";
+
+      // One loop over both phases at each edge, because Verilator lost the text built inside nested loops that wait.
+      for (int trial = 0; trial < 10; trial++) begin
+        frame_at_ring_reset(trial / 2 + 1, trial % 2 == 0 ? 0.25 : 0.75, committed);
+        text = {text, committed ? "N" : "O"};
+      end
+      $display("KEY0 write, CRC byte at edges 1 to 5 after ring_rst_n falls, two phases each (N new, O old): %s",
+               text);
+      core_cycles(60);
     endtask
 
     // COMMANDS
