@@ -17,7 +17,9 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_BALANCE = 0
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_EARLY_PS = 0
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 20 ps over the estimate. On top-r37, repaired to 15 ps at global route, the scan-in and
+# shift paths ended 6 to 12 ps lower once routed (scan_in[35] to spare_0_flop0 at +3.2 ps at FF).
+export HOLD_SLACK_MARGIN = 20
 # Setup repair keeps the repeaters that the resizer put on long wires. On top-r17 the repair at global route removed
 # 54 of them, among them wire1174 between the final merge and merged_hit, which left one 355 um wire behind a
 # BUFx16f and 658 ps of slew at SS on merged_hit (limit 320), the worst slew of the routed top.
@@ -38,15 +40,23 @@ export TRUNK_LEVELS = 4
 export TRUNK_REPEAT = 70
 export TRUNK_GROUP = 8
 export TRUNK_BALANCE = 10
-# With the trunk, leaf nets whose registers span more than LEAF_SPAN um (width plus height) can be split into groups
-# of at most LEAF_GROUP um along their longer side (::split_wide_leaves in flow/fdir_top/trunk.tcl). Off (0) until a
-# whole sign-off run judges it: top-r36 used 60 and 40.
-export LEAF_SPAN ?= 0
+# On the first global route each gated branch is brought to the mean of the core clock's registers outside the trunk
+# by taking delay buffers out above its gate or putting copies of them in front of it, before the trunk is balanced
+# against that mean (::align_gated_branches in flow/fdir_top/trunk.tcl).
+# GATE_ALIGN = 0 leaves the tree builder's gated branches as they are.
+export GATE_ALIGN ?= 1
+# With the trunk, leaf nets whose loads span more than LEAF_SPAN um (width plus height) are split into groups of at
+# most LEAF_GROUP um along their longer side (::split_wide_leaves in flow/fdir_top/trunk.tcl). LEAF_SPAN = 0 turns
+# the split off. On routed top-r37 the 25 register clock pins over the 60 ps clock slew limit at TT hung on leaf nets
+# that spanned 64 to 152 um, the worst (127.5 ps) on a gated leaf whose five registers and two dummy loads spread
+# over 142 um.
+export LEAF_SPAN ?= 60
 export LEAF_GROUP = 40
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fdir_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fdir_top/post_global_route.tcl
 
 # FINISHING
 # The slices' layout comes from the slice flow's GDS (flow/top.mk passes SLICE_GDS).

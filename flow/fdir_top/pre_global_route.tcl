@@ -30,3 +30,44 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 # grid keeps sparse, both halves get the same layer and resistance.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 
+
+# SCAN INPUT WIRES
+# The scan pins lie on the south edge in the 12 um channel between slices 5 and 6, where no row can hold a
+# repeater, so each scan input reaches the spine as one 185 um wire driven by the port's driving cell. On routed
+# top-r37 the first buffers behind scan_in[18], [1] and [36] saw 381 to 385 ps of slew at SS (limit 320), the three
+# worst slews of the design, while the global route's estimate had kept them under the resizer's 256 ps. Double
+# width halves those wires' resistance, and double spacing keeps their coupling as it was.
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule scan_port_wide] eq "NULL"} {
+  create_ndr -name scan_port_wide -width {*2} -spacing {*2}
+}
+foreach port [get_ports scan_in*] {
+  assign_ndr -ndr scan_port_wide -net [get_full_name $port]
+}
+
+# HOLD MARGINS AT THE SLICES
+# Hold is repaired here with HOLD_SLACK_MARGIN over the global route's estimate, but on top-r37 the registers that
+# take the slices' responses lost 16 ps of it once routed (column_hit[2] at -1.1 ps at FF in the sign-off's timing),
+# and flat timing, which reads the slices' own netlists, put them 8 to 14 ps lower again than the slices' views do.
+# These registers' clock pins get 25 ps more hold uncertainty for the repair, and the slices' clock pins, behind
+# whose inputs flat timing found top-r35's worst hold paths, 10 ps more. setup is not changed, and
+# flow/fdir_top/post_global_route.tcl takes the settings off again before the stage's SDC is written.
+set slices [get_cells -filter "ref_name == fdir_slice" *]
+set responses {}
+foreach slice $slices {
+  foreach pin [get_pins [get_full_name $slice]/response_*] {
+    lappend responses $pin
+  }
+}
+set ::slice_response_clocks {}
+foreach cell [get_fanout -from $responses -endpoints_only -only_cells -flat] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin]} {
+    lappend ::slice_response_clocks $clock_pin
+  }
+}
+set ::slice_clock_pins [lmap slice $slices {get_pins [get_full_name $slice]/core_clk}]
+set_clock_uncertainty -hold 35 $::slice_response_clocks
+set_clock_uncertainty -hold 20 $::slice_clock_pins
+puts "Hold margins: [llength $::slice_response_clocks] registers behind the slices' responses, [llength $::slice_clock_pins]\
+  slice clock pins."

@@ -492,6 +492,205 @@ proc ::bypass_buffer {inst} {
   $load connect $feed
 }
 
+# GATED BRANCHES ON THE GLOBAL ROUTE
+# The tree builder balances each clock gate's branch against its own register tree, which the trunk then replaces,
+# so the gated branches keep whatever offset the builder's delay chains gave them. On top-r38's first clock-tree
+# database the engine's branches came out 54 to 88 ps (FF, estimated) after the trunk's registers and the status
+# branch 8 ps before them, and hold repair at global route inserted buffers by the thousand without closing
+# (u_engine.target[6] stuck at -43.8 ps). Each branch is therefore brought to the mean of the core clock's registers
+# outside the trunk, which the trunk is then balanced against as before: a delay
+# buffer above the gates (delaybuf_* from the tree builder, gate_delay_* from here) that drives a single load goes
+# where every branch below it is late by more than one buffer's delay and none would end early by more than half of
+# one, latest first; a branch still early by more than half a buffer's delay gets copies of the chain's buffer in
+# front of its gate.
+proc ::register_ancestors {iterm stop} {
+  set ancestors {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst getName] eq $stop} {
+      return ""
+    }
+    lappend ancestors $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $ancestors
+}
+
+# Whether every clock sink below a buffer lies behind one of the given gates.
+proc ::feeds_gates_only {inst gates} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [::trunk_loads $net] {
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]]} {
+      if {![dict exists $gates [$load getName]]} {
+        return 0
+      }
+    } elseif {[::trunk_is_buffer $load] || [::trunk_is_dummy $load]} {
+      if {![::trunk_is_dummy $load] && ![::feeds_gates_only $load $gates]} {
+        return 0
+      }
+    } else {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::align_gated_branches {block target step master} {
+  set tolerance [expr {$step / 2.0}]
+  # Each gated register: its gate, its error against the target and the delay buffers above it.
+  set errors {}
+  set gates {}
+  set above {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match DFF* $name] && ![string match SDF* $name]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq "" || [get_name [lindex [get_property $pin clocks] 0]] ne "core_clk"} continue
+    set ancestors [::register_ancestors $iterm $::env(TRUNK_ROOT)]
+    set gate ""
+    set chain {}
+    foreach up $ancestors {
+      if {$gate eq "" && [string match ICG* [[$up getMaster] getName]]} {
+        set gate [$up getName]
+      }
+      set up_name [$up getName]
+      if {$gate ne "" && ([string match delaybuf_* $up_name] || [string match gate_delay_* $up_name]) && \
+        [llength [::trunk_loads [[$up findITerm Y] getNet]]] == 1} {
+        lappend chain $up_name
+      }
+    }
+    if {$gate eq ""} continue
+    dict lappend errors $gate [expr {[get_property $pin arrival_max_rise] - $target}]
+    dict set gates $gate [llength [dict get $errors $gate]]
+    foreach up_name $chain {
+      dict set above $up_name $gate 1
+    }
+  }
+  set means {}
+  dict for {gate list} $errors {
+    dict set means $gate [expr {[::tcl::mathop::+ {*}$list] / [llength $list]}]
+  }
+  dict for {gate mean} $means {
+    puts [format "Gated branch %s: %d registers %+.1f ps from the target at SS" $gate [dict get $gates $gate] \
+      $mean]
+  }
+
+  # Late branches lose delay buffers above their gates.
+  set removed 0
+  while 1 {
+    set best ""
+    set best_low -1e30
+    dict for {buffer below} $above {
+      if {![::feeds_gates_only [$block findInst $buffer] $below]} continue
+      set low 1e30
+      foreach gate [dict keys $below] {
+        set low [expr {min($low, [dict get $means $gate])}]
+      }
+      if {$low - $step >= -$tolerance && $low > $best_low} {
+        set best $buffer
+        set best_low $low
+      }
+    }
+    if {$best eq ""} break
+    foreach gate [dict keys [dict get $above $best]] {
+      dict set means $gate [expr {[dict get $means $gate] - $step}]
+    }
+    dict unset above $best
+    ::bypass_buffer [$block findInst $best]
+    incr removed
+  }
+
+  # A branch still late moves its gate up the chain above it: the gate's clock pin goes onto the net above the buffer
+  # whose input arrives nearest the branch's error earlier, and the buffers left without a load go.
+  set moved 0
+  dict for {gate mean} $means {
+    if {$mean <= $tolerance} continue
+    set inst [$block findInst $gate]
+    set input [$inst findITerm CLK]
+    set now [get_property [get_pins "$gate/CLK"] arrival_max_rise]
+    set best ""
+    set best_left $mean
+    set net [$input getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[llength [$net getBTerms]]} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![::trunk_is_buffer [$driver getInst]]} break
+      set up [$driver getInst]
+      set net [[$up findITerm A] getNet]
+      set left [expr {$mean - ($now - [get_property [get_pins "[$up getName]/A"] arrival_max_rise])}]
+      if {$left < -$tolerance} break
+      if {abs($left) < abs($best_left)} {
+        set best $net
+        set best_left $left
+      }
+    }
+    if {$best eq ""} continue
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    while {![llength [::trunk_loads $old]]} {
+      set driver [$old getFirstOutput]
+      if {$driver eq "NULL"} break
+      set up [$driver getInst]
+      set above [[$up findITerm A] getNet]
+      foreach iterm [$up getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $up
+      odb::dbNet_destroy $old
+      set old $above
+    }
+    dict set means $gate $best_left
+    incr moved
+  }
+
+  # Early branches gain buffers in front of their gates.
+  set added 0
+  dict for {gate mean} $means {
+    set count [expr {int(round(-$mean / $step))}]
+    if {$mean >= -$tolerance || $count < 1} continue
+    set inst [$block findInst $gate]
+    lassign [::trunk_center $inst] x y
+    set input [$inst findITerm CLK]
+    for {set k 0} {$k < $count} {incr k} {
+      set index 0
+      while {[$block findInst "gate_delay_$index"] ne "NULL"} {
+        incr index
+      }
+      set net [::trunk_buffer $block $master "gate_delay_$index" [$input getNet] $x $y]
+      $input disconnect
+      $input connect $net
+      incr added
+    }
+    dict set means $gate [expr {$mean + $count * $step}]
+  }
+  set low 1e30
+  set high -1e30
+  set shift 0.0
+  dict for {gate mean} $means {
+    set low [expr {min($low, $mean)}]
+    set high [expr {max($high, $mean)}]
+    set list [dict get $errors $gate]
+    set shift [expr {$shift + [llength $list] * ($mean - [::tcl::mathop::+ {*}$list] / [llength $list])}]
+  }
+  utl::info FLW 340 [format "Gated branches on the global route: %d delay buffers of %.1f ps removed above gates, %d\
+    gates moved up their chains, %d buffers added in front of gates; the branches now %+.1f to %+.1f ps from the\
+    other registers' mean at SS, estimated." $removed $step $moved $added $low $high]
+  return $shift
+}
+
 proc ::balance_routed {block} {
   set levels $::env(TRUNK_LEVELS)
   set taps [expr {1 << $levels}]
@@ -545,6 +744,12 @@ proc ::balance_routed {block} {
     incr weight $twigs
   }
   set error [expr {$error + $moved / $weight}]
+  # The gated branches move to the other registers' mean, against which the tree builder balanced the slices' clock
+  # pins, and that mean moves by their share.
+  if {$::env(GATE_ALIGN)} {
+    set shift [::align_gated_branches $block [::mean_late $other_pins] $step $chain_master]
+    set error [expr {$error - $shift / [llength $other_pins]}]
+  }
   set before_low 1e30
   set before_high -1e30
   set added 0
@@ -619,12 +824,11 @@ proc ::balance_routed {block} {
 # register clock pins over the 60 ps clock slew limit all sat under leaf nets whose registers spanned 61 to 96 um in
 # x (u_engine.target_outcome[1] at 75.4 ps, on a gated leaf of five registers over 96 um); on top-r36's clock-tree
 # stage this pass split 12 leaf nets, and 1 pin stayed over the limit after routing (78.1 ps at TT, on a leaf that
-# also drives a pin other than a register's, which the pass leaves). A leaf net that drives only registers,
-# and whose registers span more than LEAF_SPAN um (width plus height), is split along its longer side into groups of
-# at most LEAF_GROUP um: the first group keeps the leaf buffer, moved to its centre, and each other group gets a copy
-# of it at its own centre, fed from the same net, so every register stays the same number of buffers from the root.
-# It is off by default (LEAF_SPAN = 0): top-r36 ran it together with larger repair margins at global route, and that
-# run, judged by the sign-off's timing checks only, missed hold, which top-r35 met (runs/top_r33_trunk_route.rst).
+# also drives a pin other than a register's: two of the tree builder's dummy loads). A leaf net that drives only
+# registers and dummy loads, and whose loads span more than LEAF_SPAN um (width plus height), is split along its
+# longer side into groups of at most LEAF_GROUP um: the first group keeps the leaf buffer, moved to its centre, and
+# each other group gets a copy of it at its own centre, fed from the same net, so every register stays the same
+# number of buffers from the root. A dummy load goes with its group, so each copy keeps the load it was balanced for.
 proc ::split_wide_leaves {block} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set limit [expr {$::env(LEAF_SPAN) * $dbu}]
@@ -640,7 +844,7 @@ proc ::split_wide_leaves {block} {
     set registers_only 1
     foreach iterm [::trunk_loads $net] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {![string match DFF* $master] && ![string match SDF* $master]} {
+      if {![string match DFF* $master] && ![string match SDF* $master] && ![::trunk_is_dummy [$iterm getInst]]} {
         set registers_only 0
         break
       }
