@@ -31,20 +31,6 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 
 
-# SCAN INPUT WIRES
-# The scan pins lie on the south edge in the 12 um channel between slices 5 and 6, where no row can hold a
-# repeater, so each scan input reaches the spine as one 185 um wire driven by the port's driving cell. On routed
-# top-r37 the first buffers behind scan_in[18], [1] and [36] saw 381 to 385 ps of slew at SS (limit 320), the three
-# worst slews of the design, while the global route's estimate had kept them under the resizer's 256 ps. Double
-# width halves those wires' resistance, and double spacing keeps their coupling as it was.
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule scan_port_wide] eq "NULL"} {
-  create_ndr -name scan_port_wide -width {*2} -spacing {*2}
-}
-foreach port [get_ports scan_in*] {
-  assign_ndr -ndr scan_port_wide -net [get_full_name $port]
-}
-
 # HOLD MARGINS AT THE SLICES
 # Hold is repaired here with HOLD_SLACK_MARGIN over the global route's estimate, but on top-r37 the registers that
 # take the slices' responses lost 16 ps of it once routed (column_hit[2] at -1.1 ps at FF in the sign-off's timing),
