@@ -607,7 +607,13 @@ if {![llength $write_inputs]} {
     if {[llength $write_inputs]} break
   }
 }
+# Where synthesis kept only the STATUS write itself (top-r38: an AND3 into the write-rejected bit's AOI211), that net
+# goes through an inverter.
+set write_positive ""
 if {![llength $write_inputs]} {
+  set write_positive [lindex [::find_nets $flag_flop $candidates [list ::inverse_where $ring_reset_n $not_written]] 0]
+}
+if {![llength $write_inputs] && $write_positive eq ""} {
   error "revision B: no net found for the inverted STATUS write"
 }
 
@@ -640,7 +646,29 @@ foreach first $decode_parts {
   }
   if {[llength $decode_inputs]} break
 }
+# Where synthesis left the decode as two nets whose AND it is (top-r38: an AND2 of address bits and a buffered AND2
+# of the rest), they go on a NAND2 and an inverter instead.
+set decode_positive {}
 if {![llength $decode_inputs]} {
+  set decode_covers {}
+  foreach net $candidates {
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set f [::net_function $net]
+    if {[::address_only $f] && [::bdd_and $status_decode [::bdd_not $f]] == 0} {
+      lappend decode_covers $net
+    }
+  }
+  foreach first $decode_covers {
+    foreach second $decode_covers {
+      if {[::bdd_and [::net_function $first] [::net_function $second]] == $status_decode} {
+        set decode_positive [list $first $second]
+        break
+      }
+    }
+    if {[llength $decode_positive]} break
+  }
+}
+if {![llength $decode_inputs] && ![llength $decode_positive]} {
   error "revision B: no existing decode of the STATUS address"
 }
 if {$status_capture == 0 || [::bdd_and $status_capture $status_decode] != $status_capture} {
@@ -681,19 +709,27 @@ while {$growing} {
     }
   }
 }
-set read_term [::bdd_and [::bdd_not [::bdd_or {*}[lmap net $decode_inputs {::net_function $net}]]] $flag]
+set read_term [::bdd_and $status_decode $flag]
 set frame_7_before [::net_function $frame_7]
 set frame_7_after [::bdd_or $frame_7_before [::bdd_and $status_capture $flag]]
+# The net may carry the read value inverted (top-r38: an OR3 into an AND4 ahead of the frame register's NOR2); the
+# flag then goes in through a NAND2 and the mux cell used as an AND2.
 set read_net ""
+set read_inverted 0
 foreach item [lsort -real -index 1 [lmap net [dict keys $exclusive] {list $net [::distance $flag_flop $net]}]] {
   set net [lindex $item 0]
-  set forced [list $net [::bdd_or [::net_function $net] $read_term]]
-  set works [expr {[::net_function $frame_7 $forced] == $frame_7_after}]
-  ::forget_functions $forced
-  if {$works} {
-    set read_net $net
-    break
+  foreach inverted {0 1} {
+    set f [::net_function $net]
+    set forced [list $net [expr {$inverted ? [::bdd_and $f [::bdd_not $read_term]] : [::bdd_or $f $read_term]}]]
+    set works [expr {[::net_function $frame_7 $forced] == $frame_7_after}]
+    ::forget_functions $forced
+    if {$works} {
+      set read_net $net
+      set read_inverted $inverted
+      break
+    }
   }
+  if {$read_net ne ""} break
 }
 if {$read_net eq ""} {
   error "revision B: no net of the bit 7 read path takes the STATUS value"
@@ -708,13 +744,23 @@ set flag_next [::bdd_or [::bdd_and $completed $insert [::bdd_not $done]] [::bdd_
 # GATE BUDGET
 # The cells are chosen before anything changes. Change 2 takes 12 gates and the flop, one NAND2, NOR2, INV and AO22
 # (used as an AND2 or AND-OR) from each of three clusters, and a NOR2 and an INV more where the inverted STATUS write
-# is made from two nets. The chain from the held result to the flag flop takes its gates first, so that it stays in
+# is made from two nets, or an INV more where it is made from the STATUS write. The chain from the held result to the flag flop takes its gates first, so that it stays in
 # the nearest clusters.
 set planned(1) [list $flags_nor [dict get $reserved nor2] [dict get $reserved inv]]
 set change_2_roles {result_nor nor2 result_done_nand nand2 insert_mux mux next_mux mux next_nand nand2 next_inv inv
-  completed_nor nor2 code_nand nand2 code_inv inv flag_inv inv decode_nor nor2 read_mux mux}
+  completed_nor nor2 code_nand nand2 code_inv inv flag_inv inv read_mux mux}
+if {$read_inverted} {
+  lappend change_2_roles read_nand nand2
+}
+if {[llength $decode_positive]} {
+  lappend change_2_roles decode_nand nand2 decode_inv inv
+} else {
+  lappend change_2_roles decode_nor nor2
+}
 if {[llength $write_inputs] == 2} {
   lappend change_2_roles write_nor nor2 write_inv inv
+} elseif {$write_positive ne ""} {
+  lappend change_2_roles write_inv inv
 }
 set planned(2) [list $flag_flop]
 dict for {name role} $change_2_roles {
@@ -777,6 +823,8 @@ if {[llength $write_inputs] == 2} {
   set write_or_n [::gate $write_nor [list A [lindex $write_inputs 0] B [lindex $write_inputs 1]] \
     revision_b_status_write]
   set write_net [::gate $write_inv [list A $write_or_n] revision_b_status_write_n]
+} elseif {$write_positive ne ""} {
+  set write_net [::gate $write_inv [list A $write_positive] revision_b_status_write_n]
 } else {
   set write_net [lindex $write_inputs 0]
 }
@@ -791,10 +839,21 @@ set next [::gate $next_inv [list A $next_n] revision_b_insert_failed_next]
 lappend ::used(2) $flag_flop
 
 # Read path
-set decode_net [::gate $decode_nor [list A [lindex $decode_inputs 0] B [lindex $decode_inputs 1]] \
-  revision_b_status_address]
+if {[llength $decode_positive]} {
+  set decode_n [::gate $decode_nand [list A [lindex $decode_positive 0] B [lindex $decode_positive 1]] \
+    revision_b_status_address_n]
+  set decode_net [::gate $decode_inv [list A $decode_n] revision_b_status_address]
+} else {
+  set decode_net [::gate $decode_nor [list A [lindex $decode_inputs 0] B [lindex $decode_inputs 1]] \
+    revision_b_status_address]
+}
 set read_loads [lmap iterm [$read_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set read_data [::gate $read_mux [list A1 $read_net A2 $read_net B1 $decode_net B2 $flag_net] revision_b_read_data_7]
+if {$read_inverted} {
+  set read_flag_n [::gate $read_nand [list A $decode_net B $flag_net] revision_b_read_flag_n]
+  set read_data [::gate $read_mux [list A1 $read_net A2 $read_flag_n] revision_b_read_data_7]
+} else {
+  set read_data [::gate $read_mux [list A1 $read_net A2 $read_net B1 $decode_net B2 $flag_net] revision_b_read_data_7]
+}
 foreach iterm $read_loads {
   ::attach $iterm $read_data
 }
