@@ -3,11 +3,12 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R35 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R37 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
 of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
 its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, the core reset's
-root, the clock repair on the routed top, the designed trunk of the top's clock and its balance on a route), worked
+root, the clock repair on the routed top, the designed trunk of the top's clock and its balance on a route, the ring
+node at a ring reset, the gated branches against the trunk), worked
 through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
@@ -372,3 +373,28 @@ table does not record pass or fail, and a figure is quoted only beside the run t
      - top-r33 to top-r35 (runs/top_r33_trunk_route.rst): routed top-r35 spread its registers with a standard
        deviation of 18.6 ps (43.4 ps on top-r25), and its sign-off run passed hold and port skew at every corner
        and missed setup by 31.4 ps on 20 endpoints
+   * - R36
+     - The ring node formed its register write from the byte count, the frame type and the CRC compare of the state
+       before the edge, with no term for the ring reset.
+     - A KEY0 write frame whose byte 8 arrives at the third ``ring_clk`` edge after ``ring_rst_n`` falls, the first
+       edge at which the synchronized reset is asserted: the command fields, which have no reset, take the write
+       while CONTROL and STATUS are reset, and KEY0 reads the new word after the reset.
+     - serious
+     - The node's symbol decode carries the synchronized ring reset, so no register of the node or behind it takes a
+       symbol at an edge at which the reset is asserted. The core clock's only port transfer, a tuple, is taken
+       through registers whose synchronous reset wins at such an edge.
+     - ``ring_reset``, whose last step places byte 8 of a KEY0 write at each of the first five edges after the fall
+   * - R37
+     - The tree builder balances each clock gate's branch against its own register tree, which the designed trunk
+       replaces, so each gated branch keeps the offset that the builder's delay chains gave it.
+     - On the first global route of top-r38's clock-tree database, against the mean of the core clock's registers
+       outside the trunk, the engine's select, rows, decision and target branches came 110 to 193 ps late at SS
+       and the beat and status branches 32 and 38 ps early. Unaligned, hold repair at global route had -101.8 ps to
+       mend on the engine's target registers and inserted 1,584 buffers without closing.
+     - serious
+     - On the same first global route, before the trunk is balanced, each gated branch is brought to the mean of the
+       core clock's registers outside the trunk, against which the slices' clock pins were balanced: delay buffers above gates
+       whose branches are all late are taken out, a gate still late is moved up the chain above it, and an early
+       gate gets copies of the chain's buffer in front (``::align_gated_branches`` in ``flow/fdir_top/trunk.tcl``).
+     - top-r38 (runs/top_r38_ring_reset.rst): the branches -10.4 to +21.8 ps of that mean on the estimate, and the
+       sign-off run met functional hold at every corner

@@ -7,16 +7,15 @@ slice-r15). It takes one flow key per ``core_clk`` cycle from the parser and ret
 later, and a host programs it over a register ring on ``ring_clk``. The port, register and reset behaviour is defined
 in *Interface of the flow-steering filter*, and the design in the *Flow-steering filter specification*.
 
-The slice is signed off (slice-r15, and its rebuild slice-r17). The top is not. Its latest build, top-r37
-(runs/top_r37_reset_race.rst), is routed with its GDS and views on the current RTL, and routing, LVS and DRC are
-clean, but its sign-off run left setup, hold, slew and the clock slew open. Figures of earlier runs below were not
-measured again on top-r37 where no top-r37 figure is given. Every open item is listed at the end of these notes.
-Figures below name the run that measured them, and SRAM timing and power rest on the platform's typical-only SRAM
-view, so every figure that includes an SRAM is an estimate.
+The slice is signed off (slice-r15, and its rebuild slice-r17). The top is not. Its latest build, top-r38
+(runs/top_r38_ring_reset.rst), is routed with its GDS and views on the current RTL, and routing, LVS and DRC are
+clean, but its sign-off run left setup, shift-mode hold, slew and the clock slew open. Figures of earlier runs below
+were not measured again on top-r38 where no top-r38 figure is given. Every open item is listed at the end of these
+notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's typical-only
+SRAM view, so every figure that includes an SRAM is an estimate.
 
-The hand-off files and views are top-r37's and revb-r26's. The top's core clock is a designed trunk (the flow's
-default since top-r35): top-r37's sign-off run passed the port skew at every corner, and ``make check-port-banks``
-read both banks within 30 ps of the mean at SS and FF.
+The hand-off files and views are top-r38's and revb-r27's. The top's core clock is a designed trunk with its gated
+branches aligned to it on a first global route: top-r38's sign-off run passed the port skew at every corner.
 
 Ports and pins
 --------------
@@ -85,10 +84,10 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
      - spread of the port registers about the mean
      - run
    * - ``fdir_top`` ``core_clk``
-     - 607.1 ps at SS, 399.8 ps at FF (every register of the clock)
-     - S1 bank -16.6 to +22.8 ps and S14 bank -7.9 to +0.7 ps at SS; S1 -8.7 to +26.3 ps and S14 -16.0 to -9.0 ps
-       at FF
-     - top-r37, routed (``make check-port-banks``)
+     - 703.0 ps at SS, 476.7 ps at FF (every register of the clock)
+     - S1 bank +7.0 to +38.5 ps and S14 bank -29.5 to -19.5 ps at SS; S1 +9.5 to +30.6 ps and S14 -34.1 to
+       -26.4 ps at FF, beyond the specification's 30 ps (the sign-off's port skew, 40 ps, passes)
+     - top-r38, routed (``make check-port-banks``)
    * - ``fdir_top`` ``ring_clk``
      - 253.0 ps at SS, 195.0 ps at TT, 164.7 ps at FF
      - 17.3 ps of port skew at SS, 12.3 at TT, 9.8 at FF, against the sign-off's 250 ps for ``ring_clk``
@@ -266,7 +265,7 @@ Because the drops of the two levels add, it is split between them.
 
 Each SRAM is counted at about 3.5 mW, the platform Liberty's figure (estimate), so the 96 SRAMs alone take about
 335 mW. One slice takes 54.6 mW at TT on the testbench workload (slice-r15), 42.9 mW of it in its SRAMs
-(slice-r13). The top's whole sign-off run reports 480.1 mW (top-r37; 480.2 mW on top-r19). The record does not
+(slice-r13). The top's whole sign-off run reports 480.6 mW (top-r38). The record does not
 split that figure between the top's own cells and the slices.
 
 Spare cells
@@ -312,7 +311,7 @@ runs all of it. The views go into ``build/fdir_slice/views/``, ``build/fdir_top/
 ``build/fdir_top_revb/views/`` and are not kept in the repository. The slice is the same in both revisions, so
 revision B's slice views are revision A's. The pin-order files and spare-cell maps go into ``handoff/`` and are kept,
 one pair for each level and revision (``LEVEL`` is ``fdir_slice``, ``fdir_top`` or ``fdir_top_revb``). The committed
-ones are slice-r17's (equal to slice-r15's), top-r37's and revb-r26's: the top has 505 signal ports (west 345, north
+ones are slice-r17's (equal to slice-r15's), top-r38's and revb-r26's (made on top-r37): the top has 505 signal ports (west 345, north
 32, east 52, south 76) and 170 supply straps, as in every build since top-r19, and 113 spare clusters of 901 cells,
 none used, with its own flops on 5 chains (1,328 to 1,329 flops on the four core-clock chains, 513 on the ring-clock
 chain). Revision B's map marks the 16 spare cells that
@@ -381,17 +380,13 @@ and registers:
 
 Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
 from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup
-slack on the S14 hit, queue and filter ID endpoints. The routed top-r37 has 171.9 ps there (``make
-check-revision-b``; 205.3 ps on top-r35, 132.7 ps on top-r19). The flag uses a ``ring_clk`` spare flop and a few gates near the
-status register. Revision B's database from routed top-r37 (revb-r26, runs/top_r37_reset_race.rst) uses 3 spare
-cells for the forced miss and 15 for the flag, ``spare_49_flop0`` among them as the flag register, with every signal
-net routed again; the sign-off's frozen check found the base layers, placement, pins, pin order and outline those of
-revision A. Its views are written by ``make revb-views`` and its pin order and spare-cell map by ``make
-handoff-files``; the committed ``handoff/fdir_top_revb_*`` files are revb-r26's. ``make checks-revb`` runs the
-project's own checks on revision B's routed netlist; on revb-r26 every scan chain shifted (37 chains, longest
-1,329), the design figures passed (SLVT 16.05%, spares 2.29% of cell area, reach 24.3 um), the S1 and S14 banks lay
-within 30 ps of the mean at SS and FF, and flat timing read ``func`` setup -22.3 ps at SS, hold -6.4 ps at SS and
--13.3 ps at FF, ``shift`` hold the same: revision A's misses, carried over.
+slack on the S14 hit, queue and filter ID endpoints. The routed top-r38 has 180.0 ps there (``make
+check-revision-b``). The flag uses a ``ring_clk`` spare flop and a few gates near the
+status register. Revision B has not been made again on top-r38: its ECO on top-r38 uses 3 spare cells for the
+forced miss and 16 for the flag, ``spare_51_flop0`` among them as the flag register, and its own check of every
+register that the changes reach passed, but its routing was not finished in that build. The committed
+``handoff/fdir_top_revb_*`` files are revb-r26's (runs/top_r37_reset_race.rst), made on routed top-r37, whose ring
+node lacks the mend, and ``make checks-revb`` was last run on revb-r26.
 
 Open items
 ----------
@@ -406,39 +401,41 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - target
      - run
    * - top setup at SS
-     - -23.0 ps, ``u_command_port.command_code[0]`` to ``u_engine.beat_lanes[217]``; 29 endpoints, from the
-       command port and the beat select into the engine's beat lanes and the CRC partials
+     - -157.2 ps, ``u_engine.state[7]`` to ``u_engine.beat_lanes[225]``; 127 endpoints. The two worst end behind
+       delay cells that the global route's hold hook put in front of beat-lane registers; the rest, down to
+       -52.0 ps, run from the core reset synchroniser and the engine's state into the beat lanes and from
+       ``command_start`` into ``miss_queue``
      - 0 ps
-     - top-r37
+     - top-r38
    * - top hold
-     - -1.1 ps at FF (``g_slice[6]`` ``response_hit`` to ``column_hit[2]``), 1 endpoint; ``shift`` the same
+     - met at every corner in ``func``; -16.4 ps at FF in ``shift`` (``scan_in[35]`` to ``spare_0_flop0/SI``),
+       1 endpoint
      - 0 ps
-     - top-r37
+     - top-r38
    * - top slew
-     - 7 pins over at SS, worst 385.2 ps at ``wire10096/A``; no capacitance miss
+     - 18 pins over at SS, worst 561.4 ps at the loads of ``scan_mode`` in the ring reset's mux, then the first
+       buffers behind 11 ``scan_in`` ports; no capacitance miss
      - 320 ps at SS
-     - top-r37
+     - top-r38
    * - top clock slew
-     - 127.5 ps at TT at ``u_engine.target[1]``, a leaf of the target clock's gated branch, 25 of 5,826 clock pins
-       over
+     - 78.0 ps at TT at ``side_flags[3][6]``, 4 of 5,826 clock pins over
      - 60 ps
-     - top-r37
+     - top-r38
    * - flat timing across the hierarchy
-     - ``func`` setup -23.0 ps at SS, hold -8.9 ps at SS and -14.8 ps at FF; ``shift`` hold the same; the hold
-       misses are the slices' responses into the top's column registers
+     - ``func`` setup -157.5 ps at SS, hold +9.4 ps at SS and +2.8 ps at FF; ``shift`` hold -14.1 ps at SS and
+       -14.7 ps at FF
      - 0 ps
-     - top-r37 with slice-r17
+     - top-r38 with slice-r17
    * - top ECO round
-     - off by default; it now repairs the clock tree and routes every signal net again; its trials on routed
-       top-r19 routed clean but read setup -57.1 and -59.1 ps at SS on their own extraction, and no sign-off run has
-       judged them
+     - off (``TOP_ECO_ROUNDS`` = 0), so neither the build nor CI runs it; it repairs the clock tree and routes
+       every signal net again; its trials on routed top-r19 at commit 2fef89d routed clean but read setup -57.1 and
+       -59.1 ps at SS on their own extraction, and no sign-off run has judged them
      - a judged round
      - top-r20, top-r22 (runs/top_r20_eco.rst)
-   * - revision B setup at SS, slew, clocks
-     - setup -22.3 ps (28 endpoints), 15 slew pins (``spare_49_nor2/A`` 342.3 ps among them, an input of the
-       insert-failed flag's spare logic), clock slew 124.6 ps at TT: revision A's tree and misses, carried over by a
-       change that reuses revision A's cells; hold met, port skew passes
-     - as revision A
-     - revb-r26 (runs/top_r37_reset_race.rst)
+   * - revision B on the current RTL
+     - not routed: the ECO on top-r38 passed its own check, and its route, views and sign-off run are still to be
+       done; revb-r26, on top-r37, read setup -22.3 ps, 15 slew pins and a clock slew of 124.6 ps at TT
+     - a routed database, signed off
+     - top-r38 (runs/top_r38_ring_reset.rst), revb-r26
 
 The top's routed database, and so its hand-off files, will change when these items are closed.

@@ -506,8 +506,9 @@ Resets
 ------
 
 Each reset port is synchronized in its own domain (two cycles of that clock), and every control register then resets
-synchronously while the synchronized reset is asserted. Each reset acts at the second edge of its clock after its
-port falls, and ends at the second edge after it rises. ``result_valid`` can be high up to the fourth ``core_clk``
+synchronously while the synchronized reset is asserted. Each synchronized reset is asserted at the second edge of its
+clock after its port falls and deasserted at the second edge after it rises, so the registers take their reset values
+from the third edge after the fall. No register takes a port transfer at such an edge. ``result_valid`` can be high up to the fourth ``core_clk``
 edge after ``core_rst_n`` falls, for results already in flight. Data registers are not reset, and no output shows them until
 a control register has marked them valid.
 

@@ -500,7 +500,9 @@ synthesis merged the eight copies into one flop that drove every slice. In ``shi
 synchronizers, and the tester then controls the internal resets directly from the ports.
 
 While a domain is in reset, no port of that domain accepts a transfer. Tuples are dropped and ``result_valid`` is low,
-or the ring node forwards nothing. The other domain keeps running. The outcomes are listed in the interface note,
+or the ring node forwards nothing. The synchronized reset is asserted at the second edge after the port falls, so the
+domain's registers are in reset from the third edge on, and no register takes a port transfer at an edge at which
+they are. The other domain keeps running. The outcomes are listed in the interface note,
 section Resets.
 
 - A core reset alone loses the results in flight and abandons a running command. The core then runs its clear, with

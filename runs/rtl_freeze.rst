@@ -55,3 +55,9 @@ bench case, a core reset that the host cannot see, swept across an insert's fiel
 RTL 60 of 85 timings lost a key word, the ENTRY or the COMMAND and still read done (the reset race sweep at the end of
 the bench's ``core_reset`` run). The slice's RTL did not change. The top was laid out again on this RTL (top-r37), and
 revision B's patches apply to it unchanged.
+
+``rtl/fdir_ring_node.sv`` changed in commit ``76c748b`` ("Ring node: a symbol that arrives at an edge at which the
+synchronized ring reset is asserted is not taken"). Reason: a write frame whose byte 8 arrived at the third
+``ring_clk`` edge after ``ring_rst_n`` fell, the first at which the node is in reset, still committed to the command
+fields (the last step of the bench's ``ring_reset`` run fails on the frozen RTL at that edge). The slice's RTL did
+not change. The top was laid out again on this RTL (top-r38), and revision B's patches apply to it unchanged.

@@ -65,3 +65,6 @@ top-r37,fdir_top,cts,,,,,,,,"RTL with the ring handshake change (304c183), 12 th
 top-r37,fdir_top,grt,0.1,0.0,15.0,0,,,,"12 threads: setup repair +0.14 ps on the flow's estimate, 441 hold buffers (from -34.6 ps, tuple side-band and scan inputs), 13.0% of the tracks"
 top-r37,fdir_top,6_final,-23.0,-211.2,-1.1,0,0,5725.8,,"12 threads: clean after 6 passes in 48 min 48 s; whole sign-off run: SIGNOFF OPEN, 27 passed, open slack (setup 29 endpoints, hold 1 endpoint at FF), clocks (clock slew 127.5 ps at TT, 25 pins; port skew passes), electrical (7 slew pins, worst 385.2 ps); drc 69 min at -j 6; power 480.1 mW"
 revb-r26,fdir_top_revb,6_final,-22.3,-226.6,,0,0,,,"revision B ECO on routed top-r37 (37f40b6), 9 threads: forced miss 3 spare cells, insert-failed flag 15; every signal net routed again, clean after 6 passes in 61 min; whole sign-off run: setup 28 endpoints, hold met, 15 slew pins, clock slew 124.6 ps at TT; port skew passes (runs/top_r37_reset_race.rst)"
+top-r38,fdir_top,cts,,,,,,,,"ring node mend (76c748b), flow of 6597bc4, 12 threads: 42 wide leaf nets split (50 buffers); on the first global route the gated branches aligned to -10.4..+21.8 ps of the other registers' mean (5 delay buffers out, 1 gate moved up, 4 in), taps 694.9 to 769.1 ps, 30 copies, trunk +57.4 ps so 3 delay buffers out (runs/top_r38_ring_reset.rst)"
+top-r38,fdir_top,grt,0.0,0.0,,0,,,,"12 threads: 13.03% of the tracks; hold repair 88 buffers, stalled on s3_lanes[81]/SI (-21.4 ps against the 20 ps margin); post-route hook 9 HB4 delay cells"
+top-r38,fdir_top,6_final,-157.2,-2363,-16.4,0,0,5882.9,,"12 threads: clean after 7 passes in 46 min 56 s; whole sign-off run SIGNOFF FAIL on record (figures recorded from top-r35), 26 passed, open slack (setup 127 endpoints, two behind hold delay cells; func hold met, shift hold -16.4 ps at FF), clocks (clock slew 78.0 ps at TT, 4 pins; port skew passes), electrical (18 slew pins, worst 561.4 ps on scan_mode); drc 70 min at -j 6; power 480.6 mW"
