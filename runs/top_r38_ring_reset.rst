@@ -37,7 +37,7 @@ top-r37's records gave the causes:
 - The scan-in and shift paths ended 6 to 12 ps under their global-route figure (``scan_in[35]`` to
   ``spare_0_flop0`` at +3.2 ps at FF).
 
-Commit c3c0ff3 therefore turned the wide-leaf split on with dummy loads taken along, raised the hold margin from 15
+Commit ee9b80e therefore turned the wide-leaf split on with dummy loads taken along, raised the hold margin from 15
 to 20 ps, and gave the registers behind the slices' responses 25 ps and the slices' clock pins 10 ps more hold
 uncertainty during the global route's repair only.
 
@@ -48,7 +48,7 @@ Three trial global routes of this layout showed more:
    target branch's at 527 ps, against the trunk's 439 ps; top-r37 had spread 449 to 488 ps. The global route's hold
    repair began at -101.8 ps on ``u_engine.target[5]`` and stalled on ``u_engine.target[6]`` at -43.8 ps. After 800
    iterations and 1,584 buffers it was stopped.
-2. **Aligned to the trunk.** Commit c3c0ff3's ``::align_gated_branches``, aiming the branches at the trunk's mean
+2. **Aligned to the trunk.** Commit ee9b80e's ``::align_gated_branches``, aiming the branches at the trunk's mean
    after the taps' balance, left the trunk later than the slices' clock pins. The repair then began at -81.0 ps on
    ``column_hit[1]``, and it was stopped.
 3. **Aligned to the other registers.** Aiming at the mean of the core clock's registers outside the trunk, as the
