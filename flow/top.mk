@@ -12,9 +12,17 @@ TOP_CORES ?= 12
 # (flow/fdir_top/clock_eco.tcl), then slews, setup and hold, and it routes every signal net again from the guides.
 # Earlier rounds routed only the nets that they had touched and did not converge: top-r14's round ended its 6 passes
 # at 397 violations (runs/top_r14e_eco.rst), and on top-r19 the router stopped in its first pass on DRT-1231 at a
-# pin that the round had not touched (runs/top_r19_route.rst). The round is off until a whole sign-off run has
-# judged its output: top-r20, its first trial, routed clean but missed setup by 57.1 ps (runs/top_r20_eco.rst).
-TOP_ECO_ROUNDS ?= 0
+# pin that the round had not touched (runs/top_r19_route.rst). One round runs: on routed top-r38 the global route's
+# hold cells cost 157 ps of setup, a twig net drove 16 leaf buffers with 110 ps of slew at SS, and the S1 and S14
+# banks lay up to 38.5 ps from the core clock's mean (runs/top_r39_eco.rst).
+TOP_ECO_ROUNDS ?= 1
+# A twig is split above 105 ps of slew at SS at a leaf buffer's input, which on top-r38 takes trunk_twig_1_0 (109.8 ps,
+# 16 loads) alone. The next, the beat clock's twig at 101.7 ps, keeps its leaves at their depth.
+TOP_ECO_TWIG_SLEW ?= 105
+# The finishing round (flow/fdir_top/finish_eco.tcl) keeps M3 and M5 out of TOP_FINISH_CHANNEL (um), the channel
+# between slices 5 and 6 where the scan ports stand, less 5 um at the die edge (the ports' pins) and 2.5 um at the
+# spine (the first buffers' rows). Empty leaves every layer to the router.
+TOP_FINISH_CHANNEL ?= 452.8 5 464.6 190
 # DESIGNED TRUNK
 # Its default lives in flow/fdir_top/layout.mk, which the flow reads; this makefile reads the same line, so that the
 # clock-tree stage's hash and its trunk balance follow it. TOP_TRUNK = 0 on the command line reaches both.
@@ -69,6 +77,7 @@ TOP_CTS_INPUTS = $(TOP_HOOKS)/layout.mk $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/f
   $(TOP_HOOKS)/early_launch.tcl $(TOP_HOOKS)/trunk.tcl $(TOP_COMMON)/pre_cts.tcl \
   $(TOP_COMMON)/post_cts.tcl $(if $(filter 1,$(TOP_TRUNK)),$(TOP_HOOKS)/trunk_balance.tcl $(TOP_HOOKS)/pre_global_route.tcl)
 TOP_ECO_INPUTS = $(addprefix $(TOP_HOOKS)/,route_eco.tcl far_sinks.tcl clock_eco.tcl reroute.tcl)
+TOP_FINISH_INPUTS = $(addprefix $(TOP_HOOKS)/,finish_eco.tcl reroute.tcl)
 TOP_VIEWS_INPUTS = $(TOP_COMMON)/write_views.tcl
 
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -77,12 +86,13 @@ TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH) threads $(TOP_CORES),$(T
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH) $(TOP_TRUNK),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call top_hash,$(TOP_CTS_HASH),$(TOP_HOOKS)/pre_global_route.tcl $(TOP_HOOKS)/post_global_route.tcl)
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_GRT_HASH) $(TOP_DRT_PASSES),)
-TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS) $(TOP_ECO_DRT_PASSES),$(TOP_ECO_INPUTS))
-TOP_FINAL_HASH := $(call top_hash,$(TOP_ECO_HASH),$(TOP_SLICE_GDS))
+TOP_ECO_HASH := $(call top_hash,$(TOP_ROUTE_HASH) $(TOP_ECO_ROUNDS) $(TOP_ECO_DRT_PASSES) $(TOP_ECO_TWIG_SLEW),$(TOP_ECO_INPUTS))
+TOP_FINISH_HASH := $(call top_hash,$(TOP_ECO_HASH) $(TOP_FINISH_CHANNEL),$(TOP_FINISH_INPUTS))
+TOP_FINAL_HASH := $(call top_hash,$(TOP_FINISH_HASH),$(TOP_SLICE_GDS))
 TOP_VIEWS_HASH := $(call top_hash,$(TOP_FINAL_HASH),$(TOP_VIEWS_INPUTS))
 
 # STAGES
-.PHONY: top-stub top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-gds top-handoff \
+.PHONY: top-stub top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-final top-views top-gds top-handoff \
   top-signoff top-early top-picture top-clean
 
 top-stub: $(TOP_SLICE_STUB)/fdir_slice.lef
@@ -97,6 +107,7 @@ top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 top-grt: $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 top-eco: $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+top-finish: $(TOP_STAMPS)/finish-$(TOP_FINISH_HASH)
 top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
 top-gds: top-final top-views
@@ -154,18 +165,30 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 
 # ECO
 # The routed database is timed on extracted parasitics one corner at a time. Where it misses, it is repaired and
-# every signal net is routed again (flow/fdir_top/route_eco.tcl). The result replaces 5_route.odb. Without a miss,
-# or with TOP_ECO_ROUNDS = 0, the routed database goes on unchanged.
+# every signal net is routed again (flow/fdir_top/route_eco.tcl), into 5_4_eco.odb with its extraction
+# 5_4_eco.spef. Without a miss, or with TOP_ECO_ROUNDS = 0, the routed database goes on unchanged.
 $(TOP_STAMPS)/eco-$(TOP_ECO_HASH): $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(TOP_ORFS) vars
-	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
-	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) \
+	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) ECO_TWIG_SLEW=$(TOP_ECO_TWIG_SLEW) \
 	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/route_eco.tcl \
 	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_4_eco.log; exit 1)
 	tail -n 12 $(TOP_LOGS)/5_4_eco.log
 	$(call top_stamp,eco,$(TOP_ECO_HASH))
 
-$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+# FINISHING ROUND
+# Delay cells for hold to a margin and the scan ports' channel kept to M7, on the ECO's database, with every signal
+# net routed again (flow/fdir_top/finish_eco.tcl). The result is 5_route.odb, which the final stage reads.
+$(TOP_STAMPS)/finish-$(TOP_FINISH_HASH): $(TOP_STAMPS)/eco-$(TOP_ECO_HASH)
+	$(TOP_ORFS) vars
+	ECO_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_RESULTS)/5_4_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+	  ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb FINISH_CHANNEL="$(TOP_FINISH_CHANNEL)" \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/finish_eco.tcl \
+	  > $(TOP_LOGS)/5_5_finish.log 2>&1 || (tail -n 30 $(TOP_LOGS)/5_5_finish.log; exit 1)
+	tail -n 12 $(TOP_LOGS)/5_5_finish.log
+	$(call top_stamp,finish,$(TOP_FINISH_HASH))
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): $(TOP_STAMPS)/finish-$(TOP_FINISH_HASH)
 	$(TOP_ORFS) do-finish do-gds
 	$(call top_stamp,final,$(TOP_FINAL_HASH))
 

@@ -104,7 +104,11 @@ proc ::segment_r {length} {
   return [expr {max($length * ($length >= 15.0 ? $::clock_wire_r_long : $::clock_wire_r), 1e-4)}]
 }
 
+# Each net that gets a model is remembered by name, so that ::reapply_models can model it again after the
+# round has estimated every net's wires.
+set ::modeled_nets {}
 proc ::model_net {net} {
+  dict set ::modeled_nets [$net getName] 1
   set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -200,6 +204,18 @@ proc ::apply_models {} {
   read_spef $path
   set ::spef_models {}
   set ::spef_map {}
+}
+
+# The models again, on the nets' present pins, for every modeled net that is still in the database
+proc ::reapply_models {} {
+  set block [ord::get_db_block]
+  dict for {name flag} $::modeled_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      ::model_net $net
+    }
+  }
+  ::apply_models
 }
 
 proc ::manhattan {a b} {

@@ -915,6 +915,15 @@ if {$routed} {
 # CONSTRAINTS
 # Revision A's written constraints hold the S14 registers to 650 ps, the margin kept for this change. Revision B
 # drops that bound and keeps the rest.
+# The global route's settings (PRE_GLOBAL_ROUTE_TCL) give the slices' clock pins and the registers behind their
+# responses extra hold uncertainty for the flow's hold repair, which revision A's stage takes off again before it
+# writes its constraints; so does this script, which repairs nothing. On revb-r27 the written constraints still held
+# those 316 settings.
+foreach pins {::slice_response_clocks ::slice_clock_pins} {
+  if {[info exists $pins]} {
+    unset_clock_uncertainty -hold [set $pins]
+  }
+}
 read_sdc $::env(ECO_SDC_INPUT)
 set margin_registers [get_fanin -to [get_ports {result_hit result_queue[*] result_filter_id[*]}] -startpoints_only \
   -only_cells -flat]

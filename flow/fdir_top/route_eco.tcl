@@ -122,7 +122,7 @@ proc ::hold_pin {endpoint} {
   return $best
 }
 
-proc ::hold_by_delay_cells {} {
+proc ::hold_by_delay_cells {setup_margin} {
   set block [ord::get_db_block]
   set cells {}
   foreach cell {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L
@@ -152,7 +152,7 @@ proc ::hold_by_delay_cells {} {
         set kept 0
         foreach master $cells {
           $inst swapMaster $master
-          if {[get_property $output slack_max] >= 0} {
+          if {[get_property $output slack_max] >= $setup_margin} {
             set kept 1
             break
           }
@@ -185,16 +185,48 @@ proc ::hold_by_delay_cells {} {
 # 131 ps at SS, and with those registers brought to the mean the trial of the clock repair read -13.3 ps of setup on
 # such a path. Each delay cell on a path with less than ECO_TRIM_SETUP ps (20) of setup slack at SS takes the
 # smallest of the HB delay cells, in the same threshold voltage, that keeps its hold slack at FF above the hold
-# margin; a smaller cell fits in the larger one's place.
+# margin; a smaller cell fits in the larger one's place. A cell with one load goes altogether where that load's
+# hold slack stays above the margin without it: on routed top-r38 the global route's hook had put HB4 cells in front
+# of u_engine.beat_lanes[225] and [132], whose setup then missed by 157.2 and 146.6 ps at SS, while their hold at FF
+# was 86 and 93 ps with the cells, about 40 ps without.
+proc ::bypass_hold_cell {inst hold_margin} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getITerms]] != 2 ||
+      [llength [$output_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  $load connect $input_net
+  if {[get_property [::sta_pin $load] slack_min] < $hold_margin} {
+    $load disconnect
+    $load connect $output_net
+    return 0
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
+
 proc ::trim_hold_cells {hold_margin} {
   set limit [expr {[info exists ::env(ECO_TRIM_SETUP)] ? $::env(ECO_TRIM_SETUP) : 20}]
   set block [ord::get_db_block]
   set trimmed 0
+  set removed 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $name -> size flavour]} continue
     set output [get_pins "[$inst getName]/Y"]
     if {[get_property $output slack_max] >= $limit} continue
+    if {[::bypass_hold_cell $inst $hold_margin]} {
+      incr removed
+      continue
+    }
     set original [$inst getMaster]
     set chosen $original
     for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
@@ -209,7 +241,53 @@ proc ::trim_hold_cells {hold_margin} {
       incr trimmed
     }
   }
-  puts "ECO: $trimmed hold delay cells made smaller for setup"
+  puts "ECO: $removed hold delay cells taken out and $trimmed made smaller for setup"
+}
+
+# INPUTS LEFT TO THEIR PORTS
+# repair_design leaves a net that the constraints hold constant, such as scan_mode in functional mode, and the
+# sign-off still measures its slew: on routed top-r38 scan_mode reached its three loads in the spine at 557 to
+# 561 ps at SS, from its port in the channel between slices 5 and 6, which has no rows. After repair_design, an
+# input port's net with more than one load, where a load still sees more than ECO_PORT_SLEW ps (the
+# specification's 320) less the margin, gets one buffer at the row point nearest its port, which then drives the
+# loads. A net of one load already has its first buffer there.
+proc ::buffer_port_nets {block margin} {
+  set limit [expr {([info exists ::env(ECO_PORT_SLEW)] ? $::env(ECO_PORT_SLEW) : 320) - $margin}]
+  set master [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getITerms]] < 2} continue
+    if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set worst [expr {max($worst, [get_property [::sta_pin $iterm] slew_max])}]
+    }
+    if {$worst <= $limit} continue
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      set x [expr {min(max($px, [$r xMin]), [$r xMax])}]
+      set y [expr {min(max($py, [$r yMin]), [$r yMax])}]
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $d < [lindex $best 0]} {
+        set best [list $d $x $y]
+      }
+    }
+    lassign $best d x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location $location \
+      -buffer_name "port_buffer_$added" -net_name "port_buffer_net_$added"
+    puts [format "Port %s: %d loads, %.1f ps of slew at SS; a buffer at (%.1f, %.1f) um" [$bterm getName] \
+      [llength [$net getITerms]] $worst {*}$location]
+    incr added
+  }
+  puts "Input ports: $added buffers on nets that repair_design left over the slew limit"
 }
 
 # ROUNDS
@@ -233,10 +311,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set cells [$inst getName] [[$inst getMaster] getName]
   }
   ::rehang_far_sinks $block
+  # Hold cells that cost setup go first, so that the clock repair's late capture (step 5) does not delay leaves for
+  # misses that they alone make, and again after it, for the arrivals that it moves.
+  ::trim_hold_cells $hold_margin
   if {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK)} {
     ::repair_clock_tree $block
   }
+  # PARASITICS OF NEW NETS
+  # The extraction knows only the nets that were routed. Every net is estimated from the placement, the extraction
+  # is read again over the nets that it names, and the clock repair's wire models go back on the nets that it
+  # changed. Without the estimate the resizer timed the nets that the round makes without wires (EST-0027): in the
+  # first trial on top-r38 its hold repair put an HB4 cell on tuple_valid's path to u_engine.state[4], which the
+  # round saw meet setup and a placement estimate of the same database put at -60.5 ps at SS.
+  estimate_parasitics -placement
+  read_spef $spef
+  ::reapply_models
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  ::buffer_port_nets $block $slew_margin
   ::trim_hold_cells $hold_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   # After the global route of top-r13 the hold repair ran 1,240 iterations in 23 minutes, the last 800 of them
@@ -246,8 +337,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # paths, wire28717 and wire28716, switched in 308 and 245 ps at SS once routed, and setup fell to -406.4 ps. The
   # round itself had seen -0.6 ps, since it times the nets that it creates without parasitics (EST-0027).
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_iterations 500 -verbose
-  ::hold_by_delay_cells
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_iterations 500 -verbose
+  ::hold_by_delay_cells $setup_margin
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
   set locked {}
@@ -265,6 +356,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # The repaired database's timing, on the extracted wires and the new nets' estimates, before the detailed route.
+  # A trial (ECO_TRIAL names a database) stops here and writes the database with its guides.
+  puts "ECO round $round before the detailed route:"
+  ::misses
+  if {[info exists ::env(ECO_TRIAL)]} {
+    write_db $::env(ECO_TRIAL)
+    exit
+  }
 
   # Every signal net is routed again from the guides (flow/fdir_top/reroute.tcl). With guides kept only for the
   # nets that the round had touched, and the other nets' wires kept, top-r14's round ended its 6 passes at 397
