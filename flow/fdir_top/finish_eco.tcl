@@ -116,8 +116,14 @@ proc ::restore_margin {block} {
   puts "Finish: $removed delay buffers taken out for revision B's margin"
   return $removed
 }
+# The delay cells stay as they are: in the first trial this repair swapped hold6284, an HB4 cell on tuple_key[244]'s
+# path to g_lane_group[7].u_select/tuple_lanes_s1[20], for a BUFx4 in SLVT, and the routed database then missed hold
+# there by 11.3 ps at FF.
 if {[::restore_margin $block]} {
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
+  set_dont_touch $delay_cells
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  unset_dont_touch $delay_cells
 }
 ::finish_timing "after the margin"
 
