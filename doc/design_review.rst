@@ -3,12 +3,12 @@ Design review
 
 The plan of the flow-steering filter was reviewed against the requirements before design work began. The review worked
 concrete cases through the plan and recomputed its budgets. Findings R1 to R14 came from that review, and R15 to R19
-were found afterwards by working the host handshake and the two resets through it. R20 to R37 cover later changes (the
+were found afterwards by working the host handshake and the two resets through it. R20 to R38 cover later changes (the
 slice's added stage, the beat select behind S1, the cell count found at trial synthesis, the beat select moved in front
 of S1, the two-cycle broadcast, the grouped select behind S1, the column carry, the top's leaf clusters, its banks,
 its reset launch, the command fields' bank taken back, the far clock sinks and early port twigs, the core reset's
 root, the clock repair on the routed top, the designed trunk of the top's clock and its balance on a route, the ring
-node at a ring reset, the gated branches against the trunk), worked
+node at a ring reset, the gated branches against the trunk, the repairs of the routed top), worked
 through the same way. All fixes are in the specification.
 
 Stage numbers are those of the current pipeline, in which the result registers are S14. The reviewed plan numbered
@@ -398,3 +398,19 @@ table does not record pass or fail, and a figure is quoted only beside the run t
        gate gets copies of the chain's buffer in front (``::align_gated_branches`` in ``flow/fdir_top/trunk.tcl``).
      - top-r38 (runs/top_r38_ring_reset.rst): the branches -10.4 to +21.8 ps of that mean on the estimate, and the
        sign-off run met functional hold at every corner
+   * - R38
+     - Three of the flow's own steps leave faults that only the routed database shows: the global route's hold cells
+       are judged for setup on the route's estimate, the wide-leaf split hangs its copies on the twig above the
+       leaf, which the trunk limits to 8 leaf buffers, and the resizer leaves a net that the constraints hold
+       constant.
+     - Routed top-r38: HB4 cells from the global route's hook cost ``u_engine.beat_lanes[225]`` and ``[132]`` 140 ps
+       each at SS (setup -157.2 ps), ``trunk_twig_1_0`` drove 16 leaf buffers with 109.8 ps of slew, which put
+       the S1 bank up to +38.5 ps from the core clock's mean, and ``scan_mode`` reached its loads at 561 ps.
+     - serious
+     - Two stages after the detailed route repair the routed database on its own extraction: the ECO round
+       (``flow/fdir_top/route_eco.tcl``, ``clock_eco.tcl``) takes out hold cells that cost setup, splits the
+       overloaded twig, balances far sinks, gated branches and port leaves, buffers inputs that the resizer leaves,
+       and repairs slews, setup and hold; the finishing round (``flow/fdir_top/finish_eco.tcl``) restores
+       revision B's margin on the S14 inputs, puts delay cells to a hold margin at FF and SS, and keeps the scan
+       ports' channel to M7. Each routes every signal net again.
+     - top-r39 (runs/top_r39_eco.rst)

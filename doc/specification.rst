@@ -611,9 +611,14 @@ within 40 um, its gated branches and the slices' early tree:
   mean of the core clock's other registers (the gated branches, which the tree builder balanced against the slices'
   clock pins). On top-r35 the first route clocked the taps' twigs from 669.9 to 772.2 ps at SS, where the stage's
   estimate had them within 8 ps; 23 copies were added and 2 removed, and 5 delay buffers came out;
-- leaf nets whose registers span more than ``LEAF_SPAN`` um can be split along their longer side, each group under a
-  copy of the leaf buffer fed from the same net; this is off by default (``LEAF_SPAN`` = 0): on top-r36 it took the
-  clock slew misses from 13 pins to 1, but that run, with larger repair margins at global route, missed hold.
+- leaf nets whose registers span more than ``LEAF_SPAN`` um (60) are split along their longer side, each group, the
+  tree builder's dummy loads included, under a copy of the leaf buffer fed from the same net; the copies hang on the
+  leaf's twig, which can then drive more than 8 leaf buffers (16 on top-r38), and the ECO round splits such a twig
+  (below);
+- on the same first global route, before the taps are balanced, each gated branch is brought to the mean of the core
+  clock's registers outside the trunk: delay buffers above gates whose branches are all late come out, a gate still
+  late moves up the chain above it, and an early gate gets copies of the chain's buffer in front (design review
+  R37).
 
 The passes of the clock-tree stage (``flow/fdir_top/post_cts.tcl``):
 
@@ -655,15 +660,23 @@ The core reset's net ``core_reset`` is driven from beside the synchronizer: the 
 output and the net's driver are placed next to it after global placement, so that the net's buffer tree starts at the
 centre (design review R32).
 
-An ECO round on the routed top can repair the tree on extracted wires before it repairs the data paths
-(``flow/fdir_top/clock_eco.tcl``, design review R33): twig nets whose loads see more than 120 ps of slew at SS are
-split into groups of at most six within 40 um (copies beside the driver within 50 um of it, buffers below it beyond);
+Two rounds on the routed top repair it on its own extraction, each routing every signal net again (design review
+R33 and R38). The ECO round (``flow/fdir_top/route_eco.tcl``, ``TOP_ECO_ROUNDS`` = 1) repairs the tree before the
+data paths (``flow/fdir_top/clock_eco.tcl``): twig nets whose loads see more than ``TOP_ECO_TWIG_SLEW`` ps (105) of
+slew at SS are split into groups of at most six within 40 um (copies beside the driver within 50 um of it, buffers
+below it beyond);
 registers that see more than 55 ps get leaf buffers fed from the net that keeps their arrival; a clock gate whose
 registers arrive more than 20 ps before the clock's mean, and a leaf of port registers more than 5 ps before it, get
 delay buffers in front; late port twigs are fed from higher up where that lowers the banks' largest deviation; a leaf
 whose registers capture setup misses gets delay bounded by the setup slack of the paths that its registers launch and
-the hold slack at D of the paths that they capture (useful skew). The round is off by default until a whole sign-off
-run judges it (trials top-r20 and top-r22).
+the hold slack at D of the paths that they capture (useful skew). Before the tree, hold cells that cost setup come
+out where hold keeps its margin without them; after it, every net is estimated from the placement under the
+extraction, and slews, setup and hold are repaired, inputs that the resizer leaves (a constant such as
+``scan_mode``) getting a buffer at the row nearest their port. The finishing round (``flow/fdir_top/finish_eco.tcl``)
+then takes back revision B's margin on the S14 inputs, which the ECO round does not time, by taking out delay buffers
+that the late capture put in front of the launching leaves, puts delay cells to 10 ps of hold at FF and 35 ps at SS,
+and keeps M3 and M5 out of the channel where the scan ports stand, so that their 193 um wires to the spine go on M7
+(runs/top_r39_eco.rst).
 
 The trunk was judged at the clock-tree stage, at global route and routed (runs/top_r26_trunk.rst and
 runs/top_r33_trunk_route.rst). Balanced on the clock-tree stage's estimate alone (top-r32), it routed with its west
@@ -673,10 +686,7 @@ from the root net, and the taps and latency corrected on a first global route (t
 SS), the core clock's registers spread with a standard deviation of 18.6 ps (top-r25, the release's top: 43.4 ps),
 the taps' twigs were clocked 540 to 563 ps, ``make check-port-banks`` read the S1 bank at -12.7 to +15.2 ps and the
 S14 bank at -19.8 to -14.9 ps of the mean at SS (-6.8 to +13.6 and -22.1 to -18.7 ps at FF), and the sign-off's
-port skew and hold passed at every corner. The gated branches stay the tree builder's; on top-r35 they arrive
--26 to +43 ps from the trunk's registers (status, beat and command clocks, SS), since the latency correction aims at
-their mean, measured on a global route that differs from the next one by about 20 ps at a register. The trunk is on
-by default (``TOP_TRUNK`` = 1) since top-r35.
+port skew and hold passed at every corner. The trunk is on by default (``TOP_TRUNK`` = 1) since top-r35.
 
 Floorplan
 ---------

@@ -14,19 +14,19 @@ fdir_slice,wire_length_um,228268
 fdir_top,bench_fill_at_first_full,7567
 fdir_top,bench_lookup_latency_cycles,14
 fdir_top,bench_lookup_mpps,1190.48
-fdir_top,cell_area_um2,5670.15
+fdir_top,cell_area_um2,5907.74
 fdir_top,core_area_um2,405271
 fdir_top,die_area_um2,408283
-fdir_top,excepted_endpoints,1606
+fdir_top,excepted_endpoints,1608
 fdir_top,exceptions,16
-fdir_top,hold_slack_ns,0.005152
+fdir_top,hold_slack_ns,0.002175
 fdir_top,max_delays_ns,0.8
 fdir_top,period_ns,0.8
-fdir_top,power_mw,479.789
-fdir_top,setup_slack_ns,-0.031366
-fdir_top,synth_cells,15568
-fdir_top,timed_endpoints,28408
-fdir_top,wire_length_um,1.1291e+06
+fdir_top,power_mw,480.618
+fdir_top,setup_slack_ns,0.004875
+fdir_top,synth_cells,15641
+fdir_top,timed_endpoints,28385
+fdir_top,wire_length_um,1.13929e+06
 fdir_top_revb,bench_fill_at_first_full,7567
 fdir_top_revb,bench_lookup_latency_cycles,14
 fdir_top_revb,bench_lookup_mpps,1190.48
