@@ -7,15 +7,16 @@ slice-r15). It takes one flow key per ``core_clk`` cycle from the parser and ret
 later, and a host programs it over a register ring on ``ring_clk``. The port, register and reset behaviour is defined
 in *Interface of the flow-steering filter*, and the design in the *Flow-steering filter specification*.
 
-The slice is signed off (slice-r15, and its rebuild slice-r17). The top is not. Its latest build, top-r38
-(runs/top_r38_ring_reset.rst), is routed with its GDS and views on the current RTL, and routing, LVS and DRC are
-clean, but its sign-off run left setup, shift-mode hold, slew and the clock slew open. Figures of earlier runs below
-were not measured again on top-r38 where no top-r38 figure is given. Every open item is listed at the end of these
+The slice is signed off (slice-r15, and its rebuild slice-r17). The top is not. Its latest build, top-r39
+(runs/top_r39_eco.rst), is routed with its GDS and views on the current RTL, and routing, LVS and DRC are clean; its
+sign-off run met setup, hold and the clock checks and left 3 slew pins open. Figures of earlier runs below were not
+measured again on top-r39 where no top-r39 figure is given. Every open item is listed at the end of these
 notes. Figures below name the run that measured them, and SRAM timing and power rest on the platform's typical-only
 SRAM view, so every figure that includes an SRAM is an estimate.
 
-The hand-off files and views are top-r38's and revb-r27's. The top's core clock is a designed trunk with its gated
-branches aligned to it on a first global route: top-r38's sign-off run passed the port skew at every corner.
+The hand-off files and views are top-r39's and revb-r28's. The top's core clock is a designed trunk with its gated
+branches aligned to it on a first global route, repaired on the routed database: top-r39's sign-off run passed the
+port skew at every corner and the clock slew at 43.9 ps.
 
 Ports and pins
 --------------
@@ -84,10 +85,10 @@ clock pin and carry the insertion delay. The chip's timing needs no latency of i
      - spread of the port registers about the mean
      - run
    * - ``fdir_top`` ``core_clk``
-     - 703.0 ps at SS, 476.7 ps at FF (every register of the clock)
-     - S1 bank +7.0 to +38.5 ps and S14 bank -29.5 to -19.5 ps at SS; S1 +9.5 to +30.6 ps and S14 -34.1 to
-       -26.4 ps at FF, beyond the specification's 30 ps (the sign-off's port skew, 40 ps, passes)
-     - top-r38, routed (``make check-port-banks``)
+     - 704.7 ps at SS, 477.1 ps at FF (every register of the clock)
+     - S1 bank +6.1 to +28.1 ps and S14 bank -13.8 to -4.0 ps at SS; S1 +9.3 to +20.6 ps and S14 -26.4 to
+       -19.1 ps at FF, within the specification's 30 ps (the sign-off's port skew, 40 ps, passes at 27.3 ps)
+     - top-r39, routed (``make check-port-banks``)
    * - ``fdir_top`` ``ring_clk``
      - 253.0 ps at SS, 195.0 ps at TT, 164.7 ps at FF
      - 17.3 ps of port skew at SS, 12.3 at TT, 9.8 at FF, against the sign-off's 250 ps for ``ring_clk``
@@ -265,7 +266,7 @@ Because the drops of the two levels add, it is split between them.
 
 Each SRAM is counted at about 3.5 mW, the platform Liberty's figure (estimate), so the 96 SRAMs alone take about
 335 mW. One slice takes 54.6 mW at TT on the testbench workload (slice-r15), 42.9 mW of it in its SRAMs
-(slice-r13). The top's whole sign-off run reports 480.6 mW (top-r38). The record does not
+(slice-r13). The top's whole sign-off run reports 480.6 mW (top-r39). The record does not
 split that figure between the top's own cells and the slices.
 
 Spare cells
@@ -311,10 +312,10 @@ runs all of it. The views go into ``build/fdir_slice/views/``, ``build/fdir_top/
 ``build/fdir_top_revb/views/`` and are not kept in the repository. The slice is the same in both revisions, so
 revision B's slice views are revision A's. The pin-order files and spare-cell maps go into ``handoff/`` and are kept,
 one pair for each level and revision (``LEVEL`` is ``fdir_slice``, ``fdir_top`` or ``fdir_top_revb``). The committed
-ones are slice-r17's (equal to slice-r15's), top-r38's and revb-r26's (made on top-r37): the top has 505 signal ports (west 345, north
+ones are slice-r17's (equal to slice-r15's), top-r39's and revb-r28's: the top has 505 signal ports (west 345, north
 32, east 52, south 76) and 170 supply straps, as in every build since top-r19, and 113 spare clusters of 901 cells,
 none used, with its own flops on 5 chains (1,328 to 1,329 flops on the four core-clock chains, 513 on the ring-clock
-chain). Revision B's map marks the 16 spare cells that
+chain). Revision B's map marks the 19 spare cells that
 its two changes use; its pin order is revision A's.
 
 .. list-table::
@@ -380,13 +381,12 @@ and registers:
 
 Revision A keeps room for both. The forced miss uses the reserved cluster beside the hit select, which lies 1.5 um
 from it (top-r14), and one NOR2 of the nearest ``core_clk`` cluster, three cells in all, and needs 150 ps of setup
-slack on the S14 hit, queue and filter ID endpoints. The routed top-r38 has 180.0 ps there (``make
-check-revision-b``). The flag uses a ``ring_clk`` spare flop and a few gates near the
-status register. Revision B has not been made again on top-r38: its ECO on top-r38 uses 3 spare cells for the
-forced miss and 16 for the flag, ``spare_51_flop0`` among them as the flag register, and its own check of every
-register that the changes reach passed, but its routing was not finished in that build. The committed
-``handoff/fdir_top_revb_*`` files are revb-r26's (runs/top_r37_reset_race.rst), made on routed top-r37, whose ring
-node lacks the mend, and ``make checks-revb`` was last run on revb-r26.
+slack on the S14 hit, queue and filter ID endpoints. The routed top-r39 has 149.7 ps there (``make
+check-revision-b``), 0.3 ps short. The flag uses a ``ring_clk`` spare flop and a few gates near the status register.
+Revision B on top-r39 (revb-r28) uses 3 spare cells for the forced miss and 16 for the flag, ``spare_51_flop0`` among
+them as the flag register; its own check of every register that the changes reach passed, every signal net was
+routed again, clean, and its sign-off timing met setup (+3.9 ps at SS) and hold (+3.0 ps at FF). The committed
+``handoff/fdir_top_revb_*`` files are revb-r28's.
 
 Open items
 ----------
@@ -400,42 +400,28 @@ The top is not signed off. These misses stand in ``signoff/pending`` with their 
      - figure
      - target
      - run
-   * - top setup at SS
-     - -157.2 ps, ``u_engine.state[7]`` to ``u_engine.beat_lanes[225]``; 127 endpoints. The two worst end behind
-       delay cells that the global route's hold hook put in front of beat-lane registers; the rest, down to
-       -52.0 ps, run from the core reset synchroniser and the engine's state into the beat lanes and from
-       ``command_start`` into ``miss_queue``
-     - 0 ps
-     - top-r38
-   * - top hold
-     - met at every corner in ``func``; -16.4 ps at FF in ``shift`` (``scan_in[35]`` to ``spare_0_flop0/SI``),
-       1 endpoint
-     - 0 ps
-     - top-r38
    * - top slew
-     - 18 pins over at SS, worst 561.4 ps at the loads of ``scan_mode`` in the ring reset's mux, then the first
-       buffers behind 11 ``scan_in`` ports; no capacitance miss
+     - 3 pins over at SS, TT and FF, worst 333.9 ps at SS at ``broadcast_173_3/A``, inputs of broadcast repeaters
+       in the spine; no capacitance miss
      - 320 ps at SS
-     - top-r38
-   * - top clock slew
-     - 78.0 ps at TT at ``side_flags[3][6]``, 4 of 5,826 clock pins over
-     - 60 ps
-     - top-r38
-   * - flat timing across the hierarchy
-     - ``func`` setup -157.5 ps at SS, hold +9.4 ps at SS and +2.8 ps at FF; ``shift`` hold -14.1 ps at SS and
-       -14.7 ps at FF
-     - 0 ps
-     - top-r38 with slice-r17
-   * - top ECO round
-     - off (``TOP_ECO_ROUNDS`` = 0), so neither the build nor CI runs it; it repairs the clock tree and routes
-       every signal net again; its trials on routed top-r19 at commit 2fef89d routed clean but read setup -57.1 and
-       -59.1 ps at SS on their own extraction, and no sign-off run has judged them
-     - a judged round
-     - top-r20, top-r22 (runs/top_r20_eco.rst)
-   * - revision B on the current RTL
-     - not routed: the ECO on top-r38 passed its own check, and its route, views and sign-off run are still to be
-       done; revb-r26, on top-r37, read setup -22.3 ps, 15 slew pins and a clock slew of 124.6 ps at TT
-     - a routed database, signed off
-     - top-r38 (runs/top_r38_ring_reset.rst), revb-r26
+     - top-r39
+   * - top hold on ``tuple_valid`` into ``s1_kind[0]``
+     - met: +2.2 ps at FF in both modes (top-r35: +5.2 ps); flat timing +2.5 ps at SS in ``func`` and -3.3 ps at SS
+       in ``shift``, where the rest of flat timing passes (``func`` setup +4.9 ps at SS)
+     - 0 ps (flat timing)
+     - top-r39 with slice-r17
+   * - revision-B margin on the S14 endpoints
+     - 149.7 ps at SS at ``result_queue[3]`` (top-r38: 180.0 ps)
+     - 150 ps
+     - top-r39 (``make check-revision-b``)
+   * - revision B slew
+     - 10 pins over at SS, worst 439.0 ps at ``spare_51_nor2/B``: 7 on the nets that the ECO taps and the inputs of
+       its spare gates, 3 as in revision A; 3 at TT and FF
+     - 320 ps at SS
+     - revb-r28
+   * - revision B hold on ``tuple_valid`` into ``s1_kind[0]``
+     - met: +3.0 ps at FF; flat timing -3.2 ps at SS in ``shift``
+     - 0 ps (flat timing)
+     - revb-r28 with slice-r17
 
 The top's routed database, and so its hand-off files, will change when these items are closed.

@@ -68,3 +68,6 @@ revb-r26,fdir_top_revb,6_final,-22.3,-226.6,,0,0,,,"revision B ECO on routed top
 top-r38,fdir_top,cts,,,,,,,,"ring node mend (76c748b), flow of 6597bc4, 12 threads: 42 wide leaf nets split (50 buffers); on the first global route the gated branches aligned to -10.4..+21.8 ps of the other registers' mean (5 delay buffers out, 1 gate moved up, 4 in), taps 694.9 to 769.1 ps, 30 copies, trunk +57.4 ps so 3 delay buffers out (runs/top_r38_ring_reset.rst)"
 top-r38,fdir_top,grt,0.0,0.0,,0,,,,"12 threads: 13.03% of the tracks; hold repair 88 buffers, stalled on s3_lanes[81]/SI (-21.4 ps against the 20 ps margin); post-route hook 9 HB4 delay cells"
 top-r38,fdir_top,6_final,-157.2,-2363,-16.4,0,0,5882.9,,"12 threads: clean after 7 passes in 46 min 56 s; whole sign-off run SIGNOFF FAIL on record (figures recorded from top-r35), 26 passed, open slack (setup 127 endpoints, two behind hold delay cells; func hold met, shift hold -16.4 ps at FF), clocks (clock slew 78.0 ps at TT, 4 pins; port skew passes), electrical (18 slew pins, worst 561.4 ps on scan_mode); drc 70 min at -j 6; power 480.6 mW"
+top-r39,fdir_top,eco,-12.5,,-13.1,,0,,,"ECO round on routed top-r38 (f28ca29), 12 threads: 2 global-route hold cells out, trunk_twig_1_0 split into 4 (109.8 ps slew at SS), 3 far-sink leaves, 3 gated branches and 5 S14 leaves delayed, 32 late-capture buffers, 47 slew buffers, scan_mode buffered; 223 of 31,772 nets changed; every signal net routed again, clean after 5 passes in 35 min; on the flow's extraction: hold -13.1 ps at FF in shift, 4 slew pins (worst 399.2 ps), revision-B margin 135.6 ps (runs/top_r39_eco.rst)"
+top-r39,fdir_top,6_final,4.9,0,2.2,0,0,5907.7,,"finishing round (2232bdf), 12 threads: 3 late-capture buffers out for revision B's margin, 65 cells resized within it, 24 delay cells to 10 ps of hold at FF and 35 ps at SS, M3 and M5 kept out of the scan ports' channel; every signal net routed again, clean after 8 passes in 47 min; whole sign-off run SIGNOFF FAIL on the stale pending rows for slack and clocks alone, electrical open (3 slew pins, 333.9 ps); clock slew 43.9 ps at TT; drc 79 min at -j 6; power 480.6 mW; revision-B margin 149.7 ps (runs/top_r39_eco.rst)"
+revb-r28,fdir_top_revb,6_final,3.9,0,3.0,0,0,,,"revision B ECO on top-r39 (f28ca29), 9 threads: forced miss 3 spare cells, insert-failed flag 16 (spare_51_flop0), 41 nets; every signal net routed again, clean; sign-off timing: setup +3.9 ps at SS, hold +3.0 ps at FF, 10 slew pins at SS (worst 439.0 ps, 7 on the ECO's nets and spare inputs); own checks: flat shift hold -3.2 ps at SS (runs/top_r39_eco.rst)"

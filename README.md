@@ -6,9 +6,9 @@ fdir is the receive flow-steering filter of an 800 Gb/s NIC, in ASAP7 at 1.25 GH
 `fakeram_256x128` each, 96 in all), merges their answers, and runs the insert/delete engine that a host drives over a
 register ring on its own 200 MHz clock.
 
-![Top after routing, run top-r38](runs/img/top_r38_final.png)
+![Top after routing, run top-r39](runs/img/top_r39_final.png)
 
-The routed top (run top-r38, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
+The routed top (run top-r39, cells only): eight slices in two rows, north R0 and south MX, with the spine of the top's
 logic between them; the dense band at the west end is the S1 and hash banks. The routed slice is pictured in
 runs/slice_r11_eco_hold.rst.
 
@@ -18,35 +18,37 @@ The slice is signed off: `signoff run signoff/fdir_slice.toml` ends in `SIGNOFF 
 committed flow's rebuild from an empty build folder (runs/top_r37_reset_race.rst), with slice-r15's figures
 (runs/slice_r15_spares.rst).
 
-The top is **not signed off**. Its build top-r38 (runs/top_r38_ring_reset.rst) is the current RTL laid out by the
-committed flow at the pinned 12 threads. It routes clean (0 violations after 7 passes in 47 minutes), and its whole sign-off
-run ended `SIGNOFF FAIL` on its record check alone (the recorded figures are top-r35's, which this build's cell area,
-setup and hold lie beyond), with 26 checks passed, drc, lvs, routing, crossings and the bench among them. Hold is met at every
-corner in functional mode, and the port skew passes. Open: setup (-157.2 ps at SS on 127 endpoints; the two worst
-behind delay cells that the global route's hold hook put in front of beat-lane registers, the rest down to -52.0 ps
-from the core reset synchroniser, the engine's state and `command_start` into the beat lanes and `miss_queue`),
-shift-mode hold (-16.4 ps at FF, `scan_in[35]` into `spare_0_flop0`), slew (18 pins, worst 561.4 ps on the
-`scan_mode` net across the channel between slices 5 and 6, against 320) and the clock slew (78.0 ps at TT on 4 pins,
-against 60). Its own checks pass scan shift, the design figures and the revision-B margin (180.0 ps
-against 150), and fail the port banks (S1 up to +38.5 ps of the mean at SS) and flat timing (setup -157.5 ps at SS,
-shift-mode hold -14.7 ps at FF).
+The top is **not signed off**. Its build top-r39 (runs/top_r39_eco.rst) is the current RTL laid out by the committed
+flow at the pinned 12 threads, with two rounds of repair on the routed database after the detailed route: the ECO
+round (`flow/fdir_top/route_eco.tcl`, `clock_eco.tcl`) and the finishing round (`flow/fdir_top/finish_eco.tcl`),
+each routing every signal net again, clean. Its whole sign-off run met setup (+4.9 ps at SS), hold at every corner
+in both modes (+2.2 ps at FF, `tuple_valid` into `s1_kind[0]`), the clock checks and drc, lvs, routing, crossings
+and the bench. It ended `SIGNOFF FAIL` only because the pending list still held rows for slack and clocks, under
+which nothing failed any more; those rows are gone. Open: slew, 3 pins at 331.0 to 333.9 ps at SS against 320, the
+inputs of broadcast repeaters in the spine. Its own checks pass scan shift, the design figures and the port banks,
+and fail the revision-B margin (149.7 ps against 150) and flat timing's hold on `tuple_valid` into `s1_kind[0]`
+(+2.5 ps at SS in functional mode, -3.3 ps in shift mode).
 
-Revision B is not signed off either, and it has not been made again on top-r38. Its ECO (commit 0c63582) changes 3
-spare cells for the forced miss and 16 for the insert-failed flag on top-r38, and its own check of every register
-that the changes reach passed, but its detailed route was not finished in this build, so revision B has no routed
-database, views or sign-off run on the current RTL. Its committed hand-off files and the revision B rows below are
-revb-r26's, made on top-r37, whose ring node lacks the mend (runs/top_r37_reset_race.rst).
+Revision B is not signed off either. It is made again on top-r39 (revb-r28, runs/top_r39_eco.rst): its ECO
+changes 3 spare cells for the forced miss and 16 for the insert-failed flag (`spare_51_flop0` the flag register), its
+own check of every register that the changes reach passed, and every signal net was routed again, clean. Its whole
+sign-off run met setup (+3.9 ps at SS) and hold at every corner (+3.0 ps at FF), and passed frozen, equiv, rtl,
+routing, lvs, the bench, coverage and mutants; its slew is open on 10 pins at SS (worst 439.0 ps), 7 of them on the
+nets that the ECO taps and the inputs of its spare gates, which a metal-only change cannot buffer. A run of its slack, clocks and electrical checks alone, on the pending list before its
+rows for slack and clocks were removed, passed every clock item (clock slew 43.8 ps at TT) and failed only on those
+two rows. Its whole run had not ended when this status was written (its drc still running).
 
 **Release 1.0 is commit 054c51d** (runs/release_1_0.rst), built and checked by one `make signoff` from an empty
 build folder of a clean clone. The RTL has changed twice since, in the ring handshake and in the ring node at a ring
 reset (runs/rtl_freeze.rst).
 
 The top's core clock is a designed trunk in x along the spine, balanced on a first global route, with the gated
-branches brought to the same arrival on that route and wide leaf nets split (design review R34, R35 and R37). The
-top's ECO round on the routed database (`flow/fdir_top/route_eco.tcl`, `clock_eco.tcl` and `reroute.tcl`) is off
-(`TOP_ECO_ROUNDS` = 0) and is not run by the build or CI. Its trials ran on routed top-r19 at commit 2fef89d
-(runs/top_r20_eco.rst), and no sign-off run has judged them. Open items are listed in `signoff/pending`, and each
-build's record is in `runs/`.
+branches brought to the same arrival on that route and wide leaf nets split (design review R34, R35 and R37). On the
+routed database the ECO round splits twigs that the split leaves overload, balances far sinks, gated branches and
+the port banks' leaves, and takes out hold cells that cost setup; the finishing round keeps revision B's margin,
+puts delay cells to a hold margin at FF and SS, and keeps the scan ports' wires on M7 through their channel between
+slices 5 and 6, which has no rows (design review R38). Open items are listed in `signoff/pending`, and each build's
+record is in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -60,26 +62,27 @@ build's record is in `runs/`.
 | slice IR drop / power on the workload | 1.0% | 0.48% (slice-r14) / 54.6 mW (estimate: SRAM power from Liberty) | slice-r14 and slice-r15 |
 | top run time, synthesis to GDS | fit a session (aim: 3 h at 14 threads) | 75 min at 12 threads from a clean checkout: placement 59 s, clock tree 8 min 30 s, global route 12 min 25 s, detailed route 42 min (78 min of placement and 5 h of detailed route on top-r14) | top-r23 21f2d30 |
 | `make signoff` from an empty build folder | fit a session (aim: 6 h) | 4 h 7 min; slice PASS, top and revision B OPEN, figures as slice-r15, top-r19, revb-r19 | release 1.0, 054c51d (runs/release_1_0.rst) |
-| top setup at SS, sign-off | 0 ps | -157.2 ps, 127 endpoints (two behind hold delay cells on beat-lane registers; the rest down to -52.0 ps, from the core reset synchroniser, the engine state and `command_start`) | top-r38 6597bc4, whole sign-off run |
-| top hold at FF / in shift mode, sign-off | 0 ps | met at every corner / -16.4 ps, 1 endpoint (`scan_in[35]` into `spare_0_flop0`) | top-r38 6597bc4, whole sign-off run |
-| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 18 slew pins (worst 561.4 ps against 320, the `scan_mode` net), no capacitance pin | top-r38 6597bc4, whole sign-off run |
-| top detailed-route violations; routing and LVS checks | 0 | 0 after 7 passes in 47 min at 12 threads; routing and lvs pass | top-r38 6597bc4 |
-| top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 70 min at `-j 6`) | top-r38 6597bc4, whole sign-off run |
-| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | -157.5 / +9.4 / +2.8 ps; -14.1 / -14.7 ps | top-r38 with slice-r17 (`make check-flat-timing`) |
-| top global-route overflow | 0 | 0, with a quarter of the tracks kept (13.0% used) | top-r38 6597bc4 |
-| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 +7.0 to +38.5 ps, S14 -29.5 to -19.5 ps; at FF: +9.5 to +30.6, -34.1 to -26.4 ps; the sign-off's port skew (40 ps) passes | top-r38 6597bc4 (`make check-port-banks`) |
-| top clock slew at TT | 60 ps | 78.0 ps, 4 of 5,826 pins over | top-r38 6597bc4, whole sign-off run |
-| revision-B setup margin on the S14 endpoints | 150 ps | 180.0 ps routed | top-r38 6597bc4 (`make check-revision-b`) |
+| top setup at SS, sign-off | 0 ps | +4.9 ps (`u_engine.insert` to `u_engine.decision_map_row[2]`) | top-r39 2232bdf, whole sign-off run |
+| top hold at FF / in shift mode, sign-off | 0 ps | +2.2 / +2.2 ps (`tuple_valid` into `s1_kind[0]`; top-r35: +5.2 ps) | top-r39 2232bdf, whole sign-off run |
+| top slew and capacitance at SS, sign-off | Liberty and SDC limits | 3 slew pins (worst 333.9 ps against 320, inputs of broadcast repeaters in the spine), no capacitance pin | top-r39 2232bdf, whole sign-off run |
+| top detailed-route violations; routing and LVS checks | 0 | 0 after each route: the flow's (7 passes, 47 min), the ECO round's (5 passes, 35 min) and the finishing round's (8 passes, 47 min) at 12 threads; routing and lvs pass | top-r39 2232bdf |
+| top DRC deck, sign-off | 0 | 0 judged markers (deck on 828 of 4,140 windows, 79 min at `-j 6`) | top-r39 2232bdf, whole sign-off run |
+| flat timing, func SS setup / hold, FF hold; shift hold SS / FF | 0 ps | +4.9 / +2.5 / +2.6 ps; -3.3 / +2.6 ps (SS hold at `s1_kind[0]` from `tuple_valid`; top-r35: -31.4 / +23.0 / -4.9; +31.4 / -4.9) | top-r39 with slice-r17 (`make check-flat-timing`) |
+| top global-route overflow | 0 | 0, with a quarter of the tracks kept (13.0% used) | top-r38 6597bc4 (the flow's global route, under top-r39) |
+| S1 and S14 banks from the mean clock arrival | 30 ps | routed, at SS: S1 +6.1 to +28.1 ps, S14 -13.8 to -4.0 ps; at FF: +9.3 to +20.6, -26.4 to -19.1 ps; the sign-off's port skew (40 ps) passes at 27.3 ps | top-r39 2232bdf (`make check-port-banks`) |
+| top clock slew at TT | 60 ps | 43.9 ps, no pin over | top-r39 2232bdf, whole sign-off run |
+| revision-B setup margin on the S14 endpoints | 150 ps | 149.7 ps routed, at `result_queue[3]` (top-r38: 180.0 ps) | top-r39 2232bdf (`make check-revision-b`) |
 | revision B bench, coverage, mutants | pass | 5 passed (bench 16 of 16) | `signoff run signoff/fdir_top_revb.toml --only ...`, ee9b80e (CI) |
-| revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 15; none (sign-off goals) | revb-r26 37f40b6, whole sign-off run |
-| revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r26 37f40b6, whole sign-off run |
-| revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | -22.3 ps / met, 15 slew pins (revision A's tree and misses carry over, with two inputs of the flag's spare logic) | revb-r26 37f40b6, whole sign-off run |
-| revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 18 spare cells marked used | revb-r26 37f40b6 |
-| revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS, S1 and S14 banks PASS at SS and FF; flat timing func setup -22.3 ps at SS, hold -6.4 ps at SS and -13.3 ps at FF, shift hold the same | revb-r26 37f40b6 |
+| revision-B ECO gates per change; cells added, moved, resized | at most 30; none | forced miss 3, insert-failed flag 16 (`revision_b_gates.txt`); none: the ECO reconnects spare cells and routes again | revb-r28 |
+| revision B kept from revision A: base layers, placement, pins, pin order, outline | kept | `frozen` 5 of 5 passed; `equiv` and `rtl` against revision B's RTL pass | revb-r28, whole sign-off run |
+| revision B setup at SS / hold at FF, slew pins | 0 ps / 0 ps / 0 | +3.9 ps / +3.0 ps (`tuple_valid` into `s1_kind[0]`), 10 slew pins at SS, worst 439.0 ps at `spare_51_nor2/B` (7 on the nets that the ECO taps and its spare gates' inputs, which a metal-only change cannot buffer; 3 as in revision A); 3 at TT and FF | revb-r28, sign-off timing of the whole run |
+| revision B clock slew at TT; port skew | 60 ps; 40 ps | 43.9 ps, no pin over; 27.5 ps at SS | revb-r28, `signoff run signoff/fdir_top_revb.toml --only slack,clocks,electrical` |
+| revision B views and hand-off files | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; pin order, spare map | written by `make revb-views` and `make handoff-files`; pin order as revision A's, 19 spare cells marked used | revb-r28 |
+| revision B own checks (`make checks-revb`) | pass | scan shift PASS (37 chains), design figures PASS, S1 and S14 banks PASS at SS and FF; flat timing func setup +3.9 ps and hold +3.7 ps at SS, hold +3.0 ps at FF; shift hold -3.2 ps at SS (`tuple_valid` into `s1_kind[0]`) and +3.0 ps at FF | revb-r28 |
 | top functional checks (design, bench, coverage, mutants) | pass | 5 passed | `signoff run --only`, ee9b80e (CI) |
-| SLVT share of cells | at most 28% | slice 12.17%, top 16.04% routed | slice-r17, top-r38 (`make check-figures-slice`, `check-figures-top`) |
-| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.23%, 24.6 um routed | slice-r17, top-r38 6597bc4 (`make check-figures-slice`, `check-figures-top`) |
-| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,329, PASS | slice-r17, top-r38 (`make check-scan-slice`, `check-scan-top`) |
+| SLVT share of cells | at most 28% | slice 12.17%, top 16.17% routed | slice-r17, top-r39 (`make check-figures-slice`, `check-figures-top`) |
+| spare cells, reach | 2% of cell area, 30 um | slice 2.16%, 27.1 um; top 2.22%, 24.6 um routed | slice-r17, top-r39 2232bdf (`make check-figures-slice`, `check-figures-top`) |
+| scan chains, shift through the routed netlist | every chain | slice 4 chains, longest 405, PASS; top 37 chains, longest 1,329, PASS | slice-r17, top-r39 (`make check-scan-slice`, `check-scan-top`) |
 | RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 96.7% / 100%, slice 100% / 100% | `signoff run --only mutants` |
 
