@@ -26,17 +26,18 @@ in both modes (+2.2 ps at FF, `tuple_valid` into `s1_kind[0]`), the clock checks
 and the bench. It ended `SIGNOFF FAIL` only because the pending list still held rows for slack and clocks, under
 which nothing failed any more; those rows are gone. Open: slew, 3 pins at 331.0 to 333.9 ps at SS against 320, the
 inputs of broadcast repeaters in the spine. Its own checks pass scan shift, the design figures and the port banks,
-and fail the revision-B margin (149.7 ps against 150) and flat timing's hold on `tuple_valid` into `s1_kind[0]`
-(+2.5 ps at SS in functional mode, -3.3 ps in shift mode).
+and fail the revision-B margin (149.7 ps against 150) and flat timing in shift mode (hold -3.3 ps at SS on
+`tuple_valid` into `s1_kind[0]`, which reads +2.5 ps in functional mode).
 
 Revision B is not signed off either. It is made again on top-r39 (revb-r28, runs/top_r39_eco.rst): its ECO
 changes 3 spare cells for the forced miss and 16 for the insert-failed flag (`spare_51_flop0` the flag register), its
 own check of every register that the changes reach passed, and every signal net was routed again, clean. Its whole
 sign-off run met setup (+3.9 ps at SS) and hold at every corner (+3.0 ps at FF), and passed frozen, equiv, rtl,
 routing, lvs, the bench, coverage and mutants; its slew is open on 10 pins at SS (worst 439.0 ps), 7 of them on the
-nets that the ECO taps and the inputs of its spare gates, which a metal-only change cannot buffer. A run of its slack, clocks and electrical checks alone, on the pending list before its
-rows for slack and clocks were removed, passed every clock item (clock slew 43.8 ps at TT) and failed only on those
-two rows. Its whole run had not ended when this status was written (its drc still running).
+nets that the ECO taps and the inputs of its spare gates, which a metal-only change cannot buffer. A run of its
+slack, clocks and electrical checks alone, on the pending list before its rows for slack and clocks were removed,
+passed every clock item (clock slew 43.8 ps at TT) and failed only on those two rows. Its whole run had not ended
+when this status was written (its drc still running).
 
 **Release 1.0 is commit 054c51d** (runs/release_1_0.rst), built and checked by one `make signoff` from an empty
 build folder of a clean clone. The RTL has changed twice since, in the ring handshake and in the ring node at a ring
