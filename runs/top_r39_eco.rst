@@ -17,17 +17,16 @@ Read on top-r38's routed database with the sign-off's parasitics, one corner a s
   trunk gives a twig at most 8, and the wide-leaf split hangs its copies on the same net. 86 of the misses start at
   the core reset synchroniser, 22 at the engine's state, 9 at ``command_start``.
 - **S1 bank late, S14 bank early.** The S1 registers under the same twig were clocked up to +38.5 ps from the core
-  clock's mean at SS, the S14 registers down to -34.1 ps at FF. The late S1 clock is also what took flat timing's
-  hold on ``tuple_valid`` to ``s1_kind[0]`` from +23.0 (top-r35) to +9.4 ps at SS.
+  clock's mean at SS, the S14 registers down to -34.1 ps at FF. A late S1 clock also takes hold from the input
+  paths into it: flat timing read ``tuple_valid`` to ``s1_kind[0]`` at +9.4 ps at SS (top-r35: +23.0 ps).
 - **Slew.** ``scan_mode`` is held constant in functional mode, so the resizer leaves its net, and it reached its
   three loads in the spine at 557 to 561 ps. Like the 37 scan inputs, its port stands in the 12 um channel between
   slices 5 and 6, which has no rows; the scan inputs' first buffers stand at the channel's mouth, 193 um from their
-  ports, and the slew there is set by the wire's layer: on one build scan_in[4]'s wire had 6,077 ohm and
-  scan_in[5]'s 2,437 ohm.
+  ports, and the slew there follows the wire's layer: on the ECO round's database (below) scan_in[4]'s wire had
+  6,077 ohm and scan_in[5]'s 2,437 ohm.
 - **Clock slew at TT.** ``side_flags[3][6]`` and two more registers hung at the far end of a 55 um leaf
   (``clknet_leaf_30_core_clk_root_regs``, 22 pins), at 78.0 ps.
-- **Shift-mode hold at FF.** ``scan_in[35]`` to ``spare_0_flop0/SI`` at -16.4 ps; the global route's estimate of the
-  193 um port wire was too slow.
+- **Shift-mode hold at FF.** ``scan_in[35]`` to ``spare_0_flop0/SI`` at -16.4 ps, behind the same 193 um port wire.
 
 The stages
 ----------
