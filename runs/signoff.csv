@@ -30,16 +30,16 @@ fdir_top,wire_length_um,1.13929e+06
 fdir_top_revb,bench_fill_at_first_full,7567
 fdir_top_revb,bench_lookup_latency_cycles,14
 fdir_top_revb,bench_lookup_mpps,1190.48
-fdir_top_revb,cell_area_um2,5725.84
+fdir_top_revb,cell_area_um2,5907.74
 fdir_top_revb,core_area_um2,405271
 fdir_top_revb,die_area_um2,408283
-fdir_top_revb,excepted_endpoints,1610
+fdir_top_revb,excepted_endpoints,1612
 fdir_top_revb,exceptions,16
-fdir_top_revb,hold_slack_ns,0.000468
+fdir_top_revb,hold_slack_ns,0.002994
 fdir_top_revb,max_delays_ns,0.8
 fdir_top_revb,period_ns,0.8
-fdir_top_revb,power_mw,480.06
-fdir_top_revb,setup_slack_ns,-0.02231
-fdir_top_revb,synth_cells,15495
-fdir_top_revb,timed_endpoints,28410
-fdir_top_revb,wire_length_um,1.14697e+06
+fdir_top_revb,power_mw,480.609
+fdir_top_revb,setup_slack_ns,0.003898
+fdir_top_revb,synth_cells,15693
+fdir_top_revb,timed_endpoints,28387
+fdir_top_revb,wire_length_um,1.13999e+06

@@ -147,9 +147,11 @@ The constraints that the ECO writes no longer carry the global route's extra hol
 slices' clock pins and the registers behind their responses in revb-r27's), since commit f28ca29 takes them off
 before writing.
 
-Its whole sign-off run (``signoff run signoff/fdir_top_revb.toml --record``, ``-j 9``) had passed frozen (5 of 5),
-equiv, rtl, gatesim, routing, lvs, the bench (16 of 16), coverage and mutants when this record was written, with drc
-still running. Its timing reports, against revb-r26 and revb-r19:
+Its whole sign-off run (``signoff run signoff/fdir_top_revb.toml --record``, ``-j 9``) ended ``SIGNOFF FAIL`` on the
+pending rows for slack and clocks alone, under which nothing failed (below), with electrical open and 27 checks
+passed: frozen (5 of 5), goals (no cell added, removed, resized or moved), equiv, rtl, gatesim, routing, lvs, drc
+(828 of 4,140 windows, 58 min), the bench (16 of 16), coverage and mutants. Its figures went to runs/signoff.csv.
+Its timing, against revb-r26 and revb-r19:
 
 .. code-block:: text
 

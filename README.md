@@ -36,8 +36,9 @@ sign-off run met setup (+3.9 ps at SS) and hold at every corner (+3.0 ps at FF),
 routing, lvs, the bench, coverage and mutants; its slew is open on 10 pins at SS (worst 439.0 ps), 7 of them on the
 nets that the ECO taps and the inputs of its spare gates, which a metal-only change cannot buffer. A run of its
 slack, clocks and electrical checks alone, on the pending list before its rows for slack and clocks were removed,
-passed every clock item (clock slew 43.8 ps at TT) and failed only on those two rows. Its whole run had not ended
-when this status was written (its drc still running).
+passed every clock item (clock slew 43.8 ps at TT) and failed only on those two rows. Its whole run ended the same
+way, `SIGNOFF FAIL` on those two rows alone, with 27 checks passed, drc and goals among them (no cell added, removed,
+resized or moved), and its figures recorded.
 
 **Release 1.0 is commit 054c51d** (runs/release_1_0.rst), built and checked by one `make signoff` from an empty
 build folder of a clean clone. The RTL has changed twice since, in the ring handshake and in the ring node at a ring
